@@ -1,0 +1,364 @@
+Balas-REQ interface
+===================
+
+Balas-REQ takes one word per cycle from the subcarrier demultiplexer and gives
+one word per cycle to carrier recovery. Symbols and configuration packets
+share the input stream, and output symbols and readback words share the output
+stream. There is no backpressure. The demultiplexer streams whenever
+``in_ready`` is high, and a word offered while it is low is dropped.
+
+Every timing figure below counts clock cycles of ``clk`` at 1.0 GHz. A word is
+offered in cycle ``c`` when ``in_valid`` is high in that cycle (sampled at the
+rising edge that ends it).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - north, centre
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - synchronous reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - north
+     - a word is offered
+   * - ``in_config``
+     - in
+     - 1
+     - north
+     - the word is a configuration packet, not a symbol
+   * - ``in_burst_start``
+     - in
+     - 1
+     - north
+     - first symbol of a burst (ignored with ``in_config``)
+   * - ``in_subcarrier``
+     - in
+     - 3
+     - north
+     - subcarrier of the symbol (ignored with ``in_config``)
+   * - ``in_data``
+     - in
+     - 32
+     - north
+     - symbol (XI, XQ, YI, YQ, 8 bits each, XI in bits 31:24) or packet
+   * - ``in_ready``
+     - out
+     - 1
+     - north
+     - low while the block is in reset, high otherwise
+   * - ``out_valid``
+     - out
+     - 1
+     - south
+     - a word is delivered
+   * - ``out_config``
+     - out
+     - 1
+     - south
+     - the word is a readback, not a symbol
+   * - ``out_burst_start``
+     - out
+     - 1
+     - south
+     - first symbol of a burst
+   * - ``out_subcarrier``
+     - out
+     - 3
+     - south
+     - subcarrier of the symbol
+   * - ``out_data``
+     - out
+     - 40
+     - south
+     - symbol (XI, XQ, YI, YQ, 10 bits each, XI in bits 39:30) or readback
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - east
+     - scan chain outputs
+
+Every input and output has its own register next to its pin. The port budgets
+are the specification's: inputs 0.400 ns and outputs 0.450 ns in ``func``, and
+the scan ports 3.0 ns in ``shift``, all counted from the mean clock arrival at
+the registers. ``scan_en`` must be low in functional operation.
+
+Output timing
+-------------
+
+A word offered in cycle ``c`` and accepted leaves in cycle ``c + L``, with
+``L = F + 4`` and ``F = max(6, 2 x TAPS_PER_ARM + 2)``: 10 cycles for
+``TAPS_PER_ARM`` of 1 or 2, and 12 for 3. A symbol leaves with
+``out_valid`` high, ``out_config`` low, ``out_burst_start`` high for position 0
+of its burst and ``out_subcarrier`` set. A read packet leaves as a readback
+word in the same slot. A write packet, a discarded symbol and an idle cycle
+leave as an idle cycle, in which every output but ``in_ready`` is zero.
+
+Symbol formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - bits
+     - field
+   * - input
+     - 31:24, 23:16, 15:8, 7:0
+     - XI, XQ, YI, YQ, 8 bits signed
+   * - output
+     - 39:30, 29:20, 19:10, 9:0
+     - XI, XQ, YI, YQ, 10 bits signed
+
+For a 16-QAM input with levels of +-24 and +-72, an identity equalizer gives
+output levels of +-96 and +-288, since the output carries two more fractional
+bits than the input.
+
+Configuration packets
+---------------------
+
+A packet is a word with ``in_config`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - 1 for a read, 0 for a write
+   * - 30:24
+     - register address
+   * - 23:16
+     - ignored
+   * - 15:0
+     - write data (ignored for a read)
+
+A readback word has ``out_config`` high, ``out_burst_start`` and
+``out_subcarrier`` zero, and ``out_data`` as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39
+     - 0
+   * - 38:32
+     - register address of the read
+   * - 31:16
+     - 0
+   * - 15:0
+     - register value, zero-extended for registers narrower than 16 bits
+
+Registers
+---------
+
+All registers reset to the values given. Reads return the last value written,
+except for the read-only ones. Addresses that are not listed read zero and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - CONTROL
+     - rw
+     - 0x0003
+     - bit 0 short adaptation enable, bit 1 tail adaptation enable
+   * - 0x01
+     - STATUS
+     - r, write 1 to clear
+     - 0x0000
+     - bit 0 protocol error, sticky
+   * - 0x02
+     - RESTART
+     - w, reads 0
+     - 0x0000
+     - bits 7:0, one bit per subcarrier to restart
+   * - 0x03
+     - STEP
+     - rw
+     - 0x00A6
+     - bits 3:0 short step ``mu_s``, bits 7:4 tail step ``mu_t``
+   * - 0x04 to 0x07
+     - DELAY0 to DELAY3
+     - rw
+     - 8, 16, 24, 32
+     - bits 6:0 echo delay in symbols. A write is clipped to 2 to 64, and
+       the clipped value is read back
+   * - 0x08
+     - RADIUS1
+     - rw
+     - 1152
+     - inner squared radius, unsigned, units of 16
+   * - 0x09
+     - RADIUS2
+     - rw
+     - 5760
+     - middle squared radius
+   * - 0x0A
+     - RADIUS3
+     - rw
+     - 10368
+     - outer squared radius
+   * - 0x0B
+     - THRESHOLD1
+     - rw
+     - 3456
+     - boundary between the inner and middle radius
+   * - 0x0C
+     - THRESHOLD2
+     - rw
+     - 8064
+     - boundary between the middle and outer radius
+   * - 0x10 + 2k, 0x11 + 2k
+     - TAIL_GAIN k, I and Q
+     - rw
+     - 0
+     - tail gain ``G_k`` of echo tap ``k``, 16 bits signed
+   * - 0x18 + 2k, 0x19 + 2k
+     - TAIL_GAIN_USED k, I and Q
+     - r
+     - 0
+     - the gain ``G_k`` that the last accepted burst rotated
+   * - 0x20 + 4s + k
+     - PHASOR s, k
+     - rw
+     - 0x7F00
+     - phasor ``phi(s, k)``, bits 15:8 I and bits 7:0 Q, 8 bits signed each
+   * - 0x40 + 2(3 arm + i), + 1
+     - INIT_TAP arm, i, I and Q
+     - rw
+     - 16384 for ``xx`` and ``yy`` tap 0 I, else 0
+     - initial tap ``H``, 16 bits signed. Arms are numbered ``xx`` 0,
+       ``xy`` 1, ``yx`` 2, ``yy`` 3. Taps with ``i`` of ``TAPS_PER_ARM`` or more
+       read zero and ignore writes
+
+The reset values suit a 16-QAM input with levels of +-24 and +-72: the radii
+are those of an identity equalizer's output (2 x 96^2, 96^2 + 288^2 and
+2 x 288^2, divided by 16), and the thresholds lie halfway between them.
+
+Normal operation
+----------------
+
+After reset the block needs no set-up. Software writes the delays, phasors and
+initial taps in any order, then sends bursts. Each burst is 32 symbols of one
+subcarrier, with ``in_burst_start`` on its first symbol. Configuration packets
+may sit anywhere in the stream, inside a burst or between bursts, and do not
+count as symbols. Gaps (``in_valid`` low) may sit anywhere too.
+
+Burst framing and protocol errors
+---------------------------------
+
+A symbol is accepted only inside an open burst. The rules, in S1 and in
+stream order, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - symbol
+     - result
+   * - open, position 1 to 31
+     - ``in_burst_start`` low, same subcarrier
+     - accepted; the 32nd symbol closes the burst
+   * - open
+     - ``in_burst_start`` high, or another subcarrier
+     - protocol error; the word is discarded and the burst is cut off
+   * - closed
+     - ``in_burst_start`` low
+     - discarded, no error
+   * - closed
+     - ``in_burst_start`` high, subcarrier of the last accepted burst
+     - protocol error; discarded
+   * - closed
+     - ``in_burst_start`` high, fewer than 32 cycles after the last accepted
+       burst start
+     - protocol error; discarded
+   * - closed
+     - ``in_burst_start`` high, otherwise
+     - accepted at position 0; the burst opens
+
+After reset the burst is closed and there is no last accepted burst, so the
+block waits quietly for the next burst start. A burst that is cut off keeps
+the symbols that it had: their outputs, their tap updates, the tap write-back
+and the burst's share of the round sum. If it had an odd number of symbols,
+its last one is not stored in the history, so the subcarrier's history stays
+at the last completed pair.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a register write and a burst start
+     - the write applies to every burst that starts after it in the stream
+       and to none that started before
+   * - a tail gain write and a round update
+     - stream order. A write before a round's closing burst start is updated
+       by that round. A write after it replaces the updated value, and the next
+       round's update adds to it
+   * - a read and a write of one register
+     - stream order. A read returns the last value written before it
+   * - a restart and a burst of that subcarrier
+     - the next burst of the subcarrier that starts after the restart loads
+       the initial taps and zero samples. A burst that started before the
+       restart runs to its end with its own taps, and its write-back does not
+       mark the stored taps valid
+   * - a tap store load and a write-back
+     - a load has priority on the port and the write-back waits. The 32-cycle
+       rule means that a load never needs a word that is still waiting to be
+       written back
+   * - a history read and a pair write on one bank
+     - the read has priority and the pair waits in the write buffer, from
+       which a read of that pair is served. No pair is lost and no result
+       changes (doc/history_schedule.rst)
+   * - a protocol error and a burst in flight
+     - the cut-off burst drains as if it had ended, and the next burst start is
+       accepted only 32 cycles after the cut-off burst's start
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must stay low for at least 4
+cycles. ``in_ready`` in cycle ``c`` equals ``rst_n`` in cycle ``c - 3``. The
+reset clears every register to its reset value, empties the pipeline (a word
+offered in cycle ``c`` leaves in cycle ``c + L`` only if ``rst_n`` was high in
+cycles ``c - 2`` to ``c + L - 4``), clears the sticky status, the tap valid
+bits, the history fill counts and the round state, and sets the tail gains to
+zero. The SRAM contents are kept but never read back unmasked. In the first
+cycle in which ``in_ready`` is high, a packet or a burst start is processed
+normally.

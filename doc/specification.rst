@@ -1,0 +1,411 @@
+Balas-REQ specification
+=======================
+
+Balas-REQ is the reflection equalizer of the digital-subcarrier DSP. It takes
+one dual-polarization 16-QAM symbol per cycle at 1.0 GHz, removes four
+configurable echoes with a tail whose gains are shared by all subcarriers and
+rotated per subcarrier, equalizes the result with a 2x2 complex short
+equalizer, and adapts both from a radius-directed error. Eight subcarriers
+arrive round-robin in bursts of 32 symbols. The block is one ASAP7 hard macro,
+a 5:1 strip between the subcarrier demultiplexer on the north side and carrier
+recovery on the south side. The DSP carries 16 instances.
+
+This page is the plan of record. The ports, packet formats and registers are in
+the interface specification (doc/interface.rst), and the faults found in the
+plan and how each is covered are in the design review (doc/design_review.rst).
+Where this page and the reference model disagree, this page is right and the
+model is a bug.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level (one, implemented flat)
+     - ``balas_req``
+   * - clock
+     - ``clk``
+   * - reset
+     - ``rst_n``, synchronous, active low
+   * - modes
+     - ``func`` (1.000 ns) and ``shift`` (10.000 ns, ``scan_en`` = 1)
+   * - sizing parameter
+     - ``TAPS_PER_ARM``, 1 to 3
+   * - history macro
+     - ``fakeram_256x64`` (16.72 x 42.00 um), eight instances
+   * - tap store macro
+     - ``fakeram7_128x64`` (16.72 x 21.60 um), one instance
+
+We keep one level. At about 50,000 cells the block fits one flat run, and a
+partition boundary would cut the adaptation loop.
+
+Data flow
+---------
+
+A symbol word carries XI, XQ, YI and YQ, 8 bits each, two's complement. Each
+word is registered at the north pins (S0) and decoded in S1, where the burst
+framing rules below decide whether it is accepted. An accepted symbol is
+written into the four history copies and, in the same slot, looks up the
+sample that each echo tap needs. The four echoes are multiplied by their
+rotated gains and subtracted from the delayed input symbol, which gives the
+cancelled sample ``u`` (10 bits per component). The short equalizer filters
+``u`` with the current subcarrier's taps and gives the output ``y`` (10 bits
+per component), which leaves through the south output registers. The output
+also feeds the radius-directed error, which updates the short taps every
+symbol and, through the tail correlators, the shared echo gains once per round
+of eight bursts.
+
+Configuration packets come in band on the same stream. A packet travels the
+pipeline as a bubble, so a readback word leaves in exactly the slot that its
+read packet took, and symbols keep their cycle spacing.
+
+Pipeline
+--------
+
+A word moves one stage per cycle with its valid bit, its burst tag and its tap
+set bit. The front end from S1 to S7 is ``F = max(6, 2 x TAPS_PER_ARM + 2)``
+stages, because the tap load needs that many cycles. Extra stages go between S1
+and S2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0
+     - input registers at the north pins
+   * - S1
+     - packet decode, burst framing, ring position, register access, tap store
+       load request
+   * - S2
+     - history reads issued, write data carried to the wings
+   * - S3
+     - history read data registered in the macros
+   * - S4
+     - pair select, bypass, masking, sample registered for the echo multiply
+   * - S5
+     - echo multiply
+   * - S6
+     - echo sum and subtraction, ``u`` carried to the centre
+   * - S7
+     - short equalizer multiply
+   * - S8
+     - sum, rounding, saturation
+   * - S9
+     - output registers at the south pins, squared radius
+   * - S10
+     - radius select and subtraction
+   * - S11
+     - error multiply and 4-bit quantization
+   * - S12
+     - error register, fanned out along the strip
+   * - S13
+     - update multiply
+   * - S14
+     - tap accumulate, rounded 8-bit taps ready for S7
+
+A word offered in cycle ``c`` appears at the outputs in cycle ``c + L`` with
+``L = F + 4``. That is 10 cycles for ``TAPS_PER_ARM`` of 1 or 2 and 12 cycles
+for 3.
+
+The adaptation loop closes in 8 cycles. A symbol multiplied in S7 in cycle
+``t`` gives an error whose update is in the taps that S7 uses in cycle
+``t + 8``. Since every word has a fixed latency, the rule reads the same at the
+input: the symbol offered in cycle ``c`` is filtered with every update of its
+own tap set that came from symbols offered in cycles up to ``c - 8``, and none
+later. Idle cycles and configuration packets count, so the result depends on
+the gaps in the stream, and the reference model takes every input cycle. The
+requirement allows 10 cycles, and the two spare cycles are held for timing
+fixes. The error takes three stages because a squaring, a 20-bit subtraction
+and a multiply do not fit two cycles at the slow corner.
+
+Every value that changes per burst (the tap set, the step sizes, the radii,
+the delays, the rotated gains, the phasors used by the correlators, the round
+that a burst belongs to) is staged at the burst's start and switched when the
+burst tag reaches the stage that uses it. So a burst's last symbols and its
+late errors use their own burst's values, whatever the gap before the next
+burst.
+
+Burst framing
+-------------
+
+Words are processed only inside an open burst. A symbol word that is offered
+while ``in_ready`` is high is judged in S1 as follows.
+
+* With a burst open at position 1 to 31, a symbol with ``in_burst_start`` low
+  and the burst's subcarrier is accepted at the next position. The 32nd symbol
+  closes the burst.
+* With a burst open, a symbol with ``in_burst_start`` high, or with another
+  subcarrier, is a protocol error. The word is discarded and the open burst is
+  cut off at the symbols that it already has.
+* With no burst open, a symbol with ``in_burst_start`` low is discarded. This
+  is not an error, so the words that follow a reset in mid-burst are dropped
+  quietly until the next burst start.
+* With no burst open, a symbol with ``in_burst_start`` high opens a burst at
+  position 0, unless its subcarrier equals that of the last accepted burst, or
+  fewer than 32 cycles have passed since the last accepted burst start. Either
+  case is a protocol error and the word is discarded. After reset there is no
+  last burst, so the first burst start is accepted.
+
+A protocol error sets the sticky bit in STATUS. A reset clears that bit and is
+not itself an error. The 32-cycle rule means that a tap set is never reloaded
+while an earlier burst still uses it. A burst that was cut off shortly after
+its start would otherwise let the next burst load into the set that the burst
+before it is still adapting and writing back.
+
+Discarded words make no history write, no tap update and no output.
+
+Arithmetic
+----------
+
+All values are two's complement unless a register is marked unsigned. ``>>>``
+is an arithmetic shift right (rounding towards minus infinity), ``sat_n``
+clips to the range of an ``n``-bit signed number, and a complex product
+``(a + jb)(c + jd)`` is ``(ac - bd) + j(ad + bc)``, computed exactly. Every
+sum is exact until the stated rounding. "Round half up" of ``v / 2^k`` is
+``(v + 2^(k-1)) >>> k``.
+
+Echo cancellation
+~~~~~~~~~~~~~~~~~
+
+Each subcarrier ``s`` numbers its stored symbols ``n = 0, 1, 2, ...`` from
+reset. Symbol ``n`` of a burst of delay ``d_k`` uses ``x_s[n - d_k]`` as its
+echo sample for tap ``k``, which is zero when ``n - d_k < 0``. The delays are
+those staged for the burst and lie between 2 and 64.
+
+The rotated gain of tap ``k`` for a burst of subcarrier ``s`` is
+
+``P = G_k x phi(s, k)`` (16-bit gain, 8-bit phasor, complex),
+``r_k = sat_6((P + 2^16) >>> 17)``,
+
+computed once at the burst's start. A gain of 32768 and a phasor of 128 would
+give ``r = 32``, which stands for 1.0, so ``r`` runs from -1.0 to +0.97. The
+gains ``G_k`` used are those in force at the burst's start, as defined under
+tail adaptation below.
+
+For each polarization ``p`` and component, with ``x`` the current symbol:
+
+``E_p = sum over k of r_k x x_p[n - d_k]`` (complex, exact),
+``u_p = sat_10((32 x_p - E_p + 4) >>> 3)``.
+
+So ``u`` carries two more fractional bits than the input.
+
+Short equalizer
+~~~~~~~~~~~~~~~
+
+Each subcarrier has ``4 x TAPS_PER_ARM`` complex taps ``H``, 16-bit
+accumulators, in four arms: ``xx`` (X output from X input), ``xy``, ``yx`` and
+``yy``. The filter uses each tap rounded to 8 bits,
+
+``h = sat_8((H + 128) >>> 8)``,
+
+so ``H = 16384`` gives ``h = 64``, which stands for 1.0. The saturation keeps a
+tap at 32767 from rounding to -128. For tap index ``i`` from 0 to
+``TAPS_PER_ARM - 1``:
+
+``a_X = sum over i of (h_xx[i] x u_X[n - i] + h_xy[i] x u_Y[n - i])``,
+``a_Y = sum over i of (h_yx[i] x u_X[n - i] + h_yy[i] x u_Y[n - i])``,
+``y_p = sat_10((a_p + 32) >>> 6)`` per component.
+
+``u[n - i]`` is the subcarrier's own earlier cancelled sample. Inside a burst it
+is the previous accepted symbol of the burst. Before the burst's first symbol
+it comes from the last ``TAPS_PER_ARM - 1`` samples of the subcarrier's
+previous burst, which are saved at its end, or zero when the subcarrier's tap
+valid bit is clear.
+
+Radius-directed error
+~~~~~~~~~~~~~~~~~~~~~
+
+Per polarization, with ``y`` the output:
+
+``q = y_I^2 + y_Q^2`` (unsigned, at most 2^19),
+``R = RADIUS1`` if ``q < 16 x THRESHOLD1``, else ``RADIUS2`` if
+``q < 16 x THRESHOLD2``, else ``RADIUS3``,
+``d = 16 x R - q`` (21 bits signed), ``d_s = d >>> 6`` (15 bits signed),
+``e = sat_4((y x d_s + 2^13) >>> 14)`` per component, so each component of
+``e`` lies in -8 to 7.
+
+The radii and thresholds are unsigned registers in units of 16 of ``q``.
+
+Short tap update
+~~~~~~~~~~~~~~~~
+
+For each accepted symbol, each tap is updated from the error of its output
+polarization and the conjugate of the sample that it multiplied:
+
+``v = e_o x conj(u_in[n - i])``, that is
+``v_I = e_I u_I + e_Q u_Q`` and ``v_Q = e_Q u_I - e_I u_Q``,
+``step(v, m) = v`` for ``m = 0``, else ``(v + 2^(m-1)) >>> m``,
+``H = sat_16(H + step(v, mu_s))`` per component,
+
+with ``o`` and ``in`` the arm's output and input polarizations and ``mu_s``
+the short step of the burst. The update is zero when the burst's short
+adaptation enable is clear. Updates of one tap set apply in the order of their
+symbols, with the 8-cycle timing given above.
+
+Tail correlation and tail gains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each echo tap ``k`` and each accepted symbol, the correlator adds
+
+``e_X x conj(x_X[n - d_k]) + e_Y x conj(x_Y[n - d_k])``
+
+into the burst sum ``C_k``, using the echo sample that the symbol's own echo
+used (zero where it was masked). At the burst's end (its 32nd symbol, or the
+protocol error that cut it off) the burst sum is rotated back by the burst's
+phasor and rounded:
+
+``Q = C_k x conj(phi(s, k))``, ``B_k = (Q + 64) >>> 7``.
+
+``B_k`` is added into the round sum ``S_k``, which saturates at 24 bits
+signed. A correlator whose round-open flag is clear (after reset, or after a
+round close) loads ``B_k`` instead of adding it, and sets the flag.
+
+A round closes at every accepted burst start of subcarrier 0. If the
+round-open flag is set and the closing burst's tail adaptation enable is set,
+the gains take the update
+
+``G_k = sat_16(G_k - step(S_k, mu_t))`` per component,
+
+with ``mu_t`` the tail step staged for the closing burst, and the flag is
+cleared. A close with no burst in the round makes no update. The subtraction
+follows from the gradient of the radius error: with the equalizer near
+identity, the correlation of the error with the echo sample is opposite in
+sign to the remaining echo.
+
+In stream order the update happens at the closing burst start, but after that
+burst has taken its own rotated gains, so the new gains apply from the second
+burst of the next round. A write to a tail gain register is applied at its
+place in the stream. A write that follows a round close therefore overwrites
+the updated value, and the next round's update adds to the written value. The
+hardware commits a round about 20 cycles after its close, once the last error
+of the round's last burst has been added. A tail gain write that arrives in
+that window is held and applied just after the commit, which gives the stream
+order result. The commit always comes before the next burst start, which is
+at least 32 cycles later.
+
+The gradient leaves out the short equalizer's mixing and phase, so it assumes
+an equalizer near identity. With the polarizations swapped, or with a
+subcarrier whose equalizer has settled at another phase (a tap near ``-1`` or
+``j``), the correlation turns or changes sign, and the tail gains drift. This
+is a limit of the design, listed in the design review.
+
+Memories
+--------
+
+History
+~~~~~~~
+
+Each of the four copies holds 8 subcarriers x 128 symbols of 32 bits, two
+symbols in each 64-bit word, so 512 words in two ``fakeram_256x64`` banks.
+Subcarrier ``s`` stores position ``n`` in word ``64 s + (n mod 128) / 2``,
+the even position in bits 63:32. The bank is bit 0 of the word address, and
+bits 8:1 address the bank. A copy makes one write (a completed pair) and one
+read (two symbols) for every two symbols, plus one extra read at each burst
+start when the echo delay is odd: 33 accesses in 32 slots.
+
+Reads are issued in S2 and have priority. A completed pair waits in a
+two-entry write buffer and is written in the first cycle in which its bank has
+no read. A sample whose pair is still in the buffer is taken from the buffer
+(the bypass). The bank schedule proof (doc/history_schedule.rst) shows that
+the schedule never drops a pair and never puts two accesses on a bank in one
+cycle, for every delay from 2 to 64, every gap pattern and both burst orders.
+
+Each subcarrier keeps the count of positions stored since reset, and a read of
+a position never written gives zero, so outputs never depend on the SRAM's
+power-up contents. Positions are stored in pairs. When a protocol error cuts a
+burst off after an odd number of symbols, its unpaired last sample is dropped
+from the history, and the position and count stay at the last completed pair.
+The dropped symbol still gives its output.
+
+Tap store
+~~~~~~~~~
+
+Subcarrier ``s`` keeps its ``4 x TAPS_PER_ARM`` complex taps in words ``8s`` to
+``8s + 2 x TAPS_PER_ARM - 1`` of the ``fakeram7_128x64``, two taps a word,
+with tap ``j = TAPS_PER_ARM x arm + i`` in word ``j / 2`` (I in the upper 16
+bits of its half, the even tap in bits 63:32). There are two tap sets in flops.
+At a burst start the next subcarrier is loaded from S1 into the idle set,
+which is complete before the burst's first symbol reaches S7. The departing set
+keeps taking the late errors of its burst, which carry their set bit, and is
+written back once they have drained. Loads have priority on the port.
+
+One valid bit per subcarrier says whether the store holds its taps. A
+subcarrier whose bit is clear (after reset, or after a restart) loads the
+initial taps from the registers instead, and zeros for its saved samples, so
+no clearing pass is needed and input is accepted in the first cycle after
+reset. The write-back sets the bit, except for a set whose burst started
+before a restart of that subcarrier. Such a set is marked by the restart and
+its write-back leaves the bit clear, so a restart is never undone by late
+updates of the burst that was running when it came.
+
+Saved equalizer samples
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The second and third taps of each arm need the subcarrier's own previous
+samples of ``u``, which arrived 224 or more cycles earlier. The last
+``TAPS_PER_ARM - 1`` samples of each subcarrier (40 bits each) are saved in
+flops at the burst's end and restored with the tap load.
+
+Configuration staging
+---------------------
+
+Register writes and reads are executed in S1 in stream order. A write applies
+to the bursts that start after it in the stream. At every accepted burst start
+S1 takes a snapshot of CONTROL, STEP, the delays, the radii and thresholds,
+the burst subcarrier's four phasors and the initial taps, and the snapshot
+travels with the burst. Only the tail gains and RESTART act outside a burst,
+as described above.
+
+Reset
+-----
+
+``rst_n`` passes through three registers: one at its pin and two levels of a
+registered tree. Logic is in reset in every cycle in which its leaf register
+holds 0. ``in_ready`` is itself a leaf register, so ``in_ready`` in cycle ``c``
+equals ``rst_n`` in cycle ``c - 3``. The minimum reset length is 4 cycles of
+``rst_n`` low, which clears every pipeline stage, sequencer and handshake in
+the block.
+
+Only control state takes the reset: valid bits, burst framing state, counters,
+sequencers, configuration registers, fill counts, tap valid bits, round-open
+flags, tail gains and the output flags. A word offered in cycle ``c`` reaches
+the outputs in cycle ``c + L`` only if no leaf register was low in cycles
+``c + 1`` to ``c + L - 1``. The reset forces open every clock gate that drives
+reset flops, since those flops would otherwise see no edge during reset. After
+reset no control output (``in_ready``, ``out_valid``, ``out_config``,
+``out_burst_start``, ``out_subcarrier``) is unknown, and ``out_data`` is zero
+while ``out_valid`` is low.
+
+Clock and test
+--------------
+
+``clk`` enters at the centre of the north edge. A trunk runs east and west
+along the middle of the strip, and each zone gets its own leaf tree. Every
+clock gate drives its own buffered subtree, because an ICGx1 meets the 60 ps
+clock-pin slew at only about eight flop clock pins. The SRAM clock pins are fed
+about 50 ps earlier than the register leaves at the slow corner, which gives
+the macros' 50 ps input hold without delay chains. The cost falls on the S2
+address and write-data path, which has the slack, and the read path gains the
+same amount. The first targets for the clock tree are an insertion delay of at
+most 400 ps and a skew of at most 30 ps among registers of one zone at the slow
+corner, with the macro clock pins measured apart against their offset.
+
+Every flop is a scan flop in one of 8 chains. Chains run west to east, one per
+horizontal band of the strip, from ``scan_in`` to ``scan_out``. The clock gates
+(ICGx1, test enable on ``scan_en``) gate the pipeline stages by their valid
+bits, the tap sets, the correlators, the configuration registers and each
+macro. Each macro's clock goes through its own gate, enabled only in cycles
+with an access, and its enables are held low while ``scan_en`` is high.
+
+Vt plan
+-------
+
+Synthesis maps with RVT first, flops included, and allows LVT and SLVT for
+timing. A recovery stage on the routed database swaps cells towards RVT by
+slack until SLVT is at most 35% and RVT at least 35% of cells, with every
+timing target still met. The Vt mix and the TT leakage are recorded before and
+after.
