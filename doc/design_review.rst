@@ -1,0 +1,207 @@
+Design review
+=============
+
+The plan was read for failures in three areas (ordinary operation, limits and
+errors, budgets), and later by a second read of the plan against the
+requirements. Each row is a case that failed on the plan as it stood, worked
+step by step. The plan of record (the specification) carries every fix. The
+last column names the bench run (``+test=NAME``), check or flow run that
+covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Configuration and other reset flops sit behind clock gates whose
+       enables are low during reset, so a 4-cycle reset never loads them. A
+       read in the first cycle after reset returns the old value.
+     - serious
+     - The reset forces open every clock gate that drives reset flops (the
+       gate's enable includes the reset term).
+     - ``registers`` (reads every register in the first cycle after reset),
+       ``reset``; four-state simulation from unknown state
+   * - R2
+     - A step-size write during a burst is applied at the next burst start
+       in S1, but the departing burst's last symbols reach the update
+       multiply up to 11 cycles later, and use old or new values depending on
+       the gap.
+     - serious
+     - Every per-burst value is staged at the burst start and switched when
+       the burst tag reaches the stage that uses it.
+     - ``staging`` (writes in the last slots of a burst, gaps of 0 and 20)
+   * - R3
+     - A tail gain write just after a round close lands before the round's
+       commit, so the hardware gives w + update where stream order gives w.
+     - serious
+     - Stream order is the rule. A write during a pending commit is held and
+       applied just after it.
+     - ``tail_write`` (writes in slots 1 to 12 after a close, with and
+       without a gap)
+   * - R4
+     - With two taps per arm, symbol 0 of a burst needs its own subcarrier's
+       previous sample from 224 cycles earlier, but the delay line holds the
+       previous subcarrier's symbol 31.
+     - serious
+     - The last ``TAPS_PER_ARM`` - 1 samples of each subcarrier are saved at
+       the burst end and restored with the tap load, zero while the tap valid
+       bit is clear.
+     - ``workload`` and ``tail_converge`` (distinct channels per subcarrier,
+       every output compared, symbol 0 included); gate-level runs from random
+       and all-ones starts
+   * - R5
+     - Round sums and tail gains without reset: a stream that starts at
+       subcarrier 5 after reset adds three bursts into an old round sum.
+     - serious
+     - Tail gains reset, and a round-open flag per correlator makes the first
+       burst sum a load and a close with no burst a no-op.
+     - ``reset`` (reset in mid-round, restart at subcarrier 5); gate-level
+       runs from random starts
+   * - R6
+     - The output flags travel with the symbol without reset and stay unknown
+       until the first word leaves.
+     - serious
+     - The output flags are reset, and ``out_data`` is zero while
+       ``out_valid`` is low.
+     - every bench run checks ``out_data`` while ``out_valid`` is low;
+       four-state simulation of the control outputs after reset
+   * - R7
+     - A reset in mid-burst with the demultiplexer still streaming: the words
+       after ``in_ready`` rises are processed with no tap load, the history
+       turns odd and the next burst start raises a false error.
+     - serious
+     - Words are processed only inside an open burst, and after reset or a
+       protocol error they are discarded until the next burst start.
+     - ``reset``, ``protocol`` (lost burst start, start off position 0,
+       repeated subcarrier, subcarrier change, each followed by clean traffic)
+   * - R8
+     - With the pair write one cycle after the reads, delay 6 puts
+       subcarrier 2's last pair write and subcarrier 3's first read on the
+       odd bank in one cycle. Delays of 1 and 2 modulo 4 collide at every
+       burst boundary.
+     - serious
+     - Reads issue in S2 with priority, pairs wait in a two-entry write
+       buffer, and the bypass reads from it. The bank schedule is proved in
+       the history schedule note.
+     - the history unit bench (all 63 delays, random gaps, both burst
+       orders), assertions in ``history_copy``, ``delays`` (2, 3, 5, 6, 63,
+       64)
+   * - R9
+     - A tap accumulator at 32767 rounds half up to 128, which is -128 as an
+       8-bit tap. A gain of 24 + j24 rotated by 45 degrees rounds to 34 and
+       wraps to -30.
+     - serious
+     - Rounded taps saturate to -128..127 and rotated gains to -32..31, in the
+       RTL and the model.
+     - ``saturation``; the model's own self-check
+   * - R10
+     - With three taps per arm the six tap words need 8 cycles to load, but
+       S1 to S7 was 6.
+     - moderate
+     - The front end is max(6, 2 x ``TAPS_PER_ARM`` + 2) stages.
+     - synthesis at every parameter value tried; bench at the chosen value
+   * - R11
+     - The error path (squaring, 20-bit subtraction, multiply, quantization)
+       in two stages needs about 1.0 to 1.05 ns at the slow corner.
+     - serious
+     - Three error stages, and an 8-cycle loop, within the 10 allowed.
+     - placed timing at the slow corner; ``latency`` (``error_to_tap_cycles``)
+   * - R12
+     - A 250 ps insertion target fails on a 345 um strip, an ICGx1 meets the
+       60 ps clock slew at only about eight clock pins, and a 50 ps SRAM
+       offset breaks a 30 ps zone skew target.
+     - serious
+     - Insertion target 400 ps until the first tree, a buffered subtree under
+       every gate, LVT allowed in the tree, and macro clock pins measured
+       apart.
+     - the clock tree run and the project's clock report (not yet run)
+   * - R13
+     - The plan charged the early SRAM clock to the read path, which in fact
+       gains from it. It costs the S2 address and write-data path.
+     - moderate
+     - Text corrected.
+     - slack on S2 and S3 paths at SS and hold at the SRAM inputs at FF (not
+       yet run)
+   * - R14
+     - The SRAM views charge 1.345 pJ a clock edge, so a macro clocked every
+       cycle draws about 2.7 mW before the specified figure is added.
+     - moderate
+     - Each macro's clock is gated by its access enable. The count stays
+       above the specification's.
+     - sign-off power and IR runs (not yet run)
+   * - R15
+     - The chip's M8 and M9 add their own drop above the block's pins.
+     - moderate
+     - None. The block has one level, and the 2% applies from the M8
+       crossings. The integration notes state the feed assumption.
+     - sign-off IR run with the stated feed points (not yet run)
+   * - R16
+     - A workload with configuration packets in band cannot reach one symbol
+       per cycle.
+     - moderate
+     - ``symbols_per_cycle`` is measured over a window that carries symbols
+       only, with configuration sent before it.
+     - ``workload`` (``FIGURE symbols_per_cycle``)
+   * - R17
+     - With the polarizations swapped the tail correlation loses its sign.
+     - moderate
+     - None in hardware. The specification states the near-identity
+       assumption and lists the swapped case as a limit.
+     - ``tail_converge`` (convergence with a near-identity equalizer)
+   * - R18
+     - A subcarrier whose equalizer settles at another phase (a main tap
+       near -1 or j) turns the tail correlation, and the shared gains grow
+       instead of shrinking. Tests that start from identity taps pass.
+     - serious
+     - Open. The correction (the error multiplied by the conjugate transpose
+       of the burst's main taps before correlation) is a change of the
+       architecture and waits for its own review. The specification lists
+       the case as a limit.
+     - not covered yet (listed as open)
+   * - R19
+     - A restart during or just after a subcarrier's burst is undone by the
+       burst's late write-back, which sets the tap valid bit again.
+     - serious
+     - A restart marks the sets that hold the subcarrier or await its
+       write-back, and their write-back leaves the valid bit clear.
+     - ``restart`` (restart during a burst, just after it, and idle)
+   * - R20
+     - A burst start soon after a protocol error loads into the set that the
+       burst before the cut-off one is still adapting, and writes another
+       subcarrier's taps over it.
+     - serious
+     - A burst start is accepted only 32 cycles or more after the last
+       accepted burst start.
+     - ``protocol`` (a burst start 4 cycles after an early error)
+   * - R21
+     - Outputs depend on input gaps through the 8-cycle update rule, but a
+       model that follows stream order alone cannot give both results.
+     - serious
+     - The update delay is defined as 8 clock cycles, and the model takes
+       every input cycle, idle and configuration slots included.
+     - ``gaps`` (three idle cycles after symbol 4, random gaps and packets)
+   * - R22
+     - A burst cut off after an odd number of symbols leaves half a history
+       word, and later bursts would start on an odd position.
+     - moderate
+     - The unpaired last sample is dropped from the history, and the
+       position and fill count stay at the last completed pair.
+     - ``protocol`` (cuts after 3 and 5 symbols); the history unit bench
+   * - R23
+     - Change to the plan: the history write buffer holds one pair, not two.
+       A second waiting pair would appear if a pair could wait while the next
+       pair also found its bank read. The cases worked were every burst
+       boundary (previous delay and last position, new delay and start, each
+       modulo 4), gaps of 0 to 2 cycles, cut-off bursts and ring wrap.
+     - moderate
+     - No fault found. A pair can only wait in a slot that reads and
+       completes a pair on the same bank (odd position, delay of 1 modulo 4),
+       and the slot before always leaves nothing waiting on that bank, so the
+       buffer never needs a second entry (history schedule note).
+     - the history unit bench and its ``no_dropped_pair`` and
+       ``no_shared_bank`` assertions

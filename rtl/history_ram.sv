@@ -1,0 +1,37 @@
+// One history bank macro behind its own clock gate
+module history_ram (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        select,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic gated_clk;
+  logic chip_enable;
+  logic write_enable;
+
+  // The macro sees an edge only in cycles with an access.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Scan shift opens the gate, so both enables are held low to keep the contents.
+  assign chip_enable = select && !scan_en;
+  assign write_enable = write && !scan_en;
+
+  fakeram_256x64 u_ram (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (gated_clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule

@@ -1,0 +1,24 @@
+// Behavioural model of the 256 x 64 history macro for simulation
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] contents [256];
+
+  // A read returns the old word one cycle later, and a write leaves rd_out as it was.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        contents[addr_in] <= wd_in;
+      end else begin
+        rd_out <= contents[addr_in];
+      end
+    end
+  end
+
+endmodule
