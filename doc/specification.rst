@@ -264,14 +264,16 @@ phasor and rounded:
 signed. A correlator whose round-open flag is clear (after reset, or after a
 round close) loads ``B_k`` instead of adding it, and sets the flag.
 
-A round closes at every accepted burst start of subcarrier 0. If the
-round-open flag is set and the closing burst's tail adaptation enable is set,
-the gains take the update
+A round closes at every accepted burst start of subcarrier 0, and every close
+clears the round-open flag. If the flag was set and the closing burst's tail
+adaptation enable is set, the gains take the update
 
 ``G_k = sat_16(G_k - step(S_k, mu_t))`` per component,
 
-with ``mu_t`` the tail step staged for the closing burst, and the flag is
-cleared. A close with no burst in the round makes no update. The subtraction
+with ``mu_t`` the tail step staged for the closing burst. A close with no
+burst in the round, or with tail adaptation off, makes no update, and the
+round's sum is dropped. The correlators accumulate whether or not tail
+adaptation is on. The subtraction
 follows from the gradient of the radius error: with the equalizer near
 identity, the correlation of the error with the echo sample is opposite in
 sign to the remaining echo.
