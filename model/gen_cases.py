@@ -197,7 +197,7 @@ def spread_phasors(offset=0):
     ]
 
 
-# Configuration helpers
+# Configuration packets
 
 ALL_ADDRESSES = list(range(128))
 LISTED = (

@@ -1,0 +1,100 @@
+# Balas-REQ: the flow from RTL to a placed, scan-stitched and repaired design, and its checks
+
+FLOW_DIR      ?= build/flow
+TAPS_PER_ARM  ?= 2
+FLOW_TOP      := balas_req
+FLOW_RTL      ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+FLOW_SDC      := constraints/func.sdc constraints/shift.sdc
+FLOW_SCRIPTS  := flow/settings.tcl flow/common.tcl
+FLOW_LIBS     := $(shell printf 'source flow/settings.tcl\nputs [concat $$slow_libs $$macro_libs]\n' | tclsh)
+
+include tools/*.mk
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+
+# One stage: its log in logs/, its run time added to reports/stage_times.txt
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then \
+	  tail -n 40 $(FLOW_DIR)/logs/$(1).log; echo "== $(1) failed, log in $(FLOW_DIR)/logs/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/reports/stage_times.txt
+endef
+
+.PHONY: synth floorplan pdn scan-swap global-place scan-stitch place picture check-floorplan \
+        check-floorplan-selftest equivalence signoff-early synth-counts clean
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+scan-swap: $(FLOW_DIR)/scan_swap.odb
+global-place: $(FLOW_DIR)/place.odb
+scan-stitch: $(FLOW_DIR)/scan_stitch.odb
+place: $(FLOW_DIR)/detail_place.odb
+picture: $(FLOW_DIR)/placed.png
+
+# Synthesis
+$(FLOW_DIR)/synth.v: $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC) flow/settings.tcl
+	@rm -rf $(FLOW_DIR)/synth_hints
+	$(call run_stage,synth,$(call synthesize,$@,$(FLOW_DIR)/reports,$(FLOW_DIR)/synth_hints,$(TAPS_PER_ARM)))
+	@$(SYNTH_SUMMARY) $(FLOW_DIR)/logs/synth.log
+
+# Layout stages, each from the checkpoint before it
+$(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl $(FLOW_DIR)/synth.v $(FLOW_SCRIPTS) $(FLOW_SDC)
+	$(call run_stage,floorplan,FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_DIR)/synth.v $(LAYOUT_RUN) flow/floorplan.tcl)
+
+$(FLOW_DIR)/pdn.odb: flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
+	$(call run_stage,pdn,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_RUN) flow/pdn.tcl)
+
+$(FLOW_DIR)/scan_swap.odb: flow/scan_swap.tcl $(FLOW_DIR)/pdn.odb
+	$(call run_stage,scan_swap,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_RUN) flow/scan_swap.tcl)
+
+$(FLOW_DIR)/place.odb: flow/place.tcl $(FLOW_DIR)/scan_swap.odb
+	$(call run_stage,place,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_RUN) flow/place.tcl)
+
+$(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/place.odb
+	$(call run_stage,scan_stitch,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_RUN) flow/scan_stitch.tcl)
+
+# The placed design, with the checks that fail the flow: unconstrained endpoints, constraints that
+# match nothing, illegal macros or placement, and supply pins off the grid
+$(FLOW_DIR)/detail_place.odb: flow/detail_place.tcl $(FLOW_DIR)/scan_stitch.odb
+	$(call run_stage,detail_place,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_RUN) flow/detail_place.tcl)
+	@cat $(FLOW_DIR)/reports/placed_timing.txt
+
+$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/detail_place.odb
+
+# Layout picture
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
+	$(call run_stage,picture,FLOW_DEF=$(FLOW_DIR)/placed.def FLOW_IMAGE=$(abspath $@) $(DRAW_RUN) flow/picture.tcl)
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: $(FLOW_DIR)/detail_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl \
+	  --outline $(FLOW_DIR)/reports/floorplan.json
+
+# The check must reject a layout with a history bank turned by 90 degrees
+check-floorplan-selftest: $(FLOW_DIR)/detail_place.odb
+	python3 scripts/check_floorplan.py --self-test --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl \
+	  --outline $(FLOW_DIR)/reports/floorplan.json
+
+# Early sign-off: constraints in every mode and corner, and taps, on the placed DEF
+signoff-early: $(FLOW_DIR)/detail_place.odb
+	signoff run signoff/balas_req.toml --early $(FLOW_DIR)/placed.def
+
+# Cells at each size of the parameter
+synth-counts:
+	@mkdir -p $(FLOW_DIR)/reports
+	@rm -f $(FLOW_DIR)/reports/synth_counts.txt
+	@for taps in 1 2 3; do \
+	  dir=$(FLOW_DIR)/counts/taps$$taps; rm -rf $$dir; mkdir -p $$dir; \
+	  $(call synthesize,$$dir/synth.v,$$dir,$$dir/hints,$$taps) > $$dir/synth.log 2>&1 || { tail -n 20 $$dir/synth.log; exit 1; }; \
+	  echo "TAPS_PER_ARM=$$taps: $$($(SYNTH_SUMMARY) $$dir/synth.log)" >> $(FLOW_DIR)/reports/synth_counts.txt; \
+	done
+	@cat $(FLOW_DIR)/reports/synth_counts.txt
+
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,205 @@
+# Steps common to the layout stages
+
+source flow/settings.tcl
+
+set build_dir $::env(FLOW_BUILD)
+set report_dir $build_dir/reports
+set func_sdc constraints/func.sdc
+file mkdir $report_dir
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# Slow and fast corners, each with the macros' typical view
+proc read_libraries {} {
+  define_corners slow fast
+  foreach file [concat $::slow_libs $::macro_libs] {
+    read_liberty -corner slow $file
+  }
+  foreach file [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $file
+  }
+}
+
+proc read_constraints {} {
+  read_sdc_strict $::func_sdc
+
+  # The flow leaves scan_en free, so that scan_en gets its buffer tree and repairs see the shift
+  # paths too. Sign-off holds it by case analysis in each mode.
+  unset_case_analysis [get_ports scan_en]
+
+  source $::rc_script
+  set_dont_use $::dont_use_cells
+}
+
+# An SDC whose patterns or exceptions match nothing stops the stage
+proc read_sdc_strict {file args} {
+  with_output_to_variable text { read_sdc {*}$args $file }
+  puts -nonewline $text
+  set misses [lsearch -all -inline -regexp [split $text \n] {not found|does nothing|matches nothing|STA-0[0-9]+}]
+  if {[llength $misses]} {
+    error "$file: [llength $misses] constraints match nothing:\n[join $misses \n]"
+  }
+}
+
+proc set_layers {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_clock_layer-$::max_routing_layer
+}
+
+proc open_stage {name} {
+  read_libraries
+  read_db $::build_dir/$name.odb
+  read_constraints
+  set_layers
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+}
+
+proc microns {dbu} {
+  expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Instances of a block master, sorted by name
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+# A tie cell whose net no longer has a load goes, with its net
+proc remove_idle_tie {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]]} return
+  if {$driver ne "" && [regexp {^TIE} [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+}
+
+# A net left without loads loses its driving buffer and that buffer's idle tie, or its tie cell
+proc remove_idle_driver {net} {
+  if {[llength [$net getBTerms]]} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$input ne "NULL"} {
+        remove_idle_tie $input
+      }
+    } elseif {[regexp {^TIE} $master]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Every endpoint and port under a constraint
+proc check_constraints {report} {
+  with_output_to_variable text {
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -generated_clocks
+  }
+  set file [open $report w]
+  puts -nonewline $file $text
+  close $file
+  set misses [lsearch -all -inline -regexp [split $text \n] {^Warning}]
+  if {[llength $misses]} {
+    error "constraints leave gaps (see $report):\n[join $misses \n]"
+  }
+}
+
+# Macros inside the core, on the grid, unturned, apart by their keep-outs and held in place
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[$block getTech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      error "macro $name is turned ([$inst getOrient])"
+    }
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+      error "macro $name has no keep-out"
+    }
+    lappend macros [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$halo xMin]]
+  }
+  foreach one $macros {
+    lassign $one name x0 y0 x1 y1 margin
+    foreach other $macros {
+      lassign $other other_name ox0 oy0 ox1 oy1
+      if {$other_name eq $name} continue
+      if {$x0 - $margin < $ox1 && $ox0 < $x1 + $margin && $y0 - $margin < $oy1 && $oy0 < $y1 + $margin} {
+        error "macro $name reaches into the keep-out of $other_name"
+      }
+    }
+  }
+  puts "Macros: [llength $macros] legal"
+}
+
+# Every supply pin on its net, and each net in one piece
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins off their net, such as [lrange $open 0 9]"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::report_dir/grid_$net.rpt
+  }
+}

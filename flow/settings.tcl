@@ -1,0 +1,83 @@
+# Balas-REQ layout settings by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $lef_dir/fakeram_256x64.lef $lef_dir/fakeram7_128x64.lef]
+set rc_script $platform_dir/setRC.tcl
+set site asap7sc7p5t
+
+# RVT comes first, so its library sets the units (ps, fF) and the cells that synthesis tries first.
+set vt_flavours {RVT LVT SLVT}
+proc kit_libs {corner} {
+  set files {}
+  foreach vt $::vt_flavours {
+    lappend files \
+      $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  return $files
+}
+set slow_libs [kit_libs SS]
+set fast_libs [kit_libs FF]
+
+# The macros have one typical view, read last in every corner
+set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_128x64.lib]
+
+# Cells kept out of synthesis and repair: the kit's sizes with poor pin access, flops without a
+# scan twin, and every clock gate but ICGx1_ASAP7_75t_R
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+}
+set thread_count 4
+
+# Floorplan
+set utilization 0.53
+set aspect_ratio 5.0
+set core_margin 1.08
+set history_master fakeram_256x64
+set tap_store_master fakeram7_128x64
+set macro_halo 2.0
+set bank_channel 12.0
+set west_wing_end 0.29
+set east_wing_start 0.71
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set narrowest_row_strip 14.0
+set pin_layer_north_south M5
+set pin_layer_east_west M4
+set pin_pitch 0.96
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set m6_m7_cut_pitch 0.078
+set top_supply_layer M7
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Scan: synthesis maps plain flops, which the layout swaps for their scan twins
+set scan_dont_use {SDF*}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains 8
+
+# Placement and repair
+set place_density 0.62
+set setup_margin 0
+set max_utilization 80

@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+"""Holds the placed design and the flow's settings to the floorplan and scan targets."""
+import argparse
+import json
+import re
+import statistics
+import subprocess
+import sys
+from collections import defaultdict
+
+# Largest step back towards the west between neighbours of a chain: legalization moves cells after stitching
+CHAIN_BACKSTEP_UM = 25.0
+# How far a macro may sit below the core's north edge: one track of its pins
+NORTH_EDGE_SLACK_UM = 0.05
+CHANNEL_TOLERANCE_UM = 0.5
+ASPECT_TOLERANCE = 0.05
+UTILIZATION_TOLERANCE = 0.01
+TURNED = {"W", "E", "FW", "FE"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_settings(path):
+    script = (f"source {{{path}}}\n"
+              "foreach name [lsort [info globals]] {\n"
+              "  if {[array exists ::$name]} continue\n"
+              "  puts \"$name\\t[string map {\\n { } \\t { }} [set ::$name]]\"\n"
+              "}\n")
+    run = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if run.returncode:
+        raise Unreadable(f"{path}: {run.stderr.strip()}")
+    settings = {}
+    for line in run.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value.strip()
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Unreadable(str(error))
+        for kind, name, body in re.findall(r"^(MACRO|SITE)\s+(\S+)(.*?)^END\s+\2", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name if kind == "MACRO" else ("SITE", name)] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        raise Unreadable("no cell sizes in the LEF files")
+    return sizes
+
+
+def section(text, name):
+    found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+    if not found:
+        raise Unreadable(f"DEF has no {name} section")
+    return found.group(1)
+
+
+def read_def(text):
+    design = {}
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise Unreadable("DEF has no units or die area")
+    scale = float(units.group(1))
+    design["die"] = [int(value) / scale for value in die.groups()]
+
+    rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                      text, re.M)
+    if not rows:
+        raise Unreadable("DEF has no rows")
+    design["row_site"] = rows[0][0]
+    design["rows"] = [(int(x) / scale, int(y) / scale, int(count), int(step) / scale)
+                      for _, x, y, count, _, step, _ in rows]
+
+    design["components"] = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        halo = re.search(r"\+\s+HALO\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", rest)
+        design["components"][name] = {
+            "master": master,
+            "place": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": [int(value) / scale for value in halo.groups()] if halo else None,
+        }
+
+    design["pins"] = {}
+    for entry in section(text, "PINS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        if not match:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        design["pins"][match.group(1)] = {
+            "layer": layer.group(1) if layer else None,
+            "place": (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None,
+        }
+
+    design["nets"] = {}
+    for entry in section(text, "NETS").split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+
+    layers = set()
+    for name in ("VIAS", "SPECIALNETS", "NETS", "PINS"):
+        try:
+            body = section(text, name)
+        except Unreadable:
+            continue
+        for words in re.findall(r"(?:LAYER|ROUTED|NEW|RECT|POLYGON)\s+(\S+)|LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", body):
+            layers.update(word for word in words if word)
+    design["layers"] = layers
+    return design
+
+
+def layer_rank(name):
+    match = re.fullmatch(r"([MV])(\d+)", name)
+    if not match:
+        return None
+    return int(match.group(2)) + (0.5 if match.group(1) == "V" else 0)
+
+
+class Check:
+    def __init__(self):
+        self.misses = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.misses.append(message)
+
+
+def check(design, settings, outline, sizes):
+    result = Check()
+    expect = result.expect
+    number = lambda name: float(settings[name])
+    for name in ("utilization", "aspect_ratio", "macro_halo", "bank_channel", "scan_chains", "west_wing_end",
+                 "east_wing_start", "history_master", "tap_store_master", "pin_layer_north_south",
+                 "pin_layer_east_west", "max_routing_layer", "min_routing_layer", "top_supply_layer",
+                 "max_utilization", "pin_pitch"):
+        if name not in settings:
+            raise Unreadable(f"settings lack {name}")
+
+    # Outline at the starting utilization, 5:1
+    die_left, die_bottom, die_right, die_top = design["die"]
+    die_width, die_height = die_right - die_left, die_top - die_bottom
+    core_left = min(row[0] for row in design["rows"])
+    core_bottom = min(row[1] for row in design["rows"])
+    core_right = max(row[0] + row[2] * row[3] for row in design["rows"])
+    if ("SITE", design["row_site"]) not in sizes:
+        raise Unreadable(f"no LEF size for site {design['row_site']}")
+    core_top = max(row[1] for row in design["rows"]) + sizes[("SITE", design["row_site"])][1]
+    core_width, core_height = core_right - core_left, core_top - core_bottom
+    core_area = core_width * core_height
+    expect(abs(core_width - outline["core_width_um"]) < 0.01 and abs(core_height - outline["core_height_um"]) < 0.01,
+           f"core {core_width:.2f} x {core_height:.2f} um differs from the floorplan's "
+           f"{outline['core_width_um']:.2f} x {outline['core_height_um']:.2f} um")
+    expect(abs(die_width - outline["die_width_um"]) < 0.01 and abs(die_height - outline["die_height_um"]) < 0.01,
+           "die differs from the floorplan's")
+    synthesized = (outline["cell_area_um2"] + outline["macro_area_um2"]) / core_area
+    expect(abs(synthesized - number("utilization")) <= UTILIZATION_TOLERANCE,
+           f"starting utilization {synthesized:.3f}, target {number('utilization')}")
+    expect(abs(core_width / core_height - number("aspect_ratio")) <= ASPECT_TOLERANCE * number("aspect_ratio"),
+           f"core aspect {core_width / core_height:.2f}, target {number('aspect_ratio')}")
+
+    placed_area = 0.0
+    for name, component in design["components"].items():
+        if component["master"] not in sizes:
+            raise Unreadable(f"no LEF size for {component['master']}")
+        if component["place"] is None:
+            result.misses.append(f"{name} is not placed")
+        width, height = sizes[component["master"]]
+        placed_area += width * height
+    placed = placed_area / core_area
+    expect(placed <= number("max_utilization") / 100, f"placed utilization {placed:.1%} over the limit")
+
+    # Macros: facing pairs along the north edge, tap store at the west end of the centre
+    def box(name):
+        component = design["components"][name]
+        width, height = sizes[component["master"]]
+        if component["orient"] in TURNED:
+            width, height = height, width
+        x, y = component["place"]
+        return x, y, x + width, y + height
+
+    history = sorted(name for name, component in design["components"].items()
+                     if component["master"] == settings["history_master"])
+    stores = [name for name, component in design["components"].items()
+              if component["master"] == settings["tap_store_master"]]
+    copies = defaultdict(list)
+    level = 0
+    while history and len({tuple(name.split(".")[:level + 1]) for name in history}) == 1:
+        level += 1
+    for name in history:
+        copies[".".join(name.split(".")[:level + 1])].append(name)
+    expect(len(copies) == 4 and all(len(banks) == 2 for banks in copies.values()),
+           f"expected 4 history copies of 2 banks, found {dict(copies)}")
+    expect(len(stores) == 1, f"expected one tap store, found {len(stores)}")
+    macros = history + stores
+    for name in macros:
+        component = design["components"][name]
+        if component["place"] is None:
+            continue
+        left, bottom, right, top = box(name)
+        expect(component["orient"] not in TURNED, f"{name} is turned by 90 degrees ({component['orient']})")
+        expect(left >= core_left - 1e-6 and right <= core_right + 1e-6 and bottom >= core_bottom - 1e-6
+               and top <= core_top + 1e-6, f"{name} lies outside the core")
+        expect(core_top - top <= NORTH_EDGE_SLACK_UM, f"{name} is not on the north edge (top at {top:.3f} um)")
+        halo = component["halo"]
+        expect(halo is not None and min(halo) >= number("macro_halo") - 1e-6, f"{name} has no keep-out of "
+               f"{settings['macro_halo']} um")
+
+    centres = []
+    for index, path in enumerate(sorted(copies)):
+        banks = sorted(copies[path])
+        if len(banks) != 2 or any(design["components"][bank]["place"] is None for bank in banks):
+            continue
+        bank_a, bank_b = banks
+        expect(design["components"][bank_a]["orient"] == "FN", f"copy {index} bank A {bank_a} is not mirrored (MY)")
+        expect(design["components"][bank_b]["orient"] == "N", f"copy {index} bank B {bank_b} is not R0")
+        channel = box(bank_b)[0] - box(bank_a)[2]
+        expect(abs(channel - number("bank_channel")) <= CHANNEL_TOLERANCE_UM,
+               f"copy {index} has a channel of {channel:.2f} um between its banks")
+        centres.append((box(bank_a)[0] + box(bank_b)[2]) / 2)
+    if len(centres) == 4 and len(stores) == 1 and design["components"][stores[0]]["place"]:
+        store = box(stores[0])
+        middle = (core_left + core_right) / 2
+        expect(centres == sorted(centres), "history copies are not in order from west to east")
+        expect(centres[1] < middle < centres[2], "copies 0 and 1 are not in the west wing, 2 and 3 in the east")
+        expect(centres[1] < store[0] and store[2] < centres[2] and (store[0] + store[2]) / 2 < middle,
+               "tap store is not at the west end of the centre")
+        expect(design["components"][stores[0]]["orient"] == "FN", "tap store pins do not face east")
+
+    # Keep-outs: no standard cell inside a macro's box and halo
+    keepouts = [(box(name), design["components"][name]["halo"] or [0, 0, 0, 0]) for name in macros
+                if design["components"][name]["place"]]
+    intruders = []
+    for name, component in design["components"].items():
+        if name in macros or component["place"] is None:
+            continue
+        width, height = sizes[component["master"]]
+        x, y = component["place"]
+        for (left, bottom, right, top), halo in keepouts:
+            if x < right + halo[2] and x + width > left - halo[0] and y < top + halo[3] and y + height > bottom - halo[1]:
+                intruders.append(name)
+                break
+    expect(not intruders, f"{len(intruders)} cells inside macro keep-outs, such as {intruders[:5]}")
+
+    # Pins on their edges; stream pins in the centre zone, the clock at the middle of the north edge
+    zone = (die_left + number("west_wing_end") * die_width, die_left + number("east_wing_start") * die_width)
+    sides = {"north": lambda x, y: abs(y - die_top) < 0.2, "south": lambda x, y: abs(y - die_bottom) < 0.2,
+             "west": lambda x, y: abs(x - die_left) < 0.2, "east": lambda x, y: abs(x - die_right) < 0.2}
+    for name, pin in design["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        if pin["place"] is None:
+            result.misses.append(f"pin {name} is not placed")
+            continue
+        x, y = pin["place"]
+        bare = re.sub(r"\[\d+\]$", "", name)
+        if bare in ("clk", "rst_n", "in_ready") or bare.startswith("in_"):
+            side, layer, central = "north", settings["pin_layer_north_south"], True
+        elif bare.startswith("out_"):
+            side, layer, central = "south", settings["pin_layer_north_south"], True
+        elif bare in ("scan_en", "scan_in"):
+            side, layer, central = "west", settings["pin_layer_east_west"], False
+        elif bare == "scan_out":
+            side, layer, central = "east", settings["pin_layer_east_west"], False
+        else:
+            result.misses.append(f"pin {name} has no side in the plan")
+            continue
+        expect(sides[side](x, y), f"pin {name} is not on the {side} edge ({x:.2f}, {y:.2f})")
+        expect(pin["layer"] == layer, f"pin {name} is on {pin['layer']}, not {layer}")
+        if central:
+            expect(zone[0] <= x <= zone[1], f"pin {name} is outside the centre of its edge")
+    clock = design["pins"].get("clk")
+    expect(clock and clock["place"] and abs(clock["place"][0] - (die_left + die_right) / 2) <= number("pin_pitch"),
+           "clk is not at the centre of the north edge")
+
+    # Scan chains from scan_in[k] to scan_out[k], through buffers, in bands from south to north
+    loads = defaultdict(list)
+    outputs = {}
+    ports = {}
+    for net, terminals in design["nets"].items():
+        for owner, pin in terminals:
+            if owner == "PIN":
+                ports[pin] = net
+            elif pin in ("QN", "Q", "Y"):
+                outputs[(owner, pin)] = net
+            else:
+                loads[net].append((owner, pin))
+    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    seen = set()
+    chain_rows = []
+    chains = int(number("scan_chains"))
+    for chain in range(chains):
+        start = ports.get(f"scan_in[{chain}]")
+        end = ports.get(f"scan_out[{chain}]")
+        if start is None or end is None:
+            result.misses.append(f"chain {chain} has no scan_in or scan_out net")
+            continue
+        net, flops, steps = start, [], 0
+        while net != end and steps <= len(scan_flops) + 1000:
+            steps += 1
+            stack, found = [net], []
+            while stack:
+                current = stack.pop()
+                if current == end:
+                    found.append(None)
+                for owner, pin in loads[current]:
+                    master = design["components"].get(owner, {}).get("master", "")
+                    if owner in scan_flops and pin == "SI":
+                        found.append(owner)
+                    elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
+                        stack.append(outputs.get((owner, "Y")))
+            if len(found) != 1:
+                result.misses.append(f"chain {chain} forks or breaks after {len(flops)} flops")
+                break
+            if found[0] is None:
+                break
+            flop = found[0]
+            if flop in seen:
+                result.misses.append(f"chain {chain} comes back to {flop}")
+                break
+            seen.add(flop)
+            flops.append(flop)
+            net = outputs.get((flop, "QN"))
+        if not flops:
+            result.misses.append(f"chain {chain} holds no flops")
+            continue
+        xs = [design["components"][flop]["place"][0] for flop in flops]
+        back = max((xs[i] - xs[i + 1] for i in range(len(xs) - 1)), default=0.0)
+        expect(back <= CHAIN_BACKSTEP_UM, f"chain {chain} steps {back:.1f} um back to the west")
+        chain_rows.append((chain, len(flops), statistics.median(design["components"][f]["place"][1] for f in flops)))
+    expect(len(seen) == len(scan_flops), f"{len(scan_flops) - len(seen)} scan flops are on no chain")
+    medians = [row[2] for row in sorted(chain_rows)]
+    expect(medians == sorted(medians), "chains are not in bands from south to north")
+    lengths = [row[1] for row in chain_rows]
+    expect(len(lengths) == chains and max(lengths) - min(lengths) <= 1, f"chain lengths differ: {lengths}")
+
+    # Routing and supply layers between M1 and M7
+    top = layer_rank(settings["max_routing_layer"])
+    expect(top is not None and top <= 7, f"routing reaches {settings['max_routing_layer']}")
+    expect(layer_rank(settings["min_routing_layer"]) >= 1, "routing starts below M1")
+    expect(layer_rank(settings["top_supply_layer"]) <= 7, f"supply straps reach {settings['top_supply_layer']}")
+    high = sorted(layer for layer in design["layers"] if (layer_rank(layer) or 99) > 7)
+    expect(not high, f"the layout uses layers above M7: {high}")
+
+    report = {"core_um": [round(core_width, 3), round(core_height, 3)], "starting_utilization": round(synthesized, 4),
+              "placed_utilization": round(placed, 4), "chains": [row[1] for row in sorted(chain_rows)]}
+    return result.misses, report
+
+
+def run(args, text):
+    settings = read_settings(args.settings)
+    lefs = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
+    sizes = read_lef_sizes(lefs[1:])
+    try:
+        outline = json.load(open(args.outline))
+    except (OSError, ValueError) as error:
+        raise Unreadable(f"{args.outline}: {error}")
+    return check(read_def(text), settings, outline, sizes)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--self-test", action="store_true",
+                        help="the placed design must pass, and a copy with a history bank turned by 90 degrees fail")
+    args = parser.parse_args()
+    try:
+        text = open(args.def_file).read()
+        misses, report = run(args, text)
+        if args.self_test:
+            master = re.escape(read_settings(args.settings)["history_master"])
+            turned, count = re.subn(rf"({master} \+ FIXED \( -?\d+ -?\d+ \) )FN", r"\1W", text, count=1)
+            if count != 1:
+                raise Unreadable("no mirrored history bank to turn")
+            bad, _ = run(args, turned)
+            print(f"placed design: {len(misses)} misses; turned bank: {len(bad)} misses")
+            for miss in bad:
+                print(f"  {miss}")
+            sys.exit(0 if not misses and any("turned" in miss for miss in bad) else 1)
+    except (Unreadable, OSError, KeyError, ValueError) as error:
+        print(f"check_floorplan: can't read the design: {error}")
+        sys.exit(2)
+    print(json.dumps(report))
+    for miss in misses:
+        print(f"MISS {miss}")
+    print(f"floorplan check: {'PASS' if not misses else f'FAIL ({len(misses)} misses)'}")
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
