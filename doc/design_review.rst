@@ -85,8 +85,8 @@ covers the row.
        odd bank in one cycle. Delays of 1 and 2 modulo 4 collide at every
        burst boundary.
      - serious
-     - Reads issue in S2 with priority, pairs wait in a two-entry write
-       buffer, and the bypass reads from it. The bank schedule is proved in
+     - Reads issue in S2 with priority, pairs wait in a write buffer, and the
+       bypass reads from it. The bank schedule is proved in
        the history schedule note.
      - the history unit bench (all 63 delays, random gaps, both burst
        orders), assertions in ``history_copy``, ``delays`` (2, 3, 5, 6, 63,
@@ -194,14 +194,18 @@ covers the row.
      - ``protocol`` (cuts after 3 and 5 symbols); the history unit bench
    * - R23
      - Change to the plan: the history write buffer holds one pair, not two.
-       A second waiting pair would appear if a pair could wait while the next
-       pair also found its bank read. The cases worked were every burst
-       boundary (previous delay and last position, new delay and start, each
-       modulo 4), gaps of 0 to 2 cycles, cut-off bursts and ring wrap.
+       A second entry would be needed if a cycle could end with two pairs
+       waiting. Worked cases: an exhaustive search of the schedule as stated
+       (every delay, start position, burst length, cut-off, gap and delay
+       change, 126,427 states) and about 10 million samples of the RTL against
+       a reference ring. The search found the specification's first wording
+       of the write rule wrong (a pair also waits when the waiting pair takes
+       the cycle's write, as at delay 5 followed by delay 2), and a wrong
+       reason in this row.
      - moderate
-     - No fault found. A pair can only wait in a slot that reads and
-       completes a pair on the same bank (odd position, delay of 1 modulo 4),
-       and the slot before always leaves nothing waiting on that bank, so the
-       buffer never needs a second entry (history schedule note).
+     - No functional fault. The wording of the write rule in the
+       specification and this row were corrected. The proof in the history
+       schedule note shows that every cycle ends with at most one pair
+       waiting.
      - the history unit bench and its ``no_dropped_pair`` and
        ``no_shared_bank`` assertions

@@ -339,7 +339,7 @@ position, whose half pair is never written. The next symbol is the next
 burst's first, at an even position, and replaces the half in the assembly
 register. The subcarrier's next burst starts at that same position, so the
 position is rewritten before any read can reach it, because reads trail by at
-least 2. A cut-off after ``2 mod 4`` symbols moves the subcarrier's later
+least 2. A cut-off after 2 or 3 symbols modulo 4 (the third being dropped) moves the subcarrier's later
 starts by two positions, which swaps the banks in the tables above but leaves
 the proof as it stands, since it holds for every start.
 

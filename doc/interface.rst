@@ -214,8 +214,8 @@ ignore writes.
      - DELAY0 to DELAY3
      - rw
      - 8, 16, 24, 32
-     - bits 6:0 echo delay in symbols. A write is clipped to 2 to 64, and
-       the clipped value is read back
+     - bits 6:0 echo delay in symbols. Bits 6:0 of a write, taken as
+       unsigned, are clipped to 2 to 64, and the clipped value is read back
    * - 0x08
      - RADIUS1
      - rw

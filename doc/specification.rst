@@ -309,11 +309,12 @@ bits 8:1 address the bank. A copy makes one write (a completed pair) and one
 read (two symbols) for every two symbols, plus one extra read at each burst
 start when the echo delay is odd: 33 accesses in 32 slots.
 
-Reads are issued in S2 and have priority. A completed pair is written in the
-S2 cycle of the symbol that completed it if its bank has no read, and
-otherwise waits in a one-pair write buffer until a cycle in which its bank has
-no read. The plan had two entries. The bank schedule proof shows that one
-pair never waits behind another, so the second entry could never be used. A sample whose pair is still in the buffer is taken from the buffer
+Reads are issued in S2 and have priority. A copy makes at most one write a
+cycle, never on the bank that the cycle reads, and a waiting pair goes first.
+A completed pair waits in a one-pair write buffer when its bank is read or
+when the waiting pair takes the cycle's write. The plan had two entries. The
+bank schedule proof shows that a cycle never ends with two pairs waiting, so
+the second entry could never be used. A sample whose pair is still in the buffer is taken from the buffer
 (the bypass). The bank schedule proof (doc/history_schedule.rst) shows that
 the schedule never drops a pair and never puts two accesses on a bank in one
 cycle, for every delay from 2 to 64, every gap pattern and both burst orders.
