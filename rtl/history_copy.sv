@@ -202,9 +202,9 @@ module history_copy (
   end
 
   // Schedule checks
-  no_shared_bank : assert property (@(posedge clk) disable iff (!rst_n) (read_on & write_on) == 2'b00);
-  no_dropped_pair : assert property (@(posedge clk) disable iff (!rst_n)
+  no_shared_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read_on & write_on) == 2'b00);
+  no_dropped_pair : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(hold_pair && waiting_valid && !write_waiting));
-  bypass_spacing : assert property (@(posedge clk) disable iff (!rst_n) !(bypass_hit && s2_valid && s2_bypass));
+  bypass_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bypass_hit && s2_valid && s2_bypass));
 
 endmodule

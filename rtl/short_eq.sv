@@ -101,10 +101,10 @@ module short_eq #(
     end
 
     // the restored line meets exactly the first symbol of its burst
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       switch_next |=> s6_valid && s6_first && s6_set == restored_set);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       s6_valid && s6_first |-> $past(switch_next));
   end else begin : g_no_line
     assign save_valid = 1'b0;

@@ -75,7 +75,7 @@ module stream_out #(
   end
 
   // a readback slot carries no symbol
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s8_readback |-> !s8_valid);
 
 endmodule

@@ -264,7 +264,7 @@ module tap_sequencer #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       save_valid |-> live[save_set]);
   end else begin : g_no_saved
     assign restore_valid = 1'b0;
@@ -273,20 +273,20 @@ module tap_sequencer #(
   end
 
   // ordering invariants of the store port and the tap sets
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     burst_load |-> !holding[burst_set] && !read_busy);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     burst_load |-> !(holding[0] && set_subcarrier[0] == burst_subcarrier)
                 && !(holding[1] && set_subcarrier[1] == burst_subcarrier));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_now |-> !read_now);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     drain_valid |-> live[drain_set] && !waiting[drain_set] && !(write_active && write_set == drain_set));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_error_valid |-> live[update_error_set]);
 
 endmodule

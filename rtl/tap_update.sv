@@ -246,11 +246,11 @@ module tap_update #(
   end
 
   // a set that takes updates is never being loaded
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s13_valid && (load_init || load_word_valid) |-> load_set != s13_set);
 
   // the set predicted for S7 is the one that the symbol's error comes back with, six cycles later
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_error_valid |-> update_error_set == $past(active_set, 6));
 
   function automatic logic signed [15:0] saturate_16(input logic signed [16:0] value);
