@@ -25,7 +25,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/reports/stage_times.txt
 endef
 
-.PHONY: synth floorplan pdn scan-swap global-place scan-stitch place picture check-floorplan \
+.PHONY: doc-picture synth floorplan pdn scan-swap global-place scan-stitch place picture check-floorplan \
         check-floorplan-selftest equivalence signoff-early synth-counts clean
 
 synth: $(FLOW_DIR)/synth.v
@@ -98,3 +98,7 @@ synth-counts:
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# The README's picture: the layout picture reduced to 1400 pixels and 64 colours
+doc-picture: $(FLOW_DIR)/placed.png
+	convert $< -resize 1400x -colors 64 doc/images/placed.png

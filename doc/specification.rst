@@ -406,6 +406,70 @@ bits, the tap sets, the correlators, the configuration registers and each
 macro. Each macro's clock goes through its own gate, enabled only in cycles
 with an access, and its enables are held low while ``scan_en`` is high.
 
+Sizes and floorplan
+-------------------
+
+**Front end.** The tap load reads ``2 x TAPS_PER_ARM`` words from S1, one a
+cycle, and the last word is registered one cycle after its read, so the set
+is complete ``2 x TAPS_PER_ARM + 2`` cycles after S1. The first symbol must
+not reach S7 before that, which gives ``F = max(6, 2 x TAPS_PER_ARM + 2)``.
+The history needs S2 to S4 and the echo path S5 and S6, so six stages is the
+least with any parameter.
+
+**Loop.** S7 to S14 is eight registers, so an error reaches the taps 8 cycles
+after its symbol's multiply. The requirement allows 10, and the two cycles
+left are kept for timing fixes.
+
+**Size.** ``TAPS_PER_ARM`` sets the size. Synthesis of the whole RTL gave
+the cell counts in run r01 (runs/), and 2 taps per arm (49,746 cells) is
+nearest the planned 50,000.
+
+**Outline.** Synthesis at 2 taps per arm gave 7,450.2 um2 of standard
+cells (run r01), and the nine macros take 5,979.1 um2 (eight banks of
+16.72 x 42.00 um and the tap store of 16.72 x 21.60 um). At the starting
+utilization of 53% the core needs 25,345 um2. At 5:1 in whole rows of
+0.27 um and sites of 0.054 um this is a core of 355.48 x 71.28 um, and with a
+margin of 1.08 um on each side a die of 357.64 x 73.44 um, or 26,265 um2.
+The floorplan script computes the outline from the synthesized netlist, so
+these figures follow the RTL until it is frozen.
+The history banks are 42 um tall, so they fill one row of macros along the
+north edge and leave a band of about 29 um of logic under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - x from the west edge
+     - contents
+   * - west wing
+     - 0 to about 100 um
+     - history copies 0 and 1, their ``echo_tap`` logic under them
+   * - centre
+     - about 100 to 255 um
+     - input registers and configuration (north), tap store, ``echo_gain``,
+       ``echo_sum``, ``short_eq``, ``rde_error``, ``tap_update``, output
+       registers (south)
+   * - east wing
+     - about 255 um to the east edge
+     - history copies 2 and 3, their ``echo_tap`` logic under them
+
+Each copy is a facing pair along the north edge: bank A mirrored (MY, pins on
+its east edge), a logic channel of 12 um, and bank B unmirrored (R0, pins on
+its west edge). No macro is turned by 90 degrees, because their pins are on
+M4. Every macro has a keep-out of 2 um. Two pairs with their keep-outs end at
+99.96 um. The plan's west wing ends at 29% of the core (103.8 um), which would
+leave a strip of rows only 3.8 um wide beside copy 1, too narrow for tap
+cells, so the tap store sits against copy 1's keep-out instead, mirrored with
+its pins facing east, at the west end of the centre. The input pins take the centre of the north
+edge and the output pins the centre of the south edge, so the symbol path runs
+straight down the middle. The error is registered at the centre and fanned out
+to the wings for the correlators, which are not in the 8-cycle loop.
+
+**Power grid.** The grid uses the M1 and M2 rails, M5 straps over logic and
+over the macros (whose supplies are on M4), M6 straps, and M7 straps that are
+the block's supply pins. Signals route on M1 to M7, and M8 and M9 are left to
+the chip.
+
 Vt plan
 -------
 

@@ -16,4 +16,4 @@ gui::set_display_controls "Nets/Ground" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
-save_image -area $area -resolution 0.12 $::env(FLOW_IMAGE)
+save_image -area $area -resolution 0.16 $::env(FLOW_IMAGE)

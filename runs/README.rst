@@ -1,0 +1,31 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at SS with 5% OCV
+and 30 ps of uncertainty, hold figures at FF with 8 ps. Figures before the
+clock tree use ideal clocks and are estimates on every path that touches an
+SRAM, whose views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 1392282
+     - detailed placement
+     - 0 (worst slack +2.1)
+     - 0
+     - -5.9 (SRAM address, unrepaired)
+     - not routed
+     - not routed
+     - 14,424 placed (core 25,338)
+     - r01_first_placement.rst
