@@ -44,6 +44,7 @@ class Stream:
         self.words = []
         self.reset_left = 0
         self.marks = {}
+        self.model = BalasReqModel(TAPS_PER_ARM)
 
     def add(self, valid=0, config=0, start=0, subcarrier=0, data=0):
         rst_n = 0 if self.reset_left else 1
@@ -57,6 +58,12 @@ class Stream:
 
     def mark(self, name):
         self.marks[name] = self.cycle
+
+    def stored(self, subcarrier):
+        """Positions that the subcarrier's history holds after the words so far."""
+        for word in self.words[self.model.cycle:]:
+            self.model.step(*word)
+        return len(self.model.history[subcarrier])
 
     def reset(self, length=4):
         """Holds rst_n low for the next cycles, whatever the stream drives."""
@@ -324,6 +331,17 @@ def case_delays(rng):
         if b == 20:
             after = {15: lambda st: st.idle(5)}
         stream.burst(s, channel, after=after)
+
+    # delay 2 straight after a delay of 1 modulo 4, both bursts at position 0 modulo 4
+    # The first burst's last pair is still waiting when the second starts, so every even symbol of the
+    # second burst reads its own newest pair from the write buffer. The delays are written inside the
+    # first burst, since a packet in between would drain the buffer.
+    write_tail_gains(stream, [(6000, -2500), (-4500, 3500), (3500, 5000), (-5500, -3000)])
+    for first, second, before in ((2, 3, (5, 9, 13, 61)), (5, 6, (61, 5, 9, 13)), (0, 1, (9, 13, 61, 5))):
+        write_delays(stream, before)
+        stream.burst(first, channel, after={12: lambda st: write_delays(st, (2, 2, 2, 2))})
+        stream.burst(second, channel)
+    stream.read_all([DELAY, DELAY + 1, DELAY + 2, DELAY + 3])
 
     stream.idle(4)
     stream.read_all(USED_ADDRESSES + [STATUS])
@@ -708,6 +726,31 @@ def case_protocol(rng):
     stream.burst(0, channel, after={4: lambda st: st.add(1, 1, 1, 5, (1 << 31) | (STATUS << 24))})
     stream.read(STATUS)
     clean([1, 2, 3, 4, 5, 6, 7, 0])
+
+    # odd cut-offs in the upper half of a 64-position block of the ring
+    # A burst that starts 32 to 62 positions into a block and is cut after an odd count gives its last
+    # symbol back at a position with bit 5 set, and the subcarrier's next burst reads echoes from both
+    # sides of the cut. A burst that starts in the lower half runs full, which takes the next one up.
+    write_tail_gains(stream, [(5000, -2000), (-3000, 4000), (2500, 2000), (-2000, -2500)])
+    order = [1, 2, 3, 4, 5, 6, 7, 0]
+    counts = iter(range(1, 32, 2))
+    cut = set()
+    b = 0
+    while len(cut) < len(order):
+        s = order[b % 8]
+        following = order[(b + 1) % 8]
+        start = stream.stored(s) % 64
+        if s in cut or start < 32:
+            stream.burst(s, channel)
+        else:
+            count = min(next(counts), 63 - start)
+            stream.burst(s, channel, count=count)
+            stream.symbol(following, channel.next(following))
+            stream.idle(31 - count)
+            cut.add(s)
+        b += 1
+    status_check()
+    clean(order[b % 8:] + order[:b % 8])
     stream.read_all(USED_ADDRESSES)
     return stream
 
@@ -727,6 +770,19 @@ def case_saturation(rng):
     write_delays(stream, (2, 3, 5, 64))
     channel = Channel(rng)
     for s in (1, 2, 1, 3, 1):
+        stream.burst(s, channel)
+    stream.read_all(USED_ADDRESSES)
+
+    # rotated gains one below a rounding step
+    # The real part of G x phi + 2^16 ends 1 below a multiple of 2^17, and G x phi - G_Q (the sum that
+    # the hardware forms first) has its low 8 bits clear, so any extra low bit moves r up by one.
+    write_tail_gains(stream, [(0, 0), (0, 0), (7126, 2303), (0, 0)])
+    stream.write(PHASOR + 4 * 2 + 2, phasor_word((117, 49)))
+    stream.write(PHASOR + 4 * 3 + 2, phasor_word((-117, -49)))
+    for s in (2, 1, 2):
+        stream.burst(s, channel)
+    write_tail_gain(stream, 2, (-4720, 767))
+    for s in (3, 1, 3):
         stream.burst(s, channel)
     stream.read_all(USED_ADDRESSES)
 
@@ -861,6 +917,15 @@ def case_restart(rng):
     stream.burst(5, channel, after={3: lambda st: st.write(RESTART, 1 << 6)})
     stream.burst(6, channel, after={0: lambda st: st.write(RESTART, 1 << 6)})
     rounds(2, 7)
+
+    # restart of the subcarrier whose burst just ended, 10 to 16 cycles after its last symbol, in both tap sets
+    # One of these cycles finds the departing set drained and waiting for its write-back, which has not begun.
+    for b in range(7, 7 + 14):
+        s = b % 8
+        stream.burst(s, channel)
+        stream.idle(10 + (b - 7) // 2)
+        stream.write(RESTART, 1 << s)
+    rounds(1, 7 + 14)
     return stream
 
 
