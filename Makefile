@@ -1,4 +1,4 @@
-# Balas-REQ: the flow from RTL to a placed, scan-stitched and repaired design, and its checks
+# Balas-REQ: the flow from RTL to a routed design and its GDS, and its checks
 
 FLOW_DIR      ?= build/flow
 TAPS_PER_ARM  ?= 2
@@ -7,6 +7,7 @@ FLOW_RTL      ?= $(shell python3 -c 'import json; print(*json.load(open("design.
 FLOW_SDC      := constraints/func.sdc constraints/shift.sdc
 FLOW_SCRIPTS  := flow/settings.tcl flow/common.tcl
 FLOW_LIBS     := $(shell printf 'source flow/settings.tcl\nputs [concat $$slow_libs $$macro_libs]\n' | tclsh)
+GDS_INPUTS    := $(shell printf 'source flow/settings.tcl\nputs "--tech $$klayout_tech --lef $$tech_lef [concat $$cell_lefs $$macro_lefs] --gds $$cell_gds --black-box $$black_box_cells"\n' | tclsh)
 
 include tools/*.mk
 
@@ -26,7 +27,8 @@ define run_stage
 endef
 
 .PHONY: doc-picture synth floorplan pdn scan-swap global-place scan-stitch place picture check-floorplan \
-        check-floorplan-selftest equivalence signoff-early synth-counts clean
+        check-floorplan-selftest equivalence signoff-early synth-counts clean \
+        cts global-route route final clock-report clock-report-selftest
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -36,6 +38,10 @@ global-place: $(FLOW_DIR)/place.odb
 scan-stitch: $(FLOW_DIR)/scan_stitch.odb
 place: $(FLOW_DIR)/detail_place.odb
 picture: $(FLOW_DIR)/placed.png
+cts: $(FLOW_DIR)/cts_repair.odb
+global-route: $(FLOW_DIR)/global_route.odb
+route: $(FLOW_DIR)/detail_route.odb
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # Synthesis
 $(FLOW_DIR)/synth.v: $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC) flow/settings.tcl
@@ -70,6 +76,51 @@ $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/detail_place.odb
 # Layout picture
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	$(call run_stage,picture,FLOW_DEF=$(FLOW_DIR)/placed.def FLOW_IMAGE=$(abspath $@) $(DRAW_RUN) flow/picture.tcl)
+
+# Clock tree, and repair behind it with the port budgets counted from the tree
+$(FLOW_DIR)/cts.odb: flow/cts.tcl $(FLOW_DIR)/detail_place.odb $(FLOW_SCRIPTS) $(LAYOUT_HOOK)
+	$(call run_stage,cts,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) flow/cts.tcl)
+
+$(FLOW_DIR)/cts_repair.odb: flow/cts_repair.tcl $(FLOW_DIR)/cts.odb
+	$(call run_stage,cts_repair,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) flow/cts_repair.tcl)
+	@cat $(FLOW_DIR)/reports/cts_timing.txt $(FLOW_DIR)/reports/cts_repair_timing.txt
+
+# Routing, on the fixed thread count of tools/flow.mk
+$(FLOW_DIR)/global_route.odb: flow/global_route.tcl $(FLOW_DIR)/cts_repair.odb
+	$(call run_stage,global_route,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_ROUTE_RUN) flow/global_route.tcl)
+	@cat $(FLOW_DIR)/reports/global_route_overflow.txt $(FLOW_DIR)/reports/global_route_timing.txt
+
+$(FLOW_DIR)/detail_route.odb: flow/detail_route.tcl $(FLOW_DIR)/global_route.odb
+	$(call run_stage,detail_route,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_ROUTE_RUN) flow/detail_route.tcl)
+	@cat $(FLOW_DIR)/reports/route_drc.txt
+
+# Results for sign-off: database, DEF, netlist and parasitics, with timing on extracted wires
+$(FLOW_DIR)/final.odb: flow/final.tcl $(FLOW_DIR)/detail_route.odb
+	$(call run_stage,final,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_ROUTE_RUN) flow/final.tcl)
+	@cat $(FLOW_DIR)/reports/final_drc.txt $(FLOW_DIR)/reports/final_timing.txt
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+
+# The DEF has no recipe of its own, so these follow the database that it comes with.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	$(call run_stage,gds,$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def $(GDS_INPUTS) --out $@)
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	$(call run_stage,final_picture,FLOW_DEF=$(FLOW_DIR)/final.def FLOW_IMAGE=$(abspath $@) $(DRAW_RUN) flow/picture.tcl)
+
+# Own clock figures of the routed tree, and the check that a design without a tree fails them
+clock-report: $(FLOW_DIR)/final.odb
+	CLOCK_STAGE=final FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
+	  > $(FLOW_DIR)/logs/clock_report.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/clock_report.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/clock_final.txt
+
+clock-report-selftest: $(FLOW_DIR)/detail_place.odb
+	@if CLOCK_STAGE=detail_place FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
+	  > $(FLOW_DIR)/logs/clock_report_selftest.log 2>&1; then \
+	  echo "the clock report passed a design without a clock tree"; exit 1; \
+	fi
+	@grep -q "has no clock tree" $(FLOW_DIR)/logs/clock_report_selftest.log
+	@echo "the clock report rejects a design without a clock tree"
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_DIR)/detail_place.odb

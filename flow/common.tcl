@@ -32,8 +32,26 @@ proc read_constraints {} {
   # paths too. Sign-off holds it by case analysis in each mode.
   unset_case_analysis [get_ports scan_en]
 
-  source $::rc_script
+  set_wire_values
   set_dont_use $::dont_use_cells
+  if {[tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Wire values for estimates. The platform prices clock wires at 51 ohm/um, and the tree is routed
+# on M5 and above, which have under 20. A hook of the layout tool, named by FLOW_HOOK, may refine
+# the estimates further.
+proc set_wire_values {} {
+  source $::rc_script
+  set_wire_rc -clock -layer $::clock_wire_layer
+  if {[info exists ::env(FLOW_HOOK)]} {
+    source $::env(FLOW_HOOK)
+  }
+}
+
+proc tree_built {} {
+  expr {[info exists ::clock_tree_built] && $::clock_tree_built}
 }
 
 # An SDC whose patterns or exceptions match nothing stops the stage
@@ -51,9 +69,15 @@ proc set_layers {} {
     -clock $::min_clock_layer-$::max_routing_layer
 }
 
+# Behind the tree the port budgets count from the registers' mean clock arrival, so wires are
+# estimated before the constraints are read.
 proc open_stage {name} {
   read_libraries
   read_db $::build_dir/$name.odb
+  if {[tree_built]} {
+    set_wire_values
+    estimate_parasitics -placement
+  }
   read_constraints
   set_layers
 }
@@ -201,5 +225,96 @@ proc check_supplies {} {
   }
   foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $::report_dir/grid_$net.rpt
+  }
+}
+
+# Zone of an instance by its centre: west wing, centre or east wing
+proc zone_of {inst} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  set fraction [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / double([$core xMax] - [$core xMin])}]
+  if {$fraction < $::west_wing_end} {
+    return west
+  } elseif {$fraction > $::east_wing_start} {
+    return east
+  }
+  return centre
+}
+
+# Clock gates in front of the SRAM clock pins
+proc sram_clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend gates $inst
+        break
+      }
+    }
+  }
+  return $gates
+}
+
+# Rising clock arrival at a pin, midway between early and late, in ps; empty if none reaches it
+proc clock_arrival {pin scene {clock clk}} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Register clock pins below a clock net, through buffers, inverters and clock gates
+proc tree_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {[regexp {^(BUF|INV|ICG)} $name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[tree_registers [$output getNet]]
+        }
+      }
+    } elseif {[$master isSequential]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $found
+}
+
+# Setup at the slow corner and hold at the fast one, with the worst paths and limits
+proc report_stage_timing {stage} {
+  set lines [list \
+    "setup WNS at SS (ps)" [format %.1f [expr {min(0, [worst_slack -max -scene slow])}]] \
+    "setup TNS at SS (ps)" [format %.1f [total_negative_slack -max -scene slow]] \
+    "setup worst slack at SS (ps)" [format %.1f [worst_slack -max -scene slow]] \
+    "setup worst slack at FF (ps)" [format %.1f [worst_slack -max -scene fast]] \
+    "hold worst slack at FF (ps)" [format %.1f [worst_slack -min -scene fast]] \
+    "hold TNS at FF (ps)" [format %.1f [total_negative_slack -min -scene fast]] \
+    "hold worst slack at SS (ps)" [format %.1f [worst_slack -min -scene slow]]]
+  set file [open $::report_dir/${stage}_timing.txt w]
+  foreach {label value} $lines {
+    puts $file "$label: $value"
+    puts "$label: $value"
+  }
+  close $file
+  report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} > $::report_dir/${stage}_setup_paths.txt
+  report_checks -path_delay min -scenes fast -group_path_count 20 > $::report_dir/${stage}_hold_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${stage}_limits.txt
+  report_design_area > $::report_dir/${stage}_area.txt
+  if {[tree_built]} {
+    file delete $::report_dir/${stage}_clock.txt
+    foreach scene {slow fast} {
+      report_clock_skew -scenes $scene >> $::report_dir/${stage}_clock.txt
+      report_clock_latency -scenes $scene >> $::report_dir/${stage}_clock.txt
+    }
   }
 }

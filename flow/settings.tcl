@@ -81,3 +81,53 @@ set scan_chains 8
 set place_density 0.62
 set setup_margin 0
 set max_utilization 80
+
+# Clock tree: LVT buffers, a driver for each zone off the trunk, balanced by delay buffers and
+# then by the driver's size
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_zone_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_zone_tolerance 10.0
+set clock_zone_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+
+# M6 and M7 allow only the widths of their width table (0.032 um, then 0.16 um), and the router
+# draws a wider rule there at the least width, so the trunk's rule doubles the width on M4 and M5
+# and the spacing on M4 to M7.
+set clock_trunk_width {M4:M5 *2}
+set clock_trunk_spacing {M4:M7 *2}
+
+# SRAM clocks: a branch buffer per zone, a buffer at each pin, and a lead on the register mean
+set sram_branch_buffer BUFx8_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_lead 50.0
+set sram_clock_tolerance 9.0
+
+# Own clock figures, at the slow corner
+set clock_max_insertion 400.0
+set clock_max_zone_skew 30.0
+set sram_lead_tolerance 15.0
+
+# Repair behind the tree, with margins for the wires still to come
+set tree_setup_margin 10
+set tree_hold_margin 5
+
+# Global route
+set route_setup_margin 5
+set route_hold_margin 3
+
+# Fill and detailed route: decaps and fillers in every threshold flavour, since a gap takes the
+# implant of its neighbours, and a fixed seed
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_seed 1
+
+# GDS: the platform's layer map and cell layouts; the SRAM models have none and stay black boxes
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set black_box_cells fakeram*

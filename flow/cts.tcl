@@ -1,0 +1,215 @@
+# Clock tree: a trunk from the north pin, a tree for each zone, and the SRAM clocks fed early
+
+source flow/common.tcl
+open_stage detail_place
+set block [ord::get_db_block]
+set period [get_property [get_clocks clk] period]
+
+# The SRAM clock gates leave the clock net, so that the zone trees don't balance them with the
+# registers. They come back on a branch of their own once the trees stand.
+set sram_gates [sram_clock_gates]
+set sram_pins [dict create]
+foreach gate $sram_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict set sram_pins $gate "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  [$gate findITerm CLK] disconnect
+}
+puts "SRAM clock gates taken off the clock: [llength $sram_gates]"
+
+proc centre_of {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [microns [expr {$x / [llength $insts]}]] [microns [expr {$y / [llength $insts]}]]
+}
+
+proc pin_name {iterm} {
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+
+# Clock sinks by zone: clock gates and the few free-running registers
+set clock_net [[$block findBTerm clk] getNet]
+set zone_sinks [dict create west {} centre {} east {}]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  dict lappend zone_sinks [zone_of [$iterm getInst]] $iterm
+}
+
+# Root at the middle of the strip below the clock pin, driving the trunk east and west
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set root_location [list [microns [expr {([$die xMin] + [$die xMax]) / 2}]] [microns [expr {([$core yMin] + [$core yMax]) / 2}]]]
+set root [insert_buffer -net clk -buffer_cell $clock_root_buffer -location $root_location \
+  -buffer_name clock_root -net_name clock_trunk]
+set trunk_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $root]/Y]]]
+
+# A driver at the centre of each zone's sinks, on the trunk
+set zone_drivers [dict create]
+dict for {zone iterms} $zone_sinks {
+  set location [centre_of [lmap iterm $iterms { $iterm getInst }]]
+  set driver [insert_buffer -load_pins [lmap iterm $iterms { pin_name $iterm }] -buffer_cell $clock_zone_buffer \
+    -location $location -buffer_name clock_$zone -net_name clock_$zone]
+  dict set zone_drivers $zone [$block findInst [get_full_name $driver]]
+  puts [format "Zone %s: %d sinks, driver at %.1f %.1f um" $zone [llength $iterms] {*}$location]
+}
+
+# Each zone's tree is built as a clock of its own, so that the builder balances its gated and
+# free branches without reaching back into the trunk. The zone clocks go once the trees stand.
+dict for {zone driver} $zone_drivers {
+  create_clock -name clock_$zone -period $period [get_pins [$driver getName]/Y]
+}
+set_cts_config -skip_nets [list clk $trunk_net]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+foreach zone [dict keys $zone_drivers] {
+  delete_clock [get_clocks clock_$zone]
+}
+set_propagated_clock [get_clocks clk]
+
+# SRAM clock branch: in each zone one buffer off the trunk, ahead of the zone driver, feeds the
+# zone's SRAM gates. An ICGx1 alone takes over 180 ps to drive the 25 fF of an SRAM clock pin at
+# the slow corner, so each gate drives its pin through a buffer of its own.
+dict for {zone driver} $zone_drivers {
+  set gates [lmap gate $sram_gates { if {[zone_of $gate] eq $zone} { set gate } else continue }]
+  if {![llength $gates]} continue
+  set trunk [[$driver findITerm A] getNet]
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $trunk
+  }
+  insert_buffer -load_pins [lmap gate $gates { string cat [$gate getName] /CLK }] \
+    -buffer_cell $sram_branch_buffer -location [centre_of $gates] -buffer_name clock_sram_$zone -net_name clock_sram_$zone
+}
+foreach gate $sram_gates {
+  set box [$gate getBBox]
+  insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $sram_clock_buffer \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name clock_sram_pin -net_name clock_sram_pin
+}
+detailed_placement
+
+# Trunk from the pin to the zone drivers, under a wide rule
+proc trunk_nets {net zone_drivers} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {$inst in [dict values $zone_drivers] || [regexp {^clock_sram} [$inst getName]]} continue
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend found {*}[trunk_nets [[$inst findITerm Y] getNet] $zone_drivers]
+    }
+  }
+  return $found
+}
+
+create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
+set trunk [trunk_nets $clock_net $zone_drivers]
+foreach net $trunk {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "Trunk nets: [lmap net $trunk { $net getName }]"
+
+# The trunk's delay depends on its route far more than a placement estimate shows, so the tree is
+# balanced on global routes.
+proc route_estimates {} {
+  global_route
+  estimate_parasitics -global_routing
+}
+route_estimates
+
+# Mean arrival at the slow corner of the registers below a zone driver
+proc zone_mean {driver} {
+  set times {}
+  foreach pin [tree_registers [[$driver findITerm Y] getNet]] {
+    set time [clock_arrival $pin slow]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc zone_means {zone_drivers} {
+  dict map {zone driver} $zone_drivers { zone_mean $driver }
+}
+
+# Zones balanced to the latest one with small buffers in front of the earlier zone drivers
+set added 0
+while 1 {
+  set means [zone_means $zone_drivers]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "Zone means at SS (ps): $means"
+  set early {}
+  dict for {zone mean} $means {
+    if {$latest - $mean > $clock_zone_tolerance} {
+      lappend early $zone
+    }
+  }
+  if {![llength $early] || $added >= 12} break
+  foreach zone $early {
+    set driver [dict get $zone_drivers $zone]
+    set box [$driver getBBox]
+    insert_buffer -load_pins [list [$driver getName]/A] -buffer_cell $clock_delay_buffer \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name clock_${zone}_delay -net_name clock_${zone}_delay
+    incr added
+  }
+  route_estimates
+}
+puts "Zone balance buffers: $added"
+
+# The rest is evened out by the size of each zone driver, which drives only its tree's root
+set means [zone_means $zone_drivers]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+dict for {zone driver} $zone_drivers {
+  set best [list [[$driver getMaster] getName] [dict get $means $zone]]
+  foreach size $clock_zone_sizes {
+    $driver swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -global_routing
+    set mean [zone_mean $driver]
+    if {abs($mean - $latest) < abs([lindex $best 1] - $latest)} {
+      set best [list $size $mean]
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  puts [format "Zone %s driver %s, mean %.1f ps" $zone {*}$best]
+}
+route_estimates
+
+# Each SRAM clock pin leads the register mean by sram_clock_lead at the slow corner, made up by
+# small buffers in front of its gate.
+set times [lmap pin [tree_registers $clock_net] { clock_arrival $pin slow }]
+set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set sram_target [expr {$register_mean - $sram_clock_lead}]
+puts [format "Register mean at SS %.1f ps, SRAM clock target %.1f ps" $register_mean $sram_target]
+foreach gate $sram_gates {
+  set macro_pin [dict get $sram_pins $gate]
+  set arrival [clock_arrival $macro_pin slow]
+  set box [$gate getBBox]
+  for {set count 0} {$count < 8 && $sram_target - $arrival > $sram_clock_tolerance} {incr count} {
+    insert_buffer -load_pins [list [$gate getName]/CLK] -buffer_cell $clock_delay_buffer \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name clock_sram_delay -net_name clock_sram_delay
+    route_estimates
+    set arrival [clock_arrival $macro_pin slow]
+  }
+  puts [format "%s: %.1f ps, %.1f ps ahead of the register mean" $macro_pin $arrival [expr {$register_mean - $arrival}]]
+}
+
+# Repairs leave the hand-made part of the tree as it is
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+detailed_placement
+connect_supplies
+route_estimates
+puts "Zone means at SS (ps): [zone_means $zone_drivers]"
+save_stage cts
