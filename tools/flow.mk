@@ -19,6 +19,13 @@ SYNTH_SUMMARY = sed -n 's/.*\[FLOW-040\] //p'
 # Layout by laypnr, which runs the OpenROAD scripts in flow/
 LAYOUT_RUN = laypnr -threads $(FLOW_THREADS) -exit
 
+# Stages behind the clock tree take laypnr's hook, whose estimates follow the extraction rules.
+# Routing runs on a fixed count of 8 threads, so that its runs repeat exactly.
+LAYOUT_HOOK := tools/layout_hook.tcl
+ROUTE_THREADS := 8
+LAYOUT_TREE_RUN = FLOW_HOOK=$(LAYOUT_HOOK) laypnr -threads $(FLOW_THREADS) -exit
+LAYOUT_ROUTE_RUN = FLOW_HOOK=$(LAYOUT_HOOK) laypnr -threads $(ROUTE_THREADS) -exit
+
 # Pictures by OpenROAD from the DEF, since laypnr draws none and its .odb is its own
 DRAW_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(FLOW_THREADS) -exit
 
