@@ -430,8 +430,8 @@ cells (run r01), and the nine macros take 5,979.1 um2 (eight banks of
 utilization of 53% the core needs 25,345 um2. At 5:1 in whole rows of
 0.27 um and sites of 0.054 um this is a core of 355.48 x 71.28 um, and with a
 margin of 1.08 um on each side a die of 357.64 x 73.44 um, or 26,265 um2.
-The floorplan script computes the outline from the synthesized netlist, so
-these figures follow the RTL until it is frozen.
+The RTL is frozen (see RTL freeze below), and the floorplan keeps this
+outline from now on: 264 rows of 6,583 sites. The die area is 26,265 um2.
 The history banks are 42 um tall, so they fill one row of macros along the
 north edge and leave a band of about 29 um of logic under them.
 
@@ -469,6 +469,15 @@ to the wings for the correlators, which are not in the 8-cycle loop.
 over the macros (whose supplies are on M4), M6 straps, and M7 straps that are
 the block's supply pins. Signals route on M1 to M7, and M8 and M9 are left to
 the chip.
+
+RTL freeze
+----------
+
+The RTL was frozen once the first full pass (synthesis to a routed GDS) had
+run on it with no change called for, and with every bench run passing,
+coverage at 100% of lines and branches and 28 of 30 mutants caught. The
+outline above is fixed with it. After the freeze an RTL change needs a reason
+from a report, a review or a failing test, and its run record says which.
 
 Vt plan
 -------

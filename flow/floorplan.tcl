@@ -23,16 +23,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at the starting utilization, 5:1, in whole rows and sites
+# Core in whole rows and sites. Before RTL freeze it follows the starting utilization at 5:1; since
+# the freeze it is the outline that this rule gave then.
 foreach lib [[ord::get_db] getLibs] {
   set row_site [$lib findSite $site]
   if {$row_site ne "NULL"} break
 }
 set site_width [microns [$row_site getWidth]]
 set row_height [microns [$row_site getHeight]]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_target / $aspect_ratio) / $row_height))}]
-set sites [expr {int(ceil($core_target / ($rows * $row_height) / $site_width))}]
+if {[info exists frozen_rows]} {
+  set rows $frozen_rows
+  set sites $frozen_sites
+} else {
+  set core_target [expr {($cell_area + $macro_area) / $utilization}]
+  set rows [expr {int(ceil(sqrt($core_target / $aspect_ratio) / $row_height))}]
+  set sites [expr {int(ceil($core_target / ($rows * $row_height) / $site_width))}]
+}
+puts [format "Starting utilization: %.1f%%" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($rows * $row_height * $sites * $site_width)}]]
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks

@@ -45,6 +45,10 @@ set thread_count 4
 # Floorplan
 set utilization 0.53
 set aspect_ratio 5.0
+
+# Outline frozen with the RTL: the core of 355.48 x 71.28 um that 53% gave at the freeze
+set frozen_rows 264
+set frozen_sites 6583
 set core_margin 1.08
 set history_master fakeram_256x64
 set tap_store_master fakeram7_128x64
