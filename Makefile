@@ -153,3 +153,27 @@ clean:
 # The README's picture: the layout picture reduced to 1400 pixels and 64 colours
 doc-picture: $(FLOW_DIR)/placed.png
 	convert $< -resize 1400x -colors 64 doc/images/placed.png
+
+# The whole sign-off from a clean checkout: the routed design and its GDS, the sign-off command,
+# then the project's own checks on the final netlist and DEF. Every step runs, and the target
+# fails if any of them failed.
+.PHONY: signoff
+signoff: final clock-report
+	@failed=0; \
+	signoff run signoff/balas_req.toml || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan || failed=1; \
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(FLOW_DIR)/final.v || failed=1; \
+	$(MAKE) --no-print-directory xprop || failed=1; \
+	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(FLOW_DIR)/final.v || failed=1; \
+	$(MAKE) --no-print-directory vt-mix DEF=$(FLOW_DIR)/final.def || failed=1; \
+	$(MAKE) --no-print-directory leakage NETLIST=$(FLOW_DIR)/final.v || failed=1; \
+	exit $$failed
+
+# Feed points for the IR analysis, where the chip's M8 straps (21.6 um a net, VDD from 5.4 um)
+# cross the block's M7 supply pins. The output is committed and regenerated when the pins move.
+.PHONY: feed-points
+feed-points: $(FLOW_DIR)/final.odb
+	python3 scripts/feed_points.py --def $(FLOW_DIR)/final.def --pitch 21.6 --offset 5.4 \
+	  --output $(FLOW_DIR)/feed_points.toml
+	{ head -n 1 $(FLOW_DIR)/feed_points.toml; echo "[power]"; tail -n +2 $(FLOW_DIR)/feed_points.toml; } \
+	  > signoff/power_sources.toml

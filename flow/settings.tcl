@@ -63,12 +63,7 @@ set pin_layer_north_south M5
 set pin_layer_east_west M4
 set pin_pitch 0.96
 
-# Power grid
-set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
-set m6_m7_cut_pitch 0.078
+# Power grid: widths and pitches are in flow/pdn.tcl, beside the commands that use them
 set top_supply_layer M7
 
 # Routing layers

@@ -1,4 +1,4 @@
-include = "signoff/balas_req.limits.toml"
+include = ["signoff/balas_req.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
