@@ -150,9 +150,9 @@ synth-counts:
 clean:
 	rm -rf $(FLOW_DIR)
 
-# The README's picture: the layout picture reduced to 1400 pixels and 64 colours
-doc-picture: $(FLOW_DIR)/placed.png
-	convert $< -resize 1400x -colors 64 doc/images/placed.png
+# The README's picture: the routed layout picture reduced to 1400 pixels and 64 colours
+doc-picture: $(FLOW_DIR)/final.png
+	convert $< -resize 1400x -colors 64 doc/images/layout.png
 
 # The whole sign-off from a clean checkout: the routed design and its GDS, the sign-off command,
 # then the project's own checks on the final netlist and DEF. Every step runs, and the target
