@@ -468,15 +468,32 @@ to the wings for the correlators, which are not in the 8-cycle loop.
 **Power grid.** The grid uses the M1 and M2 rails, M5 straps over logic and
 over the macros (whose supplies are on M4), M6 straps, and M7 straps that are
 the block's supply pins. Signals route on M1 to M7, and M8 and M9 are left to
-the chip.
+the chip. The block draws about 61 mW on the workload (run r03), or 88 mA at
+0.7 V, a third of it in the SRAMs with the specification's added figures. The
+M7 pins (0.544 um, 10.8 um a net) are fed only where the chip's M8 straps
+cross them, every 21.6 um, so each feed point carries well under 1 mA. Most
+of the drop lies on the M1 and M2 rails between two M5 via stacks, at busy
+flops and clock gates, so the M5 straps (0.12 um) stand 3.6 um apart, and the
+M6 straps (0.288 um) 5.4 um. The static drop is then 0.72% (5.0 mV), well
+inside the 2% limit, which leaves room for the chip's own share above the
+crossings.
+
+**Clock tree.** The tree has a root buffer at the middle of the strip and a
+driver at the centre of each zone, balanced by delay buffers and the size of
+each driver. Each clock gate drives its own buffered subtree. Each SRAM's gate
+drives its clock pin through a BUFx8, fed from a branch buffer per zone so
+that the SRAM pins lead the register mean by about 50 ps at SS. M6 and M7 allow
+only the widths of their width table, so the trunk's rule doubles the width
+on M4 and M5 and the spacing on M4 to M7, where the plan asked for double
+width on M6 and M7. The trunk itself routes on M6 and M7.
 
 RTL freeze
 ----------
 
 The RTL was frozen once the first full pass (synthesis to a routed GDS) had
 run on it with no change called for, and with every bench run passing,
-coverage at 100% of lines and branches and 28 of 30 mutants caught. The
-outline above is fixed with it. After the freeze an RTL change needs a reason
+coverage at 100% of lines and branches and 27 of 30 mutants caught (run
+r03). The outline above is fixed with it. After the freeze an RTL change needs a reason
 from a report, a review or a failing test, and its run record says which.
 
 Vt plan

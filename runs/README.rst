@@ -29,3 +29,23 @@ SRAM, whose views are typical only.
      - not routed
      - 14,424 placed (core 25,338)
      - r01_first_placement.rst
+   * - r02
+     - 5cd5ca8
+     - routed, GDS
+     - 0 (worst slack +10.7)
+     - 0
+     - +8.1
+     - 0
+     - 0 router markers
+     - 14,287 placed before the tree
+     - r02_clock_tree_and_route.rst
+   * - r03
+     - e8bcbac
+     - routed, GDS, whole sign-off (PASS)
+     - 0 (worst slack +13.4)
+     - 0
+     - +6.4
+     - 0
+     - 0 (deck and router)
+     - 14,990 routed (cells 8,923 and macros 5,979; core 25,339)
+     - r03_first_signoff.rst

@@ -8,68 +8,82 @@ complex short equalizer, and adapts both from a radius-directed error. It is a
 5:1 strip of about 50,000 cells and nine SRAM macros between the subcarrier
 demultiplexer (north) and carrier recovery (south).
 
-![Placed layout, run r01](doc/images/placed.png)
+![Routed layout, run r03](doc/images/layout.png)
 
-The design is **not signed off**. It is placed at full size with timing met at
-the slow corner before the clock tree. The clock tree, routing and the whole
-sign-off run come next.
+The routed design of the frozen RTL gave **SIGNOFF PASS** in one whole run of
+the sign-off command (run r03), and the project's own checks pass on it. No
+Vt recovery stage has run yet, because the mix already meets its bounds, so
+the signed-off database is the routed one.
 
 ## Targets and results
 
-Figures come from commit 1392282 (run r01 in runs/ and the sign-off function
-checks on that commit) unless the row says otherwise.
+All figures come from run r03, on the design of commit e8bcbac (later commits
+add views and documents only). Figures on paths through an SRAM, and power
+and IR, rest on the SRAMs' typical-only views and are estimates.
 
-| target | specification | measured | source |
+| target | specification | measured | check |
 |---|---|---|---|
-| clock | 1.0 GHz setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | worst slack +2.1 ps, ideal clock, after placement | r01 |
-| hold | met at SS and FF, 8 ps uncertainty | -5.9 ps at FF on the SRAM address pins, not yet repaired | r01 |
-| size | about 50,000 cells | 49,746 cells at `TAPS_PER_ARM` = 2 | r01 |
-| outline | 53% starting utilization, 5:1 | core 355.48 x 71.28 um, die 357.64 x 73.44 um | r01 |
+| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | worst slack +13.4 ps, no negative path | sign-off slack |
+| hold | met at SS and FF, 8 ps uncertainty | +6.4 ps at FF, +17.1 ps at SS | sign-off slack |
+| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 13.5%, LVT 31.5%, RVT 55.0% | own, vt-mix |
+| TT leakage | recorded | 1.267 mW (SRAM views 1.160 mW) | own, leakage |
+| static IR drop | at most 2% per rail | 0.72% (5.0 mV) | sign-off ir |
 | throughput | one symbol per cycle sustained | `symbols_per_cycle` 1.0000 | bench, workload run |
 | adaptation latency | at most 10 cycles | `error_to_tap_cycles` 8 | bench, latency run |
-| Vt mix after recovery | SLVT at most 35%, RVT at least 35% | not measured yet | |
-| static IR drop | at most 2% per rail | not measured yet | |
+| size | about 50,000 cells | 49,737 cells at `TAPS_PER_ARM` = 2 | sign-off size |
+| outline | 53% starting utilization, 5:1 | die 357.64 x 73.44 um (26,265 um2), frozen with the RTL | own, floorplan check |
+| DRC and router | no violation | 0 and 0 | sign-off drc, routing |
+| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | 293 ps, 23.8 ps | own, clock report |
+| power | recorded | 61.4 mW on the workload | sign-off power |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification with its arithmetic, framing, staging and reset rules
-  (doc/specification.rst), the interface with the register map and the
-  outcome wherever requests meet (doc/interface.rst), and the proof of the
-  history bank schedule (doc/history_schedule.rst).
-- The design review table (doc/design_review.rst), with the test or run that
-  covers each row.
-- The bit-exact reference model (model/) and its vectors (tests/cases/).
-- The full RTL (rtl/) and the self-checking testbench (tb/), whose 12 runs pass
-  bit-exact against the model. Coverage and mutants pass in the sign-off
-  command.
-- Constraints for `func` and `shift` (constraints/) and the flow through
-  detailed placement with 8 scan chains (flow/), with placed setup met at SS.
+- The specification (doc/specification.rst), the interface with the register
+  map and the outcome wherever requests meet (doc/interface.rst), the proof of
+  the history bank schedule (doc/history_schedule.rst), the design review
+  table (doc/design_review.rst) and the integration notes
+  (doc/integration.rst).
+- The bit-exact reference model (model/) and its vectors (tests/cases/), the
+  RTL (rtl/, frozen), and the testbench (tb/) with 12 runs that pass
+  bit-exact against the model. Coverage is 100% of lines and branches, and
+  27 of 30 mutants are caught (20 of 20 in control logic).
+- Constraints for `func` and `shift`, the flow from synthesis to GDS with 8
+  scan chains, the clock tree of the plan, and the hand-off views
+  (`make views`).
+- One whole sign-off run with SIGNOFF PASS, and the project's own checks:
+  scan flush through all 8 chains, four-state runs of the RTL and the final
+  netlist, Vt mix, TT leakage, clock figures and the floorplan check.
 
 Open:
 
-- Hold at FF on the SRAM address pins (-5.9 ps), which the clock tree's early
-  SRAM clock is meant to cover.
-- Clock tree, routing, fill, GDS, the whole sign-off run, power and IR, the Vt
-  recovery and the hand-off views.
 - Design review row R18: the tail correlation turns for a subcarrier whose
-  equalizer settles at another phase. The specification lists it as a limit,
-  and the correction waits for its own review.
+  equalizer settles at another phase. The specification lists it as a limit
+  of the design, and the correction waits for its own review.
+- A Vt recovery stage. The mix is met without one; recovery would trade the
+  remaining slack for leakage, of which the standard cells give 0.11 mW.
+- The testbench runs at `TAPS_PER_ARM` = 2 only. The model and the RTL also
+  run at 1 and 3, but no committed vectors cover those sizes.
+- RTL assertions fire before reset when a two-state simulation starts the
+  reset registers at 1 (a random start). Sign-off's gate-level runs have no
+  assertions and pass, and the four-state runs pass.
 
 ## Using the repository
 
 The tools are the ASAP7 kit of OpenROAD-flow-scripts, OpenROAD, Verilator,
-Python 3 and KLayout, the team's synthesis, layout, simulation and
-equivalence tools (tools/README.rst lists each with its version and the steps
-it runs), and the `signoff` command, which is the project's sign-off.
+Python 3, KLayout and ImageMagick, the team's synthesis, layout, simulation
+and equivalence tools (tools/README.rst lists each with its version and the
+steps it runs), and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: model self-check, vectors, history unit bench, the sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement, the floorplan check, equivalence and early sign-off |
+| `.ci/run` | the test command: model self-check, vectors, history unit bench, the sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement, the floorplan check, scan flush, four-state runs, Vt mix, equivalence and early sign-off |
 | `make place` | synthesis, floorplan, grid, scan, placement and repair into build/flow/ |
+| `make final` | clock tree, routing, fill, the final database, DEF, netlist, parasitics and GDS |
+| `make views` | the hand-off views into build/views/ |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the project's own checks |
 | `make bench` | every bench run on the RTL |
 | `python3 model/gen_cases.py` | regenerates the bench vectors from the model |
-| `signoff run signoff/balas_req.toml` | the whole sign-off |
 
 `build/` is the only output folder and is never committed.
