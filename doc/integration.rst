@@ -85,7 +85,7 @@ ports before the target ends.
      - parasitics extracted from the routed layout
    * - ``balas_req_func.sdc``, ``balas_req_shift.sdc``
      - the block's constraints in the functional and scan shift modes. They
-       source the sign-off SDC helper, which places the port budgets at the
+       source the sign-off command's SDC procedures, which place the port budgets at the
        mean clock arrival.
 
 Each model is written in a session with only its own corner loaded, because

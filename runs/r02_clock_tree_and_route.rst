@@ -19,7 +19,7 @@ An ICGx1 alone took 184 ps at SS to drive the 25 fF clock pin of an SRAM, so
 each SRAM gate drives its pin through a BUFx8. With the SRAM gates tapped
 straight off the trunk, the east zone's delay buffers were loaded and that
 zone came 80 ps late. One branch buffer per zone now feeds the SRAM gates,
-with delay buffers in front of each gate to set the lead.
+with delay buffers in front of each gate to set how early the SRAMs are clocked.
 
 Balancing on the placement estimates left zone skew of 75 to 130 ps after
 routing, because the estimate priced the 127 um trunk to the west wing at
