@@ -174,6 +174,4 @@ signoff: final clock-report
 .PHONY: feed-points
 feed-points: $(FLOW_DIR)/final.odb
 	python3 scripts/feed_points.py --def $(FLOW_DIR)/final.def --pitch 21.6 --offset 5.4 \
-	  --output $(FLOW_DIR)/feed_points.toml
-	{ head -n 1 $(FLOW_DIR)/feed_points.toml; echo "[power]"; tail -n +2 $(FLOW_DIR)/feed_points.toml; } \
-	  > signoff/power_sources.toml
+	  --output signoff/power_sources.toml

@@ -34,11 +34,13 @@ Power
 
 The block's supply pins are upright M7 straps, 0.544 um wide, each net on a
 10.8 um pitch. The chip must run horizontal M8 straps of each net across them
-at a pitch of at most 21.6 um, with the first VDD strap at most 5.4 um above
-the block's lower edge and the VSS straps half a pitch above the VDD ones,
-and via every crossing. The block's IR analysis feeds each rail at exactly
-those crossings (the generated point list in the sign-off configuration), and
-the specification's static IR limit of 2% per rail is measured from them. The drop on the chip's own M8 and M9 grid above the crossings is
+at a pitch of at most 21.6 um, with the VSS straps half a pitch from the VDD
+ones, and via every crossing. The block's IR analysis feeds each rail at those
+crossings with the first VDD strap 5.4 um above the block's lower edge (the
+generated point list in the sign-off configuration), and the specification's
+static IR limit of 2% per rail is measured from them. That run gave 0.72%
+(run r03). An estimate with the same solver, moving the M8 straps through a
+whole pitch, gave at worst 1.02%, so the alignment is free. The drop on the chip's own M8 and M9 grid above the crossings is
 the chip's budget and comes on top of the block's. The IR analysis counts
 2.5 mW for each history macro and 1.0 mW for the tap store, added to the
 macros' own Liberty power, so the block's figure is higher than the
