@@ -49,3 +49,8 @@ min = 1.0
 [[goal]]
 figure = "bench_error_to_tap_cycles"
 max = 10
+
+# Outline frozen with the RTL: 53% starting utilization at 5:1 gave a die of 357.642 x 73.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 26266
