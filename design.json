@@ -13,6 +13,7 @@
     "rtl/tail_update.sv",
     "rtl/short_eq.sv",
     "rtl/rde_error.sv",
+    "rtl/tail_error.sv",
     "rtl/tap_update.sv",
     "rtl/tap_sequencer.sv",
     "rtl/stream_out.sv",

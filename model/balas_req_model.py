@@ -299,6 +299,18 @@ def tap_steps(e, line, settings, taps_per_arm):
 
 # Tail correlation
 
+def main_taps(h, taps_per_arm):
+    """Index-0 tap of each arm, rounded to 4 bits (1.0 is 4)."""
+    return [cmap(lambda v: sat(shift_right(v + 8, 4), 4), h[taps_per_arm * arm]) for arm in range(ARMS)]
+
+
+def tail_error(e, w):
+    """t = W^H e, with W = [[w_xx, w_xy], [w_yx, w_yy]] the main taps."""
+    t_x = cadd(cmul(conj(w[0]), e[0]), cmul(conj(w[2]), e[1]))
+    t_y = cadd(cmul(conj(w[1]), e[0]), cmul(conj(w[3]), e[1]))
+    return tuple(cmap(lambda v: sat(round_half_up(v, 2), 4), t) for t in (t_x, t_y))
+
+
 def correlate(e, samples):
     terms = ZERO
     for p in range(2):
@@ -336,10 +348,12 @@ class Burst:
 
 
 class BalasReqModel:
-    def __init__(self, taps_per_arm=2):
+    def __init__(self, taps_per_arm=2, tail_through_taps=True):
         if not 1 <= taps_per_arm <= 3:
             raise ValueError("TAPS_PER_ARM must be 1 to 3")
         self.taps_per_arm = taps_per_arm
+        # False gives the rule of the frozen design, which correlates e itself (a negative control only)
+        self.tail_through_taps = tail_through_taps
         self.latency = latency(taps_per_arm)
         self.registers = Registers(taps_per_arm)
         self.cycle = 0
@@ -488,8 +502,13 @@ class BalasReqModel:
         e = radius_error(y, settings.radius, settings.threshold)
 
         burst.pending.append((cycle, tap_steps(e, line, settings, self.taps_per_arm)))
+        if self.tail_through_taps:
+            h = [rounded_tap(tap) for tap in burst.taps]
+            t = tail_error(e, main_taps(h, self.taps_per_arm))
+        else:
+            t = e
         for k in range(ECHO_TAPS):
-            burst.burst_sum[k] = cadd(burst.burst_sum[k], correlate(e, samples[k]))
+            burst.burst_sum[k] = cadd(burst.burst_sum[k], correlate(t, samples[k]))
 
         history.append(symbol)
         burst.line = line[: self.taps_per_arm - 1]

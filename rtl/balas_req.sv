@@ -2,10 +2,15 @@
 //
 // Symbols enter at the north pins, pass the echo cancellation (history copies, echo taps, echo sum) and
 // the short equalizer, and leave at the south pins. The error from the equalizer output adapts the short
-// taps every symbol and the shared tail gains once per round. Scan chains are stitched in layout, so
+// taps every symbol, and the same error seen through the main taps adapts the shared tail gains once per
+// round. Scan chains are stitched in layout, so
 // scan_out is tied low here.
+`ifndef BALAS_REQ_TAPS_PER_ARM
+`define BALAS_REQ_TAPS_PER_ARM 2
+`endif
+
 module balas_req #(
-  parameter int TAPS_PER_ARM = 2
+  parameter int TAPS_PER_ARM = `BALAS_REQ_TAPS_PER_ARM
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -129,6 +134,11 @@ module balas_req #(
   logic                 update_error_set;
   logic                 update_error_end;
   logic [15:0]          update_error;
+  logic [31:0]          error_taps;
+  logic                 tail_valid;
+  logic                 tail_set;
+  logic                 tail_end;
+  logic [15:0]          tail_error;
   logic                 load_init;
   logic                 load_word_valid;
   logic                 load_set;
@@ -266,10 +276,10 @@ module balas_req #(
       .burst_load   (burst_load),
       .burst_set    (burst_set),
       .burst_phasor (burst_phasors[16*k +: 16]),
-      .error_valid  (error_valid),
-      .error_set    (error_set),
-      .error_end    (error_end),
-      .error        (error),
+      .tail_valid   (tail_valid),
+      .tail_set     (tail_set),
+      .tail_end     (tail_end),
+      .tail_error   (tail_error),
       .sum_valid    (sum_valid[k]),
       .sum          (sums[40*k +: 40])
     );
@@ -324,7 +334,8 @@ module balas_req #(
     .s8_set          (s8_set),
     .s8_subcarrier   (s8_subcarrier),
     .s8_y            (s8_y),
-    .update_samples  (update_samples)
+    .update_samples  (update_samples),
+    .error_taps      (error_taps)
   );
 
   rde_error #(
@@ -348,6 +359,20 @@ module balas_req #(
     .update_error_set   (update_error_set),
     .update_error_end   (update_error_end),
     .update_error       (update_error)
+  );
+
+  tail_error u_tail_error (
+    .clk         (clk),
+    .rst_n       (centre_rst_n[5]),
+    .error_valid (error_valid),
+    .error_set   (error_set),
+    .error_end   (error_end),
+    .error       (error),
+    .error_taps  (error_taps),
+    .tail_valid  (tail_valid),
+    .tail_set    (tail_set),
+    .tail_end    (tail_end),
+    .tail_error  (tail_error)
   );
 
   tap_update #(

@@ -16,6 +16,19 @@ module echo_gain (
   output logic [47:0]  gain_next
 );
 
+  // Assertions hold from the first whole reset on
+  // A random start state can break their invariants until then. Four cycles of reset at the leaf
+  // mean a reset of the minimum length at the pin, which clears every unit.
+  bit [3:0] reset_low = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[2:0], !rst_n};
+    if (&reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic second;
 
   always_ff @(posedge clk) begin
@@ -81,6 +94,6 @@ module echo_gain (
   endfunction
 
   // Two accepted starts are 32 cycles apart, so the two operand loads of a burst never meet another's
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start_accept && burst_load));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(start_accept && burst_load));
 
 endmodule

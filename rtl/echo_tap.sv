@@ -2,8 +2,9 @@
 //
 // The history sample that each symbol's echo used waits in an 8-entry ring until the symbol's error comes
 // back at S12, exactly 8 cycles after the sample was in S4, so one free-running slot counter both writes and
-// reads the ring. Errors of one burst add into the burst sum, and at the burst's end the sum is rotated back
-// by the burst's own phasor in two cycles and handed to tail_update as B_k.
+// reads the ring. The tail error t follows one cycle later from S13, so the sample read from the ring waits
+// one more cycle in a register. Errors of one burst add into the burst sum, and at the burst's end the sum is
+// rotated back by the burst's own phasor in two cycles and handed to tail_update as B_k.
 module echo_tap (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,13 +16,26 @@ module echo_tap (
   input  logic        burst_load,
   input  logic        burst_set,
   input  logic [15:0] burst_phasor,
-  input  logic        error_valid,
-  input  logic        error_set,
-  input  logic        error_end,
-  input  logic [15:0] error,
+  input  logic        tail_valid,
+  input  logic        tail_set,
+  input  logic        tail_end,
+  input  logic [15:0] tail_error,
   output logic        sum_valid,
   output logic [39:0] sum
 );
+
+  // Assertions hold from the first whole reset on
+  // A random start state can break their invariants until then. Four cycles of reset at the leaf
+  // mean a reset of the minimum length at the pin, which clears every unit.
+  bit [3:0] reset_low = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[2:0], !rst_n};
+    if (&reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // Rotated gain of the burst in S4
   logic [11:0] gain;
@@ -62,8 +76,16 @@ module echo_tap (
 
   assign used = delayed[slot];
 
-  // Error and its sample, registered at the tap
-  // The error arrives from the centre of the strip, so it gets its own register here before the multiply.
+  // Sample aligned with the tail error
+  logic [31:0] late_sample;
+
+  always_ff @(posedge clk) begin
+    late_sample <= used;
+  end
+
+  // Tail error and its sample, registered at the tap
+  // The tail error arrives from the centre of the strip, so it gets its own register here before the
+  // multiply.
   logic        pair_valid;
   logic        pair_end;
   logic        pair_set;
@@ -75,20 +97,20 @@ module echo_tap (
       pair_valid <= 1'b0;
       pair_end <= 1'b0;
     end else begin
-      pair_valid <= error_valid;
-      pair_end <= error_end;
+      pair_valid <= tail_valid;
+      pair_end <= tail_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (error_valid || error_end) begin
-      pair_set <= error_set;
-      pair_error <= error;
-      pair_sample <= used;
+    if (tail_valid || tail_end) begin
+      pair_set <= tail_set;
+      pair_error <= tail_error;
+      pair_sample <= late_sample;
     end
   end
 
-  // Correlation terms e_X conj(x_X) + e_Y conj(x_Y)
+  // Correlation terms t_X conj(x_X) + t_Y conj(x_Y)
   logic               term_valid;
   logic               term_end;
   logic               term_set;
@@ -221,7 +243,7 @@ module echo_tap (
     return {real_part, imaginary_part};
   endfunction
 
-  // e_X conj(x_X) + e_Y conj(x_Y), 14 bits per component
+  // t_X conj(x_X) + t_Y conj(x_Y), 14 bits per component
   function automatic logic [27:0] correlation(input logic [15:0] e, input logic [31:0] x);
     logic signed [13:0] e_term [4];
     logic signed [13:0] x_term [4];
@@ -239,6 +261,6 @@ module echo_tap (
   endfunction
 
   // A burst end reaches the rotation no sooner than two cycles after the one before
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(term_end && rotate_first));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(term_end && rotate_first));
 
 endmodule

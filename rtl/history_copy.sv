@@ -17,6 +17,19 @@ module history_copy (
   output logic [31:0] sample
 );
 
+  // Assertions hold from the first whole reset on
+  // A random start state can break their invariants until then. Four cycles of reset at the leaf
+  // mean a reset of the minimum length at the pin, which clears every unit.
+  bit [3:0] reset_low = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[2:0], !rst_n};
+    if (&reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Read request
   logic [6:0] read_position;
   logic       read_request;
@@ -202,9 +215,9 @@ module history_copy (
   end
 
   // Schedule checks
-  no_shared_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read_on & write_on) == 2'b00);
-  no_dropped_pair : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_shared_bank : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (read_on & write_on) == 2'b00);
+  no_dropped_pair : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(hold_pair && waiting_valid && !write_waiting));
-  bypass_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bypass_hit && s2_valid && s2_bypass));
+  bypass_spacing : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(bypass_hit && s2_valid && s2_bypass));
 
 endmodule

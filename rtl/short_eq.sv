@@ -4,7 +4,8 @@
 // in use. S7 forms the complex products of every tap, summed over the two input polarizations, and S8
 // adds the taps of each output, rounds and saturates to the 10-bit output y. The earlier samples of the
 // burst sit in a delay line, which is restored at the burst's start and handed back at its end. The
-// samples that a symbol multiplied travel with it to S12, where the tap update uses them.
+// samples that a symbol multiplied travel with it to S12, where the tap update uses them, and so do its main
+// taps rounded to 4 bits, which the tail error needs.
 module short_eq #(
   parameter int TAPS_PER_ARM = 2
 ) (
@@ -29,8 +30,22 @@ module short_eq #(
   output logic                                      s8_set,
   output logic [2:0]                                s8_subcarrier,
   output logic [39:0]                               s8_y,
-  output logic [40*TAPS_PER_ARM-1:0]                update_samples
+  output logic [40*TAPS_PER_ARM-1:0]                update_samples,
+  output logic [31:0]                               error_taps
 );
+
+  // Assertions hold from the first whole reset on
+  // A random start state can break their invariants until then. Four cycles of reset at the leaf
+  // mean a reset of the minimum length at the pin, which clears every unit.
+  bit [3:0] reset_low = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[2:0], !rst_n};
+    if (&reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   localparam int TAPS = 4 * TAPS_PER_ARM;
   localparam int DEPTH = (TAPS_PER_ARM > 1) ? TAPS_PER_ARM - 1 : 1;
@@ -101,10 +116,10 @@ module short_eq #(
     end
 
     // the restored line meets exactly the first symbol of its burst
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       switch_next |=> s6_valid && s6_first && s6_set == restored_set);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       s6_valid && s6_first |-> $past(switch_next));
   end else begin : g_no_line
     assign save_valid = 1'b0;
@@ -149,6 +164,16 @@ module short_eq #(
     end
   end
 
+  // Main taps (index 0 of each arm) rounded to 4 bits, w = sat_4((h + 8) >>> 4)
+  logic [31:0] main_taps;
+
+  always_comb begin
+    for (int arm = 0; arm < 4; arm++) begin
+      main_taps[8*arm+4 +: 4] = main_tap(tap_i[TAPS_PER_ARM*arm]);
+      main_taps[8*arm +: 4] = main_tap(tap_q[TAPS_PER_ARM*arm]);
+    end
+  end
+
   logic s7_valid;
   logic s7_end;
   logic s7_first;
@@ -157,6 +182,7 @@ module short_eq #(
   logic signed [18:0] s7_product_i [2][TAPS_PER_ARM];
   logic signed [18:0] s7_product_q [2][TAPS_PER_ARM];
   logic [40*TAPS_PER_ARM-1:0] s7_samples;
+  logic [31:0] s7_main_taps;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,6 +207,7 @@ module short_eq #(
       s7_product_i <= product_i;
       s7_product_q <= product_q;
       s7_samples <= samples;
+      s7_main_taps <= main_taps;
     end
   end
 
@@ -226,17 +253,20 @@ module short_eq #(
   end
 
   logic [40*TAPS_PER_ARM-1:0] s8_samples;
+  logic [31:0] s8_main_taps;
 
   always_ff @(posedge clk) begin
     if (s7_valid) begin
       s8_y <= {y_i[0], y_q[0], y_i[1], y_q[1]};
       s8_samples <= s7_samples;
+      s8_main_taps <= s7_main_taps;
     end
   end
 
-  // samples carried from S9 to S12 beside the error pipeline
+  // samples and main taps carried from S9 to S12 beside the error pipeline
   logic [2:0] carry_valid;
   logic [40*TAPS_PER_ARM-1:0] carry_samples [4];
+  logic [31:0] carry_main_taps [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,6 +279,7 @@ module short_eq #(
   always_ff @(posedge clk) begin
     if (s8_valid) begin
       carry_samples[0] <= s8_samples;
+      carry_main_taps[0] <= s8_main_taps;
     end
   end
 
@@ -256,11 +287,19 @@ module short_eq #(
     always_ff @(posedge clk) begin
       if (carry_valid[stage-1]) begin
         carry_samples[stage] <= carry_samples[stage-1];
+        carry_main_taps[stage] <= carry_main_taps[stage-1];
       end
     end
   end
 
   assign update_samples = carry_samples[3];
+  assign error_taps = carry_main_taps[3];
+
+  function automatic logic [3:0] main_tap(input logic signed [7:0] value);
+    logic signed [8:0] rounded;
+    rounded = (9'(value) + 9'sd8) >>> 4;
+    return (rounded > 9'sd7) ? 4'h7 : rounded[3:0];
+  endfunction
 
   function automatic logic [9:0] saturate_10(input logic signed [14:0] value);
     if (value > 15'sd511) begin

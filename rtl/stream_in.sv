@@ -272,11 +272,24 @@ module stream_in #(
   assign history_fill = stage_fill[STAGES-1];
   assign history_payload = stage_payload[STAGES-1];
 
+  // Assertions hold from the first whole reset on
+  // A random start state can break their invariants until then. Four cycles of reset at the leaf
+  // mean a reset of the minimum length at the pin, which clears every unit.
+  bit [3:0] reset_low = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[2:0], !unit_rst_n};
+    if (&reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Framing invariants
   // Burst ends at least two slots apart let the correlators rotate one burst sum while the next accumulates.
-  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1) start_accept |-> start_age == 6'd32);
-  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1) stage_end[0] |=> !stage_end[0]);
-  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1) burst_open |-> position != 5'd0);
-  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1) !(start_accept && cut_off));
+  assert property (@(posedge clk) disable iff (!reset_seen || unit_rst_n !== 1'b1) start_accept |-> start_age == 6'd32);
+  assert property (@(posedge clk) disable iff (!reset_seen || unit_rst_n !== 1'b1) stage_end[0] |=> !stage_end[0]);
+  assert property (@(posedge clk) disable iff (!reset_seen || unit_rst_n !== 1'b1) burst_open |-> position != 5'd0);
+  assert property (@(posedge clk) disable iff (!reset_seen || unit_rst_n !== 1'b1) !(start_accept && cut_off));
 
 endmodule

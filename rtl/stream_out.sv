@@ -18,6 +18,19 @@ module stream_out #(
   output logic [39:0] out_data
 );
 
+  // Assertions hold from the first whole reset on
+  // A random start state can break their invariants until then. Four cycles of reset at the leaf
+  // mean a reset of the minimum length at the pin, which clears every unit.
+  bit [3:0] reset_low = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[2:0], !rst_n};
+    if (&reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // readback words through S7 and S8
   logic s7_readback;
   logic s8_readback;
@@ -75,7 +88,7 @@ module stream_out #(
   end
 
   // a readback slot carries no symbol
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     s8_readback |-> !s8_valid);
 
 endmodule

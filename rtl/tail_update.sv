@@ -22,6 +22,19 @@ module tail_update (
   output logic [127:0]   gain_used
 );
 
+  // Assertions hold from the first whole reset on
+  // A random start state can break their invariants until then. Four cycles of reset at the leaf
+  // mean a reset of the minimum length at the pin, which clears every unit.
+  bit [3:0] reset_low = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[2:0], !rst_n};
+    if (&reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Gains are indexed 2k + part, with part 0 for I and 1 for Q
   logic signed [15:0] gain [8];
   logic [15:0]        written [8];
@@ -227,11 +240,11 @@ module tail_update (
   // Commit timing
   // Stream order needs the commit before the next burst copies the gains. Burst ends are two cycles apart
   // or more, so no sum arrives in the cycle after the round's last sum, where the steps are formed.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start_accept |-> !pending);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) close |-> owed <= 2'd1);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(prepare && arrive));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(s1_end && in_flight == 2'd2));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrive |-> (in_flight != 2'd0 || s1_end));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sum_valid == {4{arrive}});
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) start_accept |-> !pending);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) close |-> owed <= 2'd1);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(prepare && arrive));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(s1_end && in_flight == 2'd2));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) arrive |-> (in_flight != 2'd0 || s1_end));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) sum_valid == {4{arrive}});
 
 endmodule

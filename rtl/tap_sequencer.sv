@@ -35,6 +35,19 @@ module tap_sequencer #(
   output logic [40*((TAPS_PER_ARM > 1) ? TAPS_PER_ARM - 1 : 1)-1:0] restore_samples
 );
 
+  // Assertions hold from the first whole reset on
+  // A random start state can break their invariants until then. Four cycles of reset at the leaf
+  // mean a reset of the minimum length at the pin, which clears every unit.
+  bit [3:0] reset_low = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[2:0], !rst_n};
+    if (&reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int TAPS = 4 * TAPS_PER_ARM;
   localparam int WORDS = 2 * TAPS_PER_ARM;
   localparam int DEPTH = (TAPS_PER_ARM > 1) ? TAPS_PER_ARM - 1 : 1;
@@ -264,7 +277,7 @@ module tap_sequencer #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       save_valid |-> live[save_set]);
   end else begin : g_no_saved
     assign restore_valid = 1'b0;
@@ -273,20 +286,20 @@ module tap_sequencer #(
   end
 
   // ordering invariants of the store port and the tap sets
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     burst_load |-> !holding[burst_set] && !read_busy);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     burst_load |-> !(holding[0] && set_subcarrier[0] == burst_subcarrier)
                 && !(holding[1] && set_subcarrier[1] == burst_subcarrier));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     write_now |-> !read_now);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     drain_valid |-> live[drain_set] && !waiting[drain_set] && !(write_active && write_set == drain_set));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     update_error_valid |-> live[update_error_set]);
 
 endmodule

@@ -32,6 +32,19 @@ module tap_update #(
   output logic                               drain_set
 );
 
+  // Assertions hold from the first whole reset on
+  // A random start state can break their invariants until then. Four cycles of reset at the leaf
+  // mean a reset of the minimum length at the pin, which clears every unit.
+  bit [3:0] reset_low = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[2:0], !rst_n};
+    if (&reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int TAPS = 4 * TAPS_PER_ARM;
   localparam int FRONT = (2 * TAPS_PER_ARM + 2 > 6) ? 2 * TAPS_PER_ARM + 2 : 6;
 
@@ -246,11 +259,11 @@ module tap_update #(
   end
 
   // a set that takes updates is never being loaded
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     s13_valid && (load_init || load_word_valid) |-> load_set != s13_set);
 
   // the set predicted for S7 is the one that the symbol's error comes back with, six cycles later
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     update_error_valid |-> update_error_set == $past(active_set, 6));
 
   function automatic logic signed [15:0] saturate_16(input logic signed [16:0] value);
