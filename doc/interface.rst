@@ -262,7 +262,7 @@ ignore writes.
      - 16384 for ``xx`` and ``yy`` tap 0 I, else 0
      - initial tap ``H``, 16 bits signed. Arms are numbered ``xx`` 0,
        ``xy`` 1, ``yx`` 2, ``yy`` 3. Taps with ``i`` of ``TAPS_PER_ARM`` or more
-       read zero and ignore writes
+       read zero and ignore writes. The main cursor must be at ``i`` = 0
 
 The reset values suit a 16-QAM input with levels of +-24 and +-72: the radii
 are those of an identity equalizer's output (2 x 96^2, 96^2 + 288^2 and
@@ -276,6 +276,12 @@ initial taps in any order, then sends bursts. Each burst is 32 symbols of one
 subcarrier, with ``in_burst_start`` on its first symbol. Configuration packets
 may sit anywhere in the stream, inside a burst or between bursts, and do not
 count as symbols. Gaps (``in_valid`` low) may sit anywhere too.
+
+The tail gains adapt through the equalizer's main taps (index 0 of each arm),
+so they converge whatever phase a subcarrier's equalizer settles at, and with
+the polarizations swapped. The initial taps must therefore carry the main
+cursor at index 0. With the cursor at another index the main taps round to
+zero and the tail does not adapt.
 
 Burst framing and protocol errors
 ---------------------------------
@@ -345,7 +351,7 @@ Where requests meet
    * - a history read and a pair write on one bank
      - the read has priority and the pair waits in the write buffer, from
        which a read of that pair is served. No pair is lost and no result
-       changes (doc/history_schedule.rst)
+       changes (History bank schedule)
    * - a protocol error and a burst in flight
      - the cut-off burst drains as if it had ended, and the next burst start is
        accepted only 32 cycles after the cut-off burst's start

@@ -101,9 +101,10 @@ and S2.
    * - S11
      - error multiply and 4-bit quantization
    * - S12
-     - error register, fanned out along the strip
+     - error register, fanned out to the tap update
    * - S13
-     - update multiply
+     - update multiply, tail error ``t`` registered and fanned out along the
+       strip to the correlators
    * - S14
      - tap accumulate, rounded 8-bit taps ready for S7
 
@@ -249,9 +250,35 @@ symbols, with the 8-cycle timing given above.
 Tail correlation and tail gains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The echo is removed ahead of the short equalizer, so the gradient of the
+output error with respect to a tail gain passes through the equalizer. The
+correlators therefore take the error seen through the main taps,
+``t = W^H e``, where ``W`` is the 2x2 matrix of the main taps that filtered the
+same symbol in S7. The main tap of an arm is its index 0, the tap on the
+current sample, because each error is paired with the echo sample of its own
+symbol. Each main tap is rounded from its 8-bit value ``h`` (1.0 is 64) to
+4 bits, so 1.0 is 4:
+
+``w = sat_4((h + 8) >>> 4)`` per component,
+``t_X = conj(w_xx) e_X + conj(w_yx) e_Y``,
+``t_Y = conj(w_xy) e_X + conj(w_yy) e_Y``,
+``t = sat_4((t + 2) >>> 2)`` per component.
+
+With ``w = 4`` on the diagonal and 0 elsewhere, ``t = e`` exactly. A
+subcarrier whose equalizer has settled at phase -1, ``j`` or ``-j`` gives
+``t = -e``, ``-j e`` or ``j e``, and one with the polarizations swapped gives
+``t = (e_Y, e_X)``, so each pushes the shared gains the same way as a
+subcarrier at identity.
+
+The initial taps must carry the main cursor at index 0 of each arm. With the
+cursor elsewhere (for example a spike at index 1), the index-0 taps round to
+``w = 0``, ``t`` is 0 and the tail gains do not adapt. A small main tap does
+the same for small errors: at ``h = 16`` (``w = 1``), ``t`` rounds to 0 for
+``e`` from -2 to 1.
+
 For each echo tap ``k`` and each accepted symbol, the correlator adds
 
-``e_X x conj(x_X[n - d_k]) + e_Y x conj(x_Y[n - d_k])``
+``t_X x conj(x_X[n - d_k]) + t_Y x conj(x_Y[n - d_k])``
 
 into the burst sum ``C_k``, using the echo sample that the symbol's own echo
 used (zero where it was masked). At the burst's end (its 32nd symbol, or the
@@ -273,27 +300,27 @@ adaptation enable is set, the gains take the update
 with ``mu_t`` the tail step staged for the closing burst. A close with no
 burst in the round, or with tail adaptation off, makes no update, and the
 round's sum is dropped. The correlators accumulate whether or not tail
-adaptation is on. The subtraction
-follows from the gradient of the radius error: with the equalizer near
-identity, the correlation of the error with the echo sample is opposite in
-sign to the remaining echo.
+adaptation is on. The subtraction follows from the gradient of the radius
+error: the correlation of ``W^H e`` with the echo sample is opposite in sign
+to the remaining echo.
 
 In stream order the update happens at the closing burst start, but after that
 burst has taken its own rotated gains, so the new gains apply from the second
 burst of the next round. A write to a tail gain register is applied at its
 place in the stream. A write that follows a round close therefore overwrites
-the updated value, and the next round's update adds to the written value. The
-hardware commits a round about 20 cycles after its close, once the last error
-of the round's last burst has been added. A tail gain write that arrives in
-that window is held and applied just after the commit, which gives the stream
-order result. The commit always comes before the next burst start, which is
-at least 32 cycles later.
+the updated value, and the next round's update adds to the written value.
 
-The gradient leaves out the short equalizer's mixing and phase, so it assumes
-an equalizer near identity. With the polarizations swapped, or with a
-subcarrier whose equalizer has settled at another phase (a tap near ``-1`` or
-``j``), the correlation turns or changes sign, and the tail gains drift. This
-is a limit of the design, listed in the design review.
+The hardware commits a round once the last error of the round's last burst
+has been added, 17 cycles after that burst's end reached S1 and 2 cycles
+more to form the steps and commit. In a stream without gaps between bursts
+the end and the close fall in the same cycle, so the commit comes 19 cycles
+after the close, and never later. A tail gain
+write that arrives in that window is held and applied just after the commit,
+which gives the stream order result. The commit comes before the next burst
+start only because a burst start is accepted no sooner than 32 cycles after
+the last accepted one. That rule also covers a round whose first burst is cut
+off after one symbol and followed by a burst start at the earliest accepted
+slot.
 
 Memories
 --------
