@@ -5,12 +5,12 @@ import argparse
 import re
 import sys
 
-POINT = re.compile(
-    r"^\s*(?:(\d+)\s+)?(?:([\d.]+)\s+)?([\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)(?:\s+\((\S+)\))?\s*$"
-)
+POINT = re.compile(r"^\s*((?:-?[\d.]+\s+){2,5})([\^v])\s+(\S+)(?:\s+\((\S+)\))?\s*$")
+NETWORK = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock network delay")
 ADJUST = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+(clock uncertainty|clock reconvergence pessimism|"
                     r"library setup time|library hold time)\s*$")
 SLACK = re.compile(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)")
+EDGE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock \S+ \((rise|fall) edge\)")
 
 
 def parse(text):
@@ -20,14 +20,24 @@ def parse(text):
         start = lines[0].split()[0]
         end = next(line.split()[1] for line in lines if line.startswith("Endpoint:"))
         kind = next(line.split()[2] for line in lines if line.startswith("Path Type:"))
-        points, adjust, slack = [], {}, None
+        points, adjust, slack, edge, network = [], {}, None, 0.0, {}
         section = 0
         for line in lines:
             if "data arrival time" in line and section == 0:
                 section = 1
+            match = EDGE.match(line)
+            if match:
+                if section == 1:
+                    edge = float(match[2])
+                continue
+            match = NETWORK.match(line)
+            if match:
+                network[section] = float(match[1])
+                continue
             match = POINT.match(line)
             if match:
-                delay, time, pin, cell = float(match[4]), float(match[5]), match[7], match[8]
+                numbers = [float(value) for value in match[1].split()]
+                delay, time, pin, cell = numbers[-2], numbers[-1], match[3], match[4]
                 points.append((section, delay, time, pin, cell))
                 continue
             match = ADJUST.match(line)
@@ -39,32 +49,33 @@ def parse(text):
                 slack = float(match[1])
         if slack is None or not points:
             raise ValueError(f"path {start} -> {end}: no slack or no points found")
-        paths.append(summarize(start, end, kind, points, adjust, slack))
+        paths.append(summarize(start, end, points, adjust, slack, edge, network))
     return paths
 
 
-def summarize(start, end, kind, points, adjust, slack):
+def summarize(start, end, points, adjust, slack, edge, network):
     launch = [p for p in points if p[0] == 0]
     capture = [p for p in points if p[0] == 1]
     clock_pin = next(i for i, p in enumerate(launch) if p[3].endswith("/CLK") or p[3].endswith("/CLKW"))
     launch_clock = launch[clock_pin][2]
     data = launch[clock_pin + 1:]
     arrival = launch[-1][2]
-    capture_clock = capture[-1][2] - 1.0 if kind == "max" and capture and capture[-1][2] > 0.5 else (
-        capture[-1][2] if capture else 0.0)
+    capture_clock = network.get(1, capture[-1][2] - edge if capture else 0.0)
     cells = [p for p in data if p[4]]
     worst = sorted(cells, key=lambda p: -p[1])[:2]
-    big = ", ".join(f"{p[4].split('_ASAP7')[0]} {1000 * p[1]:.0f}" for p in worst)
+    # Reports in ns (sign-off) or in ps (the flow, whose constraints are in ps)
+    scale = 1.0 if abs(edge) > 50 or abs(arrival) > 50 else 1000.0
+    big = ", ".join(f"{p[4].split('_ASAP7')[0]} {scale * p[1]:.0f}" for p in worst)
     return {
         "start": start,
         "end": end,
-        "slack_ps": 1000 * slack,
-        "launch_ps": 1000 * launch_clock,
-        "data_ps": 1000 * (arrival - launch_clock),
+        "slack_ps": scale * slack,
+        "launch_ps": scale * launch_clock,
+        "data_ps": scale * (arrival - launch_clock),
         "cells": len(cells),
-        "capture_ps": 1000 * capture_clock,
+        "capture_ps": scale * capture_clock,
         "largest": big,
-        "setup_hold_ps": 1000 * adjust.get("library setup time", adjust.get("library hold time", 0.0)),
+        "setup_hold_ps": scale * adjust.get("library setup time", adjust.get("library hold time", 0.0)),
     }
 
 
