@@ -49,3 +49,13 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - 14,990 routed (cells 8,923 and macros 5,979; core 25,339)
      - r03_first_signoff.rst
+   * - r04
+     - 22780c9
+     - routed, GDS, layout and timing checks of the sign-off (bench left out)
+     - 0 (worst slack +18.8)
+     - 0
+     - +5.9
+     - 0
+     - 0 (deck and router)
+     - 15,233 routed (cells 9,166 and macros 5,979; core 25,339)
+     - r04_tail_error.rst
