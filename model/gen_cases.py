@@ -29,9 +29,10 @@ from balas_req_model import (  # noqa: E402
     pack_symbol,
     round_half_up,
     sat,
+    signed,
 )
 
-TAPS_PER_ARM = 2
+DEFAULT_TAPS = 2
 LEVELS = (-72, -24, 24, 72)
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -40,11 +41,13 @@ CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
 # Input stream
 
 class Stream:
-    def __init__(self):
+    def __init__(self, taps_per_arm):
+        self.taps_per_arm = taps_per_arm
         self.words = []
         self.reset_left = 0
         self.marks = {}
-        self.model = BalasReqModel(TAPS_PER_ARM)
+        self.true_gains = None
+        self.model = BalasReqModel(taps_per_arm)
 
     def add(self, valid=0, config=0, start=0, subcarrier=0, data=0):
         rst_n = 0 if self.reset_left else 1
@@ -235,11 +238,12 @@ def write_tail_gains(stream, gains):
 
 
 def write_init_taps(stream, taps):
-    """taps[arm][i] = (I, Q) for i below TAPS_PER_ARM."""
+    """taps[arm][i] = (I, Q), zero where the list is short, for every i the size has."""
     for arm in range(4):
-        for i in range(TAPS_PER_ARM):
-            stream.write(init_tap_address(arm, i), taps[arm][i][0])
-            stream.write(init_tap_address(arm, i, True), taps[arm][i][1])
+        for i in range(stream.taps_per_arm):
+            tap = taps[arm][i] if i < len(taps[arm]) else (0, 0)
+            stream.write(init_tap_address(arm, i), tap[0])
+            stream.write(init_tap_address(arm, i, True), tap[1])
 
 
 IDENTITY_TAPS = [
@@ -258,13 +262,13 @@ def step_word(mu_s, mu_t):
 
 # Cases
 
-def case_workload(rng):
+def case_workload(rng, taps_per_arm):
     delays = (3, 10, 27, 52)
     gains = [(5200, -2100), (-2600, 3000), (1900, 1300), (-900, -1500)]
     phasors = spread_phasors()
     channel = Channel(rng, delays, gains, phasors, random_mixing(rng, 0.1), noise=2)
 
-    stream = Stream()
+    stream = Stream(taps_per_arm)
     stream.reset_and_wait(4)
     write_delays(stream, delays)
     write_phasors(stream, phasors)
@@ -290,12 +294,12 @@ def case_workload(rng):
     return stream
 
 
-def case_delays(rng):
+def case_delays(rng, taps_per_arm):
     phasors = spread_phasors(3)
     gains = [(3000, 1500), (-2000, 1000), (1200, -2200), (-1500, -800)]
     channel = Channel(rng, (2, 5, 63, 64), gains, phasors, random_mixing(rng, 0.06), noise=1)
 
-    stream = Stream()
+    stream = Stream(taps_per_arm)
     stream.reset_and_wait(4)
     write_phasors(stream, phasors)
     write_tail_gains(stream, [(g[0] // 2, g[1] // 2) for g in gains])
@@ -348,8 +352,8 @@ def case_delays(rng):
     return stream
 
 
-def case_registers(rng):
-    stream = Stream()
+def case_registers(rng, taps_per_arm):
+    stream = Stream(taps_per_arm)
     stream.reset_and_wait(4)
 
     # reset values, first read in the first ready cycle
@@ -425,11 +429,11 @@ def case_registers(rng):
         else:
             stream.write(address, 0x7E05)
         stream.read(address)
-        stream.idle(7)
+        stream.idle(stream.model.latency - 3)
         stream.reset_and_wait(4)
         stream.read(address)
         stream.read(address)
-        stream.idle(7)
+        stream.idle(stream.model.latency - 3)
 
     # a longer reset, then the whole bank once more
     stream.reset_and_wait(9)
@@ -437,7 +441,7 @@ def case_registers(rng):
     return stream
 
 
-def case_reset(rng):
+def case_reset(rng, taps_per_arm):
     phasors = spread_phasors(5)
     gains = [(2500, -1200), (-1500, 1800), (900, 700), (-400, -900)]
     channel = Channel(rng, (4, 9, 21, 40), gains, phasors, random_mixing(rng, 0.08), noise=1)
@@ -448,7 +452,7 @@ def case_reset(rng):
         write_tail_gains(stream, [(g[0] // 2, g[1] // 2) for g in gains])
         stream.write(STEP, step_word(5, 6))
 
-    stream = Stream()
+    stream = Stream(taps_per_arm)
     stream.reset_and_wait(4)
     configure(stream)
     for b in range(20):
@@ -519,12 +523,12 @@ def case_reset(rng):
     return stream
 
 
-def case_staging(rng):
+def case_staging(rng, taps_per_arm):
     phasors = spread_phasors(1)
     gains = [(2800, 900), (-1700, -1400), (1000, -1600), (600, 1100)]
     channel = Channel(rng, (6, 14, 30, 45), gains, phasors, random_mixing(rng, 0.08), noise=1)
 
-    stream = Stream()
+    stream = Stream(taps_per_arm)
     stream.reset_and_wait(4)
     write_delays(stream, (6, 14, 30, 45))
     write_phasors(stream, phasors)
@@ -581,12 +585,12 @@ def case_staging(rng):
     return stream
 
 
-def case_tail_write(rng):
+def case_tail_write(rng, taps_per_arm):
     phasors = spread_phasors(2)
     gains = [(4000, -2500), (-3000, 2000), (2000, 2500), (-1500, -1000)]
     channel = Channel(rng, (5, 12, 33, 60), gains, phasors, random_mixing(rng, 0.05), noise=1)
 
-    stream = Stream()
+    stream = Stream(taps_per_arm)
     stream.reset_and_wait(4)
     write_delays(stream, (5, 12, 33, 60))
     write_phasors(stream, phasors)
@@ -628,6 +632,27 @@ def case_tail_write(rng):
         stream.burst(1, channel)
         stream.read_all(USED_ADDRESSES)
 
+    # subcarrier 0's burst cut off after one symbol, the next burst start in the earliest accepted slot
+    # The round's commit waits for the last error of subcarrier 7's burst, some 19 cycles after the close,
+    # while the next accepted start can come 32 cycles after the cut-off burst's start. A tail gain write lands
+    # before, at or after the commit.
+    for slot in (2, 3, 6, 10, 14, 17, 18, 19, 20, 21, 24):
+        for s in range(1, 8):
+            stream.burst(s, channel)
+        close = stream.cycle
+        stream.burst(0, channel, count=1)
+        cut = pack_symbol(qam(rng))
+        stream.symbol(1, cut, start=slot % 2 == 0)
+        k = slot % 4
+        value = int(rng.random() * 8000) - 4000
+        stream.idle(slot - 2, rng)
+        stream.write(TAIL_GAIN + 2 * k + slot % 2, value)
+        stream.idle(close + 32 - stream.cycle, rng)
+        stream.burst(1, channel)
+        stream.read_all(USED_ADDRESSES)
+        stream.read_all(range(TAIL_GAIN + 2 * k, TAIL_GAIN + 2 * k + 2))
+        stream.write(STATUS, 1)
+
     # a close with tail adaptation off still ends the round
     for control in (1, 3, 3):
         for s in range(2, 8):
@@ -640,12 +665,12 @@ def case_tail_write(rng):
     return stream
 
 
-def case_protocol(rng):
+def case_protocol(rng, taps_per_arm):
     phasors = spread_phasors(4)
     gains = [(2200, -900), (-1200, 1400), (800, 600), (-500, -700)]
     channel = Channel(rng, (3, 8, 19, 37), gains, phasors, random_mixing(rng, 0.06), noise=1)
 
-    stream = Stream()
+    stream = Stream(taps_per_arm)
     stream.reset_and_wait(4)
     write_delays(stream, (3, 8, 19, 37))
     write_phasors(stream, phasors)
@@ -755,8 +780,8 @@ def case_protocol(rng):
     return stream
 
 
-def case_saturation(rng):
-    stream = Stream()
+def case_saturation(rng, taps_per_arm):
+    stream = Stream(taps_per_arm)
     stream.reset_and_wait(4)
 
     # rotated gains at the clip points
@@ -837,35 +862,110 @@ def case_saturation(rng):
     return stream
 
 
-def case_tail_converge(rng):
-    delays = (4, 13, 29, 47)
-    gains = [(4800, -2600), (-3400, -1800), (2200, 2900), (-1600, 1300)]
+# Tail convergence with equalizers settled at other phases
+
+EQUALIZER_PHASES = {"1": (16384, 0), "-1": (-16384, 0), "j": (0, 16384), "-j": (0, -16384)}
+MIXED_PHASES = [(phase, swapped) for swapped in (False, True) for phase in ("1", "-1", "j", "-j")]
+UNBALANCED_PHASES = [("-1", False)] * 6 + [("1", False)] * 2
+TAIL_DELAYS = (4, 13, 29, 47)
+TAIL_GAINS = [(4800, -2600), (-3400, -1800), (2200, 2900), (-1600, 1300)]
+
+
+def settled_taps(phase, swapped):
+    """Initial taps of an equalizer at one phase, main cursor at index 0, optionally with X and Y swapped."""
+    taps = [[(0, 0)] for _ in range(4)]
+    for arm in ((1, 2) if swapped else (0, 3)):
+        taps[arm] = [EQUALIZER_PHASES[phase]]
+    return taps
+
+
+def tail_stream(rng, taps_per_arm, phases, rounds):
+    """Tail gains from zero, each subcarrier's equalizer held at its own phase by its initial taps.
+
+    TAIL_GAIN_USED is read once a round, after the burst of subcarrier 1, which is the first to rotate the
+    gains of the round that closed just before it. The first reading comes before any update.
+    """
     phasors = spread_phasors(6)
     mixing = []
     for s in range(8):
         gain = 0.93 + 0.02 * s
         mixing.append(mixing_matrix(gain, 0.04 * (s - 3.5), complex(0.03, -0.01 * s), complex(-0.02, 0.01)))
-    channel = Channel(rng, delays, gains, phasors, mixing, noise=1 + (rng.random() > 0.5))
+    channel = Channel(rng, TAIL_DELAYS, TAIL_GAINS, phasors, mixing, noise=1)
 
-    stream = Stream()
+    def gap(stream):
+        stream.idle(1 + int(rng.random() * 4), rng)
+
+    stream = Stream(taps_per_arm)
+    stream.true_gains = TAIL_GAINS
     stream.reset_and_wait(4)
-    write_delays(stream, delays)
+    write_delays(stream, TAIL_DELAYS)
     write_phasors(stream, phasors)
     stream.write(STEP, step_word(6, 6))
-    for b in range(8 * 24):
-        if b % 16 == 0:
+    for b in range(8 * rounds + 2):
+        s = b % 8
+        if b < 8:
+            write_init_taps(stream, settled_taps(*phases[s]))
+        if b % 8 == 2:
             stream.read_all(USED_ADDRESSES)
-        stream.burst(b % 8, channel)
+        after = {position: gap for position in range(31) if rng.random() < 0.1}
+        stream.burst(s, channel, after=after)
+        if rng.random() < 0.3:
+            stream.idle(1 + int(rng.random() * 12), rng)
     stream.read_all(USED_ADDRESSES)
     return stream
 
 
-def case_restart(rng):
+def used_readings(delivered):
+    """TAIL_GAIN_USED readbacks, one list of eight signed values per complete read of all eight."""
+    readings = []
+    values = {}
+    for out in delivered:
+        if not (out.out_valid and out.out_config):
+            continue
+        address = (out.out_data >> 32) & 0x7F
+        if TAIL_GAIN_USED <= address < TAIL_GAIN_USED + 8:
+            values[address - TAIL_GAIN_USED] = signed(out.out_data & 0xFFFF, 16)
+            if address == TAIL_GAIN_USED + 7 and len(values) == 8:
+                readings.append([values[i] for i in range(8)])
+                values = {}
+    return readings
+
+
+def residual(reading, true_gains):
+    return sum(abs(reading[2 * k + part] - true_gains[k][part]) for k in range(4) for part in range(2))
+
+
+def shrinking_failure(residuals):
+    """The first break of the convergence rule in tests/cases/README.rst, or None."""
+    if len(residuals) < 4:
+        return f"{len(residuals)} readings, at least 4 are needed"
+    first = residuals[0]
+    if first == 0:
+        return "the first reading already holds the channel's gains"
+    band = first // 8
+    step = first // 32
+    settled = False
+    for j in range(1, len(residuals)):
+        if settled and residuals[j] > band:
+            return f"reading {j} left the band: {residuals[j]} > {band}"
+        if not settled and residuals[j] > residuals[j - 1] - step:
+            return f"reading {j} did not shrink: {residuals[j]} after {residuals[j - 1]}, step {step}"
+        settled = settled or residuals[j] <= band
+    if not settled:
+        return f"never within the band of {band}, last {residuals[-1]}"
+    return None
+
+
+def case_tail_converge(rng, taps_per_arm):
+    return tail_stream(rng, taps_per_arm, MIXED_PHASES, 20)
+
+
+def case_restart(rng, taps_per_arm):
     phasors = spread_phasors(7)
     gains = [(2000, 1000), (-1000, 1500), (700, -800), (-300, 500)]
     channel = Channel(rng, (5, 11, 23, 41), gains, phasors, random_mixing(rng, 0.1), noise=1)
 
-    stream = Stream()
+    stream = Stream(taps_per_arm)
     stream.reset_and_wait(4)
     write_delays(stream, (5, 11, 23, 41))
     write_phasors(stream, phasors)
@@ -929,12 +1029,12 @@ def case_restart(rng):
     return stream
 
 
-def case_gaps(rng):
+def case_gaps(rng, taps_per_arm):
     phasors = spread_phasors(5)
     gains = [(3000, -1800), (-2200, 1600), (1500, 1100), (-800, -1200)]
     channel = Channel(rng, (2, 9, 26, 55), gains, phasors, random_mixing(rng, 0.1), noise=2)
 
-    stream = Stream()
+    stream = Stream(taps_per_arm)
     stream.reset_and_wait(4)
     write_delays(stream, (2, 9, 26, 55))
     write_phasors(stream, phasors)
@@ -970,25 +1070,34 @@ def case_gaps(rng):
     return stream
 
 
+ALL_SIZES = (1, 2, 3)
+
 CASES = [
-    ("workload", 1, case_workload),
-    ("delays", 2, case_delays),
-    ("registers", 3, case_registers),
-    ("reset", 4, case_reset),
-    ("staging", 5, case_staging),
-    ("tail_write", 6, case_tail_write),
-    ("protocol", 7, case_protocol),
-    ("saturation", 8, case_saturation),
-    ("tail_converge", 9, case_tail_converge),
-    ("restart", 10, case_restart),
-    ("gaps", 11, case_gaps),
+    ("workload", 1, case_workload, ALL_SIZES),
+    ("delays", 2, case_delays, ALL_SIZES),
+    ("registers", 3, case_registers, ALL_SIZES),
+    ("reset", 4, case_reset, (2,)),
+    ("staging", 5, case_staging, ALL_SIZES),
+    ("tail_write", 6, case_tail_write, (2,)),
+    ("protocol", 7, case_protocol, (2,)),
+    ("saturation", 8, case_saturation, (2,)),
+    ("tail_converge", 9, case_tail_converge, ALL_SIZES),
+    ("restart", 10, case_restart, ALL_SIZES),
+    ("gaps", 11, case_gaps, (2,)),
 ]
 
 
 # Vector files
 
-def run_model(stream, taps_per_arm=TAPS_PER_ARM):
-    model = BalasReqModel(taps_per_arm)
+def size_folder(root, taps_per_arm):
+    """The default size's vectors sit in the case folder itself, the others in taps1/ and taps3/."""
+    if taps_per_arm == DEFAULT_TAPS:
+        return root
+    return os.path.join(root, f"taps{taps_per_arm}")
+
+
+def run_model(stream, tail_through_taps=True):
+    model = BalasReqModel(stream.taps_per_arm, tail_through_taps)
     first_low = next(i for i, word in enumerate(stream.words) if not word[0])
     lines = []
     outputs = []
@@ -1004,79 +1113,109 @@ def run_model(stream, taps_per_arm=TAPS_PER_ARM):
     return lines, outputs, model
 
 
-def build_case(name, seed, function):
-    stream = function(random.Random(seed))
-    stream.idle(BalasReqModel(TAPS_PER_ARM).latency + 4)
+def build_case(name, seed, function, taps_per_arm, tail_through_taps=True):
+    stream = function(random.Random(seed), taps_per_arm)
+    stream.idle(BalasReqModel(taps_per_arm).latency + 4)
     if stream.words[0][0] or any(word[0] for word in stream.words[:4]):
         raise RuntimeError(f"{name}: the case must start with 4 cycles of reset")
     inputs = []
     for rst_n, valid, config, start, subcarrier, data in stream.words:
         value = (rst_n << 38) | (valid << 37) | (config << 36) | (start << 35) | (subcarrier << 32) | data
         inputs.append(f"{value:010x}")
-    inputs.append(f"{1 << 39:010x}")
-    outputs, delivered, model = run_model(stream)
+    # The end marker carries the size, so the bench can refuse another size's vectors
+    inputs.append(f"{(1 << 39) | taps_per_arm:010x}")
+    outputs, delivered, model = run_model(stream, tail_through_taps)
     if len(stream.words) >= 60000:
         raise RuntimeError(f"{name}: {len(stream.words)} cycles is too long")
     return stream, inputs, outputs, delivered, model
 
 
-def write_case(folder, name, seed, inputs, outputs):
-    header = f"// Generated by model/gen_cases.py (case {name}, seed {seed}, TAPS_PER_ARM {TAPS_PER_ARM})\n"
-    for suffix, lines in (("in", inputs), ("out", outputs)):
+def write_case(folder, name, seed, stream, inputs, outputs, rule):
+    header = (
+        f"// Generated by model/gen_cases.py (case {name}, seed {seed}, TAPS_PER_ARM {stream.taps_per_arm}{rule})\n"
+    )
+    files = [("in", inputs), ("out", outputs)]
+    if stream.true_gains is not None:
+        gains = [f"{stream.true_gains[k][part] & 0xFFFF:04x}" for k in range(4) for part in range(2)]
+        files.append(("gains", gains))
+    for suffix, lines in files:
         with open(os.path.join(folder, f"{name}.{suffix}.hex"), "w") as handle:
             handle.write(header)
             handle.write("\n".join(lines) + "\n")
+    return [f"{name}.{suffix}.hex" for suffix, _ in files]
 
 
 def summary(name, stream, delivered):
     symbols = sum(1 for out in delivered if out.out_valid and not out.out_config)
     readbacks = sum(1 for out in delivered if out.out_valid and out.out_config)
-    text = f"{name:14s} {len(stream.words):6d} cycles  {symbols:6d} symbols out  {readbacks:5d} readbacks"
+    text = (
+        f"{name:14s} T{stream.taps_per_arm} {len(stream.words):6d} cycles  {symbols:6d} symbols out"
+        f"  {readbacks:5d} readbacks"
+    )
     if "window_start" in stream.marks:
         start, end = stream.marks["window_start"], stream.marks["window_end"]
         window = sum(1 for word in stream.words[start:end] if word[1] and not word[2])
-        latency = BalasReqModel(TAPS_PER_ARM).latency
+        latency = BalasReqModel(stream.taps_per_arm).latency
         out_cycles = [c for c in range(start + latency, end + latency) if delivered[c].out_valid]
         text += (
-            f"\n{'':14s} window: {window} symbols in {end - start} cycles offered"
+            f"\n{'':17s} window: {window} symbols in {end - start} cycles offered"
             f" (cycles {start} to {end - 1}), delivered in cycles {out_cycles[0]} to {out_cycles[-1]}"
         )
+    if stream.true_gains is not None:
+        residuals = [residual(reading, stream.true_gains) for reading in used_readings(delivered)]
+        text += f"\n{'':17s} residual echo by round: {' '.join(str(r) for r in residuals)}"
     return text
 
 
-def documented_cycles(name):
-    """Cycle count in the case table of tests/cases/README.rst."""
+def documented_cycles(name, taps_per_arm):
+    """Cycle count in the case table of tests/cases/README.rst, by the column of the size."""
     with open(os.path.join(CASE_FOLDER, "README.rst")) as handle:
         lines = handle.read().splitlines()
     for index, line in enumerate(lines):
         if line.strip() == f"* - {name}":
+            cells = []
             for following in lines[index + 1:]:
-                if following.strip().startswith("* -"):
+                if following.strip().startswith("* -") or not following.strip():
                     break
-                if following.strip().startswith("- ") and following.strip()[2:].isdigit():
-                    return int(following.strip()[2:])
+                if following.strip().startswith("- "):
+                    cells.append(following.strip()[2:])
+            # cells: purpose, then the cycles at TAPS_PER_ARM 1, 2 and 3
+            if len(cells) == 4 and cells[taps_per_arm].isdigit():
+                return int(cells[taps_per_arm])
+            return None
     return None
 
 
-def generate(cases, folder, check):
+def generate(cases, sizes, root, check, tail_through_taps):
     different = []
-    for name, seed, function in cases:
-        stream, inputs, outputs, delivered, _ = build_case(name, seed, function)
-        write_case(folder, name, seed, inputs, outputs)
-        print(summary(name, stream, delivered))
-        if check:
-            if documented_cycles(name) != len(stream.words):
-                different.append(f"README.rst cycles of {name}")
-            for suffix in ("in", "out"):
-                committed = os.path.join(CASE_FOLDER, f"{name}.{suffix}.hex")
-                fresh = os.path.join(folder, f"{name}.{suffix}.hex")
-                if not os.path.exists(committed) or not filecmp.cmp(committed, fresh, shallow=False):
-                    different.append(f"{name}.{suffix}.hex")
+    rule = "" if tail_through_taps else ", frozen tail rule"
+    for name, seed, function, case_sizes in cases:
+        for taps_per_arm in sizes:
+            if taps_per_arm not in case_sizes:
+                continue
+            stream, inputs, outputs, delivered, _ = build_case(name, seed, function, taps_per_arm, tail_through_taps)
+            folder = size_folder(root, taps_per_arm)
+            os.makedirs(folder, exist_ok=True)
+            written = write_case(folder, name, seed, stream, inputs, outputs, rule)
+            print(summary(name, stream, delivered))
+            if stream.true_gains is not None and tail_through_taps:
+                residuals = [residual(reading, stream.true_gains) for reading in used_readings(delivered)]
+                failure = shrinking_failure(residuals)
+                if failure:
+                    different.append(f"{name} at TAPS_PER_ARM {taps_per_arm} does not converge in the model ({failure})")
+            if check:
+                if documented_cycles(name, taps_per_arm) != len(stream.words):
+                    different.append(f"README.rst cycles of {name} at TAPS_PER_ARM {taps_per_arm}")
+                for file_name in written:
+                    committed = os.path.join(size_folder(CASE_FOLDER, taps_per_arm), file_name)
+                    fresh = os.path.join(folder, file_name)
+                    if not os.path.exists(committed) or not filecmp.cmp(committed, fresh, shallow=False):
+                        different.append(os.path.relpath(committed, CASE_FOLDER))
 
+    if different:
+        print("problems: " + ", ".join(different))
+        return 1
     if check:
-        if different:
-            print("differ from the committed vectors: " + ", ".join(different))
-            return 1
         print("committed vectors match the model")
     return 0
 
@@ -1085,14 +1224,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--only", nargs="*", help="case names")
+    parser.add_argument("--sizes", nargs="*", type=int, default=list(ALL_SIZES), help="TAPS_PER_ARM values")
+    parser.add_argument("--out", help="write into this folder instead of tests/cases")
+    parser.add_argument(
+        "--frozen-tail", action="store_true",
+        help="correlate e instead of t, the frozen design's rule, for the bench's negative control only",
+    )
     arguments = parser.parse_args()
 
     cases = [case for case in CASES if not arguments.only or case[0] in arguments.only]
+    tail_through_taps = not arguments.frozen_tail
     if arguments.check:
+        if arguments.out or arguments.frozen_tail:
+            parser.error("--check compares the committed vectors and takes neither --out nor --frozen-tail")
         with tempfile.TemporaryDirectory(prefix="balas_cases_") as folder:
-            return generate(cases, folder, check=True)
-    os.makedirs(CASE_FOLDER, exist_ok=True)
-    return generate(cases, CASE_FOLDER, check=False)
+            return generate(cases, arguments.sizes, folder, True, tail_through_taps)
+    if arguments.frozen_tail and not arguments.out:
+        parser.error("--frozen-tail writes only into a folder given by --out")
+    return generate(cases, arguments.sizes, arguments.out or CASE_FOLDER, False, tail_through_taps)
 
 
 if __name__ == "__main__":

@@ -1,11 +1,14 @@
 """Self-check of the reference model's arithmetic and a few hand-worked values."""
 
+import random
 import sys
 import traceback
 
+import gen_cases
 from balas_req_model import (
     BalasReqModel,
     cmul,
+    main_taps,
     pack_symbol,
     radius_error,
     round_half_up,
@@ -15,6 +18,7 @@ from balas_req_model import (
     shift_right,
     signed,
     step_size,
+    tail_error,
     unpack_output,
     unpack_symbol,
 )
@@ -93,8 +97,60 @@ def test_identity_path():
     assert unpack_output(out.out_data) == ((96, -288), (288, 96))
 
 
+def test_tail_error():
+    # main taps rounded to 4 bits, index 0 of each arm
+    h = [(64, -64), (7, 8), (127, -128), (-9, -8)]
+    assert main_taps(h, 1) == [(4, -4), (0, 1), (7, -8), (-1, 0)]
+    spread = [h[0], (64, 0), h[1], (64, 0), h[2], (64, 0), h[3], (64, 0)]
+    assert main_taps(spread, 2) == main_taps(h, 1)
+
+    # t is e at identity, -e, -j e and j e at -1, j and -j, and (e_Y, e_X) with the polarizations swapped
+    e = ((3, -2), (-7, 5))
+    identity = [(4, 0), (0, 0), (0, 0), (4, 0)]
+    assert tail_error(e, identity) == e
+    assert tail_error(e, [(-4, 0), (0, 0), (0, 0), (-4, 0)]) == ((-3, 2), (7, -5))
+    assert tail_error(e, [(0, 4), (0, 0), (0, 0), (0, 4)]) == ((-2, -3), (5, 7))
+    assert tail_error(e, [(0, -4), (0, 0), (0, 0), (0, -4)]) == ((2, 3), (-5, -7))
+    assert tail_error(e, [(0, 0), (4, 0), (4, 0), (0, 0)]) == ((-7, 5), (3, -2))
+
+    # rounding half up after the 2-bit shift, saturation at 4 bits
+    assert tail_error(((1, -1), (0, 0)), [(2, 0), (0, 0), (0, 0), (2, 0)]) == ((1, 0), (0, 0))
+    assert tail_error(((7, -8), (7, -8)), [(7, 0), (0, 0), (7, 0), (0, 0)]) == ((7, -8), (0, 0))
+
+
+def tail_residuals(phases, tail_through_taps):
+    stream = gen_cases.tail_stream(random.Random(26), 2, phases, 16)
+    stream.idle(14)
+    _, delivered, _ = gen_cases.run_model(stream, tail_through_taps)
+    readings = gen_cases.used_readings(delivered)
+    assert len(readings) == 17
+    return [gen_cases.residual(reading, gen_cases.TAIL_GAINS) for reading in readings]
+
+
+def test_tail_control():
+    # Six subcarriers at -1 and two at 1: correlating e alone pushes the gains away from the echo, and the
+    # residual grows with a clear trend, while t converges on the same stream.
+    frozen = tail_residuals(gen_cases.UNBALANCED_PHASES, False)
+    half = len(frozen) // 2
+    assert frozen[-1] >= frozen[0] * 5 // 4, frozen
+    assert sum(frozen[half:]) / (len(frozen) - half) > sum(frozen[:half]) / half, frozen
+    assert gen_cases.shrinking_failure(frozen) is not None, frozen
+    through = tail_residuals(gen_cases.UNBALANCED_PHASES, True)
+    assert gen_cases.shrinking_failure(through) is None, (gen_cases.shrinking_failure(through), through)
+
+    # A balanced mix only wanders under e alone, since the pushes of the subcarriers cancel
+    frozen = tail_residuals(gen_cases.MIXED_PHASES, False)
+    assert gen_cases.shrinking_failure(frozen) is not None, frozen
+    assert abs(frozen[-1] - frozen[0]) < frozen[0] // 8, frozen
+    through = tail_residuals(gen_cases.MIXED_PHASES, True)
+    assert gen_cases.shrinking_failure(through) is None, (gen_cases.shrinking_failure(through), through)
+
+
 def main():
-    tests = [test_helpers, test_taps_and_gains, test_radius_error, test_reset_values, test_identity_path]
+    tests = [
+        test_helpers, test_taps_and_gains, test_radius_error, test_reset_values, test_identity_path,
+        test_tail_error, test_tail_control,
+    ]
     failed = 0
     for test in tests:
         try:

@@ -1,11 +1,20 @@
 // Balas-REQ top-level testbench
+
+// The size comes from the same define as the RTL's default, since the bench may not override parameters
+`ifndef BALAS_REQ_TAPS_PER_ARM
+`define BALAS_REQ_TAPS_PER_ARM 2
+`endif
+
 module balas_req_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Output latency L = F + 4 and the adaptation loop, both for TAPS_PER_ARM = 2
-  localparam int LATENCY = 10;
+  // Output latency L = F + 4 and the adaptation loop
+  localparam int TAPS_PER_ARM = `BALAS_REQ_TAPS_PER_ARM;
+  localparam int DEFAULT_TAPS = 2;
+  localparam int FRONT_END = (2 * TAPS_PER_ARM + 2 > 6) ? 2 * TAPS_PER_ARM + 2 : 6;
+  localparam int LATENCY = FRONT_END + 4;
   localparam int LOOP_CYCLES = 8;
   localparam int LOOP_LIMIT = 10;
 
@@ -92,6 +101,14 @@ module balas_req_tb;
   logic [40:0] in_lines [MAX_LINES];
   logic [48:0] out_lines [MAX_LINES];
   int line_count = 0;
+  string case_folder = "tests/cases";
+
+  // Tail convergence: TAIL_GAIN_USED readbacks against the channel's gains
+  logic [16:0] true_gain [8];
+  bit          converge_case = 1'b0;
+  logic [15:0] used_value [8];
+  bit [7:0]    used_seen = '0;
+  int          residuals [$];
 
   // Reset history and the word each offered cycle should produce
   bit          reset_seen [RING];
@@ -204,7 +221,7 @@ module balas_req_tb;
       end
       [7'h40:7'h57]: begin
         tap = (int'(address) - 'h40) / 2;
-        if (tap % 3 < 2)
+        if (tap % 3 < TAPS_PER_ARM)
           register_value[address] = data;
       end
       default: ;
@@ -396,6 +413,30 @@ module balas_req_tb;
       readbacks_seen++;
   endfunction
 
+  // Residual echo of one complete read of TAIL_GAIN_USED, as the sum of |G - G_true| over both parts of every tap
+  function automatic void collect_used();
+    int index;
+    int total;
+    if (!(out_valid === 1'b1 && out_config === 1'b1 && out_data[38:35] == 4'b0011))
+      return;
+    index = int'(out_data[34:32]);
+    used_value[index] = out_data[15:0];
+    used_seen[index] = 1'b1;
+    if (index == 7) begin
+      if (used_seen == 8'hFF) begin
+        total = 0;
+        for (int a = 0; a < 8; a++)
+          total += abs_difference(int'(signed'(used_value[a])), int'(signed'(true_gain[a][15:0])));
+        residuals.push_back(total);
+      end
+      used_seen = '0;
+    end
+  endfunction
+
+  function automatic int abs_difference(int a, int b);
+    return (a > b) ? a - b : b - a;
+  endfunction
+
   always @(negedge clk) begin
     if (cycle >= 0) begin
       if (cycle > watchdog_cycles) begin
@@ -405,6 +446,8 @@ module balas_req_tb;
       if (cycle < line_count)
         compare_vector(cycle);
       check_rules(cycle);
+      if (converge_case)
+        collect_used();
       if (cycle == probe_cycle) begin
         probe_left = (out_valid === 1'b1 && out_config === 1'b0);
         probe_data = out_data;
@@ -442,9 +485,14 @@ module balas_req_tb;
 
   // Model vectors
   task automatic play_case(string name);
-    string in_path = {"tests/cases/", name, ".in.hex"};
-    string out_path = {"tests/cases/", name, ".out.hex"};
+    string folder = (TAPS_PER_ARM == DEFAULT_TAPS) ? case_folder : $sformatf("%s/taps%0d", case_folder, TAPS_PER_ARM);
+    string in_path = {folder, "/", name, ".in.hex"};
+    string out_path = {folder, "/", name, ".out.hex"};
+    string gains_path = {folder, "/", name, ".gains.hex"};
     int file;
+
+    // A run may take the channel's gains from another file, which the bench's self-test uses
+    void'($value$plusargs("gains=%s", gains_path));
 
     foreach (in_lines[i]) begin
       in_lines[i] = {1'b1, 40'd0};
@@ -479,14 +527,38 @@ module balas_req_tb;
       problem = $sformatf("%s has no end marker in %0d lines", in_path, MAX_LINES);
       return;
     end
+    if (int'(in_lines[line_count][1:0]) != TAPS_PER_ARM) begin
+      problem = $sformatf("%s was written for TAPS_PER_ARM %0d, the bench runs %0d", in_path,
+                          in_lines[line_count][1:0], TAPS_PER_ARM);
+      return;
+    end
     for (int i = 0; i < line_count; i++)
       if (out_lines[i][48] !== 1'b0) begin
         problem = $sformatf("%s ends or is unreadable at line %0d of %0d", out_path, i, line_count);
         line_count = 0;
         return;
       end
-    $display("case %s: %0d cycles", name, line_count);
+    $display("case %s: %0d cycles at TAPS_PER_ARM %0d", name, line_count, TAPS_PER_ARM);
     watchdog_cycles = line_count + 16;
+
+    // A convergence case must come with the channel's gains
+    if (name.len() >= 13 && name.substr(0, 12) == "tail_converge") begin
+      foreach (true_gain[a])
+        true_gain[a] = {1'b1, 16'd0};
+      file = $fopen(gains_path, "r");
+      if (file == 0) begin
+        problem = {"cannot read ", gains_path};
+        return;
+      end
+      $fclose(file);
+      $readmemh(gains_path, true_gain);
+      foreach (true_gain[a])
+        if (true_gain[a][16] !== 1'b0) begin
+          problem = $sformatf("%s has no value for TAIL_GAIN_USED %0d", gains_path, a);
+          return;
+        end
+      converge_case = 1'b1;
+    end
 
     for (int i = 0; i < line_count; i++) begin
       drive(in_lines[i][38], in_lines[i][37], in_lines[i][36], in_lines[i][35], in_lines[i][34:32], in_lines[i][31:0]);
@@ -579,15 +651,46 @@ module balas_req_tb;
       case_complete = 1'b1;
   endtask
 
+  // Convergence rule: until the residual first lies within an eighth of the first reading, every reading must be
+  // at least a 32nd of the first below the one before it, and every later reading must stay within that band
+  function automatic string convergence_failure();
+    int  band;
+    int  step;
+    bit  settled = 1'b0;
+    string text = "tail residual by round:";
+    foreach (residuals[j])
+      text = $sformatf("%s %0d", text, residuals[j]);
+    $display("%s", text);
+    if (residuals.size() < 4)
+      return $sformatf("%0d complete readings of TAIL_GAIN_USED, at least 4 are needed", residuals.size());
+    if (residuals[0] == 0)
+      return "the first reading already holds the channel's gains";
+    band = residuals[0] / 8;
+    step = residuals[0] / 32;
+    for (int j = 1; j < residuals.size(); j++) begin
+      if (settled && residuals[j] > band)
+        return $sformatf("reading %0d left the band: %0d > %0d", j, residuals[j], band);
+      if (!settled && residuals[j] > residuals[j - 1] - step)
+        return $sformatf("reading %0d did not shrink: %0d after %0d, step %0d", j, residuals[j], residuals[j - 1], step);
+      if (residuals[j] <= band)
+        settled = 1'b1;
+    end
+    if (!settled)
+      return $sformatf("never within the band of %0d, last reading %0d", band, residuals[residuals.size() - 1]);
+    return "";
+  endfunction
+
   // Verdict
   initial begin
     string test;
+    string convergence = "";
     if (!$value$plusargs("test=%s", test)) begin
       $display("BENCH FAIL no +test= given");
       $finish;
     end
     $display("run %s, clock period %0.3f ns", test, period_ns);
     register_reset();
+    void'($value$plusargs("cases=%s", case_folder));
 
     if (test == "latency")
       measure_latency();
@@ -606,14 +709,19 @@ module balas_req_tb;
       $display("FIGURE symbols_per_cycle %0.4f", real'(symbols_seen) / real'(last_symbol_cycle - first_symbol_cycle + 1));
     if (test != "latency" && case_complete && checked_cycles == 0)
       problem = "no cycle of the case is checked";
+    if (converge_case && case_complete)
+      convergence = convergence_failure();
 
+    // Every failure gets its own line, so that the convergence verdict shows beside any mismatch
     if (problem != "")
       $display("BENCH FAIL %s", problem);
-    else if (mismatches + violations > 0)
+    if (mismatches + violations > 0)
       $display("BENCH FAIL %0d mismatches against the model, %0d violations of the interface rules", mismatches, violations);
-    else if (!case_complete)
+    if (convergence != "")
+      $display("BENCH FAIL tail gains do not converge: %s", convergence);
+    if (problem == "" && !case_complete)
       $display("BENCH FAIL the run did not complete");
-    else
+    if (problem == "" && mismatches + violations == 0 && convergence == "" && case_complete)
       $display("BENCH PASS");
     $finish;
   end
