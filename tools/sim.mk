@@ -7,25 +7,34 @@ SIM_MODELS ?= $(wildcard tb/models/*.sv)
 SIM_RTL    ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 SIM_PERIOD ?= 1
 SIM_RESET  ?= 0
+SIM_TAPS   ?= 2
 TEST       ?= workload
 SIM_ARGS   ?=
 
 SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
-SIM_PROGRAM := $(SIM_DIR)/obj/Vbench
+SIM_PROGRAM := $(SIM_DIR)/obj_taps$(SIM_TAPS)/Vbench
 
-# Same build options as the sign-off bench: registers start from unique values, timing controls on
+# Same build options as the sign-off bench: registers start from unique values, timing controls on.
+# The size reaches the RTL and the bench through one define, since the bench may not override parameters.
 SIM_VERILATE := poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                --x-initial unique --x-assign unique -j 4 --prefix Vbench -o Vbench --top-module $(SIM_TOP)
+                --x-initial unique --x-assign unique -j 4 --prefix Vbench -o Vbench --top-module $(SIM_TOP) \
+                -DBALAS_REQ_TAPS_PER_ARM=$(SIM_TAPS)
 
-# Run list: the bench's plusargs in the design description, one line each
+# Run list: the design description's plusargs at the default size, else the cases written at every size
+# and the latency run, one line each
+SIM_SIZE_RUNS := workload latency delays registers staging tail_converge restart
+ifeq ($(SIM_TAPS),2)
 SIM_RUN_LIST := python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'
+else
+SIM_RUN_LIST := printf '+test=%s\n' $(SIM_SIZE_RUNS)
+endif
 
-.PHONY: sim bench sim-4state sim-clean
+.PHONY: sim bench bench-sizes bench-selftest sim-4state sim-clean
 
 $(SIM_PROGRAM): $(SIM_SOURCES) design.json
 	mkdir -p $(SIM_DIR)
-	$(SIM_VERILATE) --Mdir $(SIM_DIR)/obj $(SIM_SOURCES) > $(SIM_DIR)/build.log 2>&1 \
-	  || { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
+	$(SIM_VERILATE) --Mdir $(dir $(SIM_PROGRAM)) $(SIM_SOURCES) > $(SIM_DIR)/build_taps$(SIM_TAPS).log 2>&1 \
+	  || { tail -n 30 $(SIM_DIR)/build_taps$(SIM_TAPS).log; exit 1; }
 
 # One run: make sim TEST=reset (SIM_RESET=2 starts every register and memory from random values)
 sim: $(SIM_PROGRAM)
@@ -36,11 +45,12 @@ sim: $(SIM_PROGRAM)
 
 # Every run, with its verdict and wall time; fails when one run fails
 bench: $(SIM_PROGRAM)
-	@$(SIM_RUN_LIST) | { \
+	@runs=$$($(SIM_RUN_LIST)) || exit 1; \
+	echo "$$runs" | { \
 	  failed=0; \
 	  while read -r words; do \
 	    name=$$(echo "$$words" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9_.,=+-]/_/g'); \
-	    log=$(SIM_DIR)/run.$$name.log; \
+	    log=$(SIM_DIR)/run_taps$(SIM_TAPS).$$name.log; \
 	    start=$$(date +%s%N); \
 	    $(SIM_PROGRAM) +verilator+seed+1 +verilator+rand+reset+$(SIM_RESET) $$words +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	    seconds=$$(( ($$(date +%s%N) - start) / 10000000 )); \
@@ -62,5 +72,38 @@ sim-4state:
 	  grep -v '^- ' $(SIM_DIR)/$(TEST).4state.log | tail -n 8; \
 	  [ $$status -eq 0 ] && grep -v '^FIGURE \|^- ' $(SIM_DIR)/$(TEST).4state.log | grep -v '^[[:space:]]*$$' | tail -n 1 | grep -qx 'BENCH PASS'
 
+# The convergence check must fail on gains that the tail can't reach (every true gain negated) and on a
+# missing gains file
+bench-selftest: $(SIM_PROGRAM)
+	@mkdir -p $(SIM_DIR)/selftest
+	@python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); \
+	  print("\n".join(l if l.startswith("//") or not l else f"{-int(l, 16) & 0xFFFF:04x}" for l in lines), end="")' \
+	  tests/cases/tail_converge.gains.hex > $(SIM_DIR)/selftest/negated.gains.hex
+	@failed=0; \
+	for gains in negated missing; do \
+	  log=$(SIM_DIR)/selftest/$$gains.log; \
+	  $(SIM_PROGRAM) +verilator+seed+1 +test=tail_converge +gains=$(SIM_DIR)/selftest/$$gains.gains.hex \
+	    +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  case $$gains in \
+	    negated) expected='^BENCH FAIL tail gains do not converge' ;; \
+	    missing) expected='^BENCH FAIL cannot read' ;; \
+	  esac; \
+	  if grep -q "$$expected" $$log && ! grep -qx 'BENCH PASS' $$log; then \
+	    echo "$$gains gains: failed as expected: $$(grep '^BENCH FAIL' $$log | head -n 1)"; \
+	  else \
+	    echo "$$gains gains: the convergence check did not fail (log in $$log)"; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The bench at every accepted size in turn
+bench-sizes:
+	@failed=0; \
+	for taps in 1 2 3; do \
+	  echo "== TAPS_PER_ARM $$taps"; \
+	  $(MAKE) --no-print-directory bench SIM_TAPS=$$taps || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
 sim-clean:
-	rm -rf $(SIM_DIR)/obj $(SIM_DIR)/*.log
+	rm -rf $(SIM_DIR)/obj_taps* $(SIM_DIR)/*.log
