@@ -1,4 +1,4 @@
-include = ["signoff/balas_req.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/balas_req.limits.toml", "signoff/macros.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -13,13 +13,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
