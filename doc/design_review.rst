@@ -150,19 +150,21 @@ covers the row.
    * - R17
      - With the polarizations swapped the tail correlation loses its sign.
      - moderate
-     - None in hardware. The specification states the near-identity
-       assumption and lists the swapped case as a limit.
-     - ``tail_converge`` (convergence with a near-identity equalizer)
+     - Closed by the change after the freeze: the correlators take
+       ``t = W^H e``, the error seen through the main taps, so a swapped
+       subcarrier gives ``t = (e_Y, e_X)`` and pushes the gains the same way as
+       one at identity.
+     - ``tail_converge`` at ``TAPS_PER_ARM`` 1, 2 and 3, with subcarriers 4 to 7
+       swapped, residual echo checked from readback
    * - R18
      - A subcarrier whose equalizer settles at another phase (a main tap
        near -1 or j) turns the tail correlation, and the shared gains grow
        instead of shrinking. Tests that start from identity taps pass.
      - serious
-     - Open. The correction (the error multiplied by the conjugate transpose
-       of the burst's main taps before correlation) is a change of the
-       architecture and waits for its own review. The specification lists
-       the case as a limit.
-     - not covered yet (listed as open)
+     - Closed by the same change. At phases -1, ``j`` and ``-j``, ``t`` is
+       ``-e``, ``-j e`` and ``j e``, which undoes the turn.
+     - ``tail_converge`` at ``TAPS_PER_ARM`` 1, 2 and 3, with subcarriers at 1,
+       -1, ``j`` and ``-j``; the model's control run (R26)
    * - R19
      - A restart during or just after a subcarrier's burst is undone by the
        burst's late write-back, which sets the tap valid bit again.
@@ -209,3 +211,62 @@ covers the row.
        waiting.
      - the history unit bench and its ``no_dropped_pair`` and
        ``no_shared_bank`` assertions
+
+The change after the freeze (the tail error through the main taps) was read
+against the requirements, the plan and the rows above for failing cases, as
+the first review was. Two of its four findings were already handled by rules
+added after the first review, and the specification now states that the
+margin rests on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R24
+     - With ``TAPS_PER_ARM`` = 3 and the initial spike at index 1, every
+       index-0 tap rounds to ``w = 0``, so ``t = 0`` and the gains never move.
+       A spike at index 1 with two taps fails alike, and a small index-0 tap
+       (``h = 16``, ``w = 1``) rounds ``t`` to 0 for ``e`` of -2 to 1. The
+       frozen rule failed there too, since the echo of ``x(n - d)`` then shows
+       in ``e(n + 1)``.
+     - serious
+     - The main tap is index 0 by rule. The specification and the interface
+       require the initial taps to carry the main cursor there and state that
+       the tail does not adapt otherwise.
+     - ``tail_converge`` at ``TAPS_PER_ARM`` 1, 2 and 3 with the spike at
+       index 0; the model's unit tests of the tap rounding and ``t``
+   * - R25
+     - Subcarrier 0's burst start closes the round in cycle ``c``, a protocol
+       error follows at ``c + 1``, and a subcarrier 1 burst start at ``c + 2``
+       would need the new gains by its S5 at ``c + 7``, but the commit comes
+       later.
+     - moderate
+     - Already handled: a burst start is accepted no sooner than 32 cycles
+       after the last accepted one, and the commit comes at most 19 cycles
+       after the close.
+     - ``tail_write`` (subcarrier 0's burst cut off after one symbol, the next
+       start at the earliest accepted slot, tail gain writes 2 to 24 cycles
+       after the close, before, at and after the commit)
+   * - R26
+     - The negative control can't diverge on a balanced mix: under the frozen
+       rule the drift follows the sum of ``trace(W_s)``, which is 0 for phases
+       1, -1, ``j``, ``-j`` and for swapped subcarriers.
+     - moderate
+     - The control runs on an unbalanced mix, six subcarriers at -1 and two
+       at 1.
+     - the model's ``test_tail_control``: the frozen rule takes the residual
+       from 20,600 to 27,112 in 16 rounds, the rule with ``t`` converges on the
+       same stream
+   * - R27
+     - Three idle cycles inside a burst change which symbols see an update, so
+       ``W``, the outputs and ``t`` differ from a model that follows stream
+       order alone.
+     - moderate
+     - Already handled: the update delay is 8 clock cycles and the model takes
+       every input cycle.
+     - ``gaps``; ``tail_converge`` with random gaps
