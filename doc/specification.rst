@@ -523,6 +523,14 @@ coverage at 100% of lines and branches and 27 of 30 mutants caught (run
 r03). The outline above is fixed with it. After the freeze an RTL change needs a reason
 from a report, a review or a failing test, and its run record says which.
 
+One change has been made since. The design review's rows R17 and R18 showed
+that the tail adapted the wrong way for a subcarrier whose equalizer settles at
+another phase or with the polarizations swapped, so the correlators now take
+the error through the main taps (Tail correlation and tail gains). The change
+added the ``tail_error`` unit, the main taps' carry from S7 to S12 and one
+alignment cycle in the correlators, 1,104 cells in all, inside the frozen
+outline (run r04).
+
 Vt plan
 -------
 
