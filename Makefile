@@ -28,7 +28,7 @@ endef
 
 .PHONY: doc-picture synth floorplan pdn scan-swap global-place scan-stitch place picture check-floorplan \
         check-floorplan-selftest equivalence signoff-early synth-counts clean \
-        cts global-route route final clock-report clock-report-selftest
+        cts global-route route vt-recovery final clock-report clock-report-selftest
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -41,6 +41,7 @@ picture: $(FLOW_DIR)/placed.png
 cts: $(FLOW_DIR)/cts_repair.odb
 global-route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/detail_route.odb
+vt-recovery: $(FLOW_DIR)/vt_recovery.odb
 final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # Synthesis
@@ -94,8 +95,14 @@ $(FLOW_DIR)/detail_route.odb: flow/detail_route.tcl $(FLOW_DIR)/global_route.odb
 	$(call run_stage,detail_route,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_ROUTE_RUN) flow/detail_route.tcl)
 	@cat $(FLOW_DIR)/reports/route_drc.txt
 
+# Vt recovery on the routed design, timed on extracted wires. It reads the mix tables of the Vt
+# check, so that both count cells alike.
+$(FLOW_DIR)/vt_recovery.odb: flow/vt_recovery.tcl scripts/vt_mix.tcl $(FLOW_DIR)/detail_route.odb
+	$(call run_stage,vt_recovery,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_ROUTE_RUN) flow/vt_recovery.tcl)
+	@sed -n '/^Vt mix after/,/^$$/p;/^Swaps kept/p;/^Before/,/^After/p' $(FLOW_DIR)/reports/vt_recovery.txt
+
 # Results for sign-off: database, DEF, netlist and parasitics, with timing on extracted wires
-$(FLOW_DIR)/final.odb: flow/final.tcl $(FLOW_DIR)/detail_route.odb
+$(FLOW_DIR)/final.odb: flow/final.tcl $(FLOW_DIR)/vt_recovery.odb
 	$(call run_stage,final,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_ROUTE_RUN) flow/final.tcl)
 	@cat $(FLOW_DIR)/reports/final_drc.txt $(FLOW_DIR)/reports/final_timing.txt
 
@@ -154,13 +161,19 @@ clean:
 doc-picture: $(FLOW_DIR)/final.png
 	convert $< -resize 1400x -colors 64 doc/images/layout.png
 
-# The whole sign-off from a clean checkout: the routed design and its GDS, the sign-off command,
-# then the project's own checks on the final netlist and DEF. Every step runs, and the target
-# fails if any of them failed.
+# The whole sign-off from a clean checkout: the recovered, routed design and its GDS, the sign-off
+# command (SIGNOFF_ARGS=--record renews runs/signoff.csv), the bench at the other two sizes, then the
+# project's own checks on the final netlist and DEF. The floorplan check reads the placed DEF, which
+# recovery leaves as it is but for the masters. Every step runs, and the target fails if any failed.
 .PHONY: signoff
+SIGNOFF_ARGS ?=
+
 signoff: final clock-report
 	@failed=0; \
-	signoff run signoff/balas_req.toml || failed=1; \
+	signoff run signoff/balas_req.toml $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/balas_req_taps1.toml --only lock,design,bench || failed=1; \
+	signoff run signoff/balas_req_taps3.toml --only lock,design,bench || failed=1; \
+	$(MAKE) --no-print-directory reset-random || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(FLOW_DIR)/final.v || failed=1; \
 	$(MAKE) --no-print-directory xprop || failed=1; \

@@ -1,8 +1,9 @@
-# Routed design: the router's check, the results for sign-off, and timing on extracted wires
+# Routed design after Vt recovery: the router's check, the results for sign-off, and timing on
+# extracted wires
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage detail_route
+open_stage vt_recovery
 set block [ord::get_db_block]
 
 # Router's check of the whole design, which must leave no marker

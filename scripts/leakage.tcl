@@ -52,17 +52,32 @@ foreach inst [get_cells *] {
 }
 set total [lindex [sta::design_power $scene] 2]
 
-set sum 0.0
-puts "Leakage at TT (0.7 V, 25 C) of $netlist"
-puts [format "%-8s %8s %10s" group cells mW]
+# Every group that has cells must leak something, or its models were not applied
 foreach group {SLVT LVT RVT macro} {
-  puts [format "%-8s %8d %10.4f" $group $cells($group) [expr {$leakage($group) * 1e3}]]
-  set sum [expr {$sum + $leakage($group)}]
+  if {$cells($group) > 0 && $leakage($group) <= 0.0} {
+    puts "leakage: $cells($group) cells of $group give no leakage"
+    exit 1
+  }
 }
+if {$cells(macro) == 0} {
+  puts "leakage: no SRAM instance in $netlist"
+  exit 1
+}
+
+set standard [expr {$leakage(SLVT) + $leakage(LVT) + $leakage(RVT)}]
+puts "Leakage at TT (0.7 V, 25 C) of $netlist"
+puts [format "%-14s %8s %10s %8s" group cells mW share]
+foreach group {SLVT LVT RVT} {
+  puts [format "%-14s %8d %10.4f %7.1f%%" $group $cells($group) [expr {$leakage($group) * 1e3}] \
+    [expr {100.0 * $leakage($group) / $standard}]]
+}
+puts [format "%-14s %8d %10.4f" "standard cells" [expr {$cells(SLVT) + $cells(LVT) + $cells(RVT)}] [expr {$standard * 1e3}]]
+puts [format "%-14s %8d %10.4f" "SRAM views" $cells(macro) [expr {$leakage(macro) * 1e3}]]
 puts "Physical-only cells without a model: $physical"
+set sum [expr {$standard + $leakage(macro)}]
 if {abs($sum - $total) > 1e-3 * $total} {
   puts [format "leakage: groups add up to %.4f mW, the design total is %.4f mW" [expr {$sum * 1e3}] [expr {$total * 1e3}]]
   exit 1
 }
-puts [format "TT leakage: %.4f mW (standard cells %.4f mW, macros %.4f mW)" [expr {$total * 1e3}] \
-  [expr {($total - $leakage(macro)) * 1e3}] [expr {$leakage(macro) * 1e3}]]
+puts [format "TT leakage: %.4f mW (standard cells %.4f mW, SRAM views %.4f mW)" [expr {$total * 1e3}] \
+  [expr {$standard * 1e3}] [expr {$leakage(macro) * 1e3}]]
