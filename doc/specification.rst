@@ -531,11 +531,68 @@ added the ``tail_error`` unit, the main taps' carry from S7 to S12 and one
 alignment cycle in the correlators, 1,104 cells in all, inside the frozen
 outline (run r04).
 
-Vt plan
--------
+Vt recovery
+-----------
 
-Synthesis maps with RVT first, flops included, and allows LVT and SLVT for
-timing. A recovery stage on the routed database swaps cells towards RVT by
-slack until SLVT is at most 35% and RVT at least 35% of cells, with every
-timing target still met. The Vt mix and the TT leakage are recorded before and
-after.
+Synthesis maps with RVT first and allows LVT and SLVT for timing, flops
+included, so the routed design carries faster cells than its slack needs. A
+stage on the routed database moves cells towards RVT, one threshold step at a
+time (SLVT to LVT, LVT to RVT), as far as the slack allows and not only to the
+bounds (SLVT at most 35% and RVT at least 35% of cells). The final stage reads
+its result. The kit's three flavours of a cell have the same size, pins and
+obstructions and differ only in their implant layers, so a swap leaves every
+wire in place. The stage compares the LEF footprints and never swaps a cell
+whose flavours differ. The clock tree as built, the SRAM macros, latches and
+the physical-only cells keep their masters.
+
+The stage times the design on extracted wires at SS and FF, with the
+functional constraints, 5% OCV and the clock uncertainties. In each pass,
+every candidate whose worst slack exceeds the setup guard by a multiple of its
+expected delay increase takes one step, and the multiple falls from 16 to 1
+over the passes. After each pass the swaps behind a setup or hold miss, or
+behind a new slew, capacitance or fanout violation, are undone. An endpoint
+that was already under a guard before recovery may lose at most 0.1 ps,
+because swapped flops load their clock leaves differently and move clock
+arrivals by hundredths of a ps. The result is checked once more on a fresh
+extraction.
+
+The guards are needed because the flow judges the swaps on its own
+extraction, while sign-off extracts afresh. We compared the two slacks per
+endpoint on run r03, where both timed the same routed database, over the
+20,079 endpoints of the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison (run r03)
+     - setup at SS
+     - hold at FF
+   * - worst slack, flow
+     - +6.2 ps
+     - +6.4 ps
+   * - worst slack, sign-off
+     - +13.4 ps
+     - +6.4 ps
+   * - flow minus sign-off, endpoints under 100 ps (setup) or 50 ps (hold)
+     - -23.6 to -4.6 ps
+     - -8.4 to +6.0 ps
+   * - flow minus sign-off, largest over all endpoints
+     - +7.5 ps
+     - +13.9 ps
+
+On the paths that limit the clock, through the update multiply of the
+adaptation loop, the flow is 5 to 24 ps pessimistic. We can't rely on that
+after recovery, because recovery makes other paths critical. On paths with
+long wires and few cells the flow is optimistic by up to 7.5 ps, for example
+from the history copies to the echo taps in the west wing, which start with
+several hundred ps of slack that recovery spends. On a recovered copy of the
+r03 database the largest setup optimism grew to 9.5 ps, because weaker RVT
+drivers weigh the difference in wire load more, and with a trial setup guard
+of 10 ps sign-off's worst setup slack fell to +6.8 ps at an echo product
+register where the flow gave +10.4 ps. We therefore keep a setup guard of
+12 ps, the largest optimism seen (9.5 ps) and 2.5 ps for a layout other than
+the one measured. The hold guard is 15 ps, just above the largest hold
+optimism of 13.9 ps, which the recovered copy repeats. A swap only slows
+cells, so hold moves only where a swapped cell with a smaller input
+capacitance speeds up its driver, or a swapped flop changes the load of its
+clock leaf.
