@@ -495,13 +495,15 @@ to the wings for the correlators, which are not in the 8-cycle loop.
 **Power grid.** The grid uses the M1 and M2 rails, M5 straps over logic and
 over the macros (whose supplies are on M4), M6 straps, and M7 straps that are
 the block's supply pins. Signals route on M1 to M7, and M8 and M9 are left to
-the chip. The block draws about 61 mW on the workload (run r03), or 88 mA at
-0.7 V, a third of it in the SRAMs with the specification's added figures. The
+the chip. The block draws about 63 mW on the workload (run r05), or 89 mA at
+0.7 V, more than half of it in the SRAMs with the specification's added
+figures. The
 M7 pins (0.544 um, 10.8 um a net) are fed only where the chip's M8 straps
 cross them, every 21.6 um, so each feed point carries well under 1 mA. Most
 of the drop lies on the M1 and M2 rails between two M5 via stacks, at busy
 flops and clock gates, so the M5 straps (0.12 um) stand 3.6 um apart, and the
-M6 straps (0.288 um) 5.4 um. The static drop is then 0.72% (5.0 mV), well
+M6 straps (0.288 um) 5.4 um. The static drop is then 0.69% (4.8 mV, run
+r05), well
 inside the 2% limit, which leaves room for the chip's own share above the
 crossings.
 

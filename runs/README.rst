@@ -59,3 +59,13 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - 15,233 routed (cells 9,166 and macros 5,979; core 25,339)
      - r04_tail_error.rst
+   * - r05
+     - f7661e0
+     - Vt recovery, routed, GDS, whole ``make signoff`` from a clean checkout (PASS)
+     - 0 (worst slack +7.2)
+     - 0
+     - +7.7
+     - 0
+     - 0 (deck and router)
+     - 15,251 routed (cells 9,184 and macros 5,979; core 25,339)
+     - r05_vt_recovery_signoff.rst
