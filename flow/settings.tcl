@@ -104,7 +104,7 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 50.0
 
 # The tree's estimates put the SRAM branches up to 11 ps later than extraction finds them after
-# routing (run r04), so the lead is met to within 3 ps at the tree, well inside the 15 ps of the
+# routing (run r04), so the SRAM lead is met to within 3 ps at the tree, well inside the 15 ps of the
 # clock report.
 set sram_clock_tolerance 3.0
 

@@ -12,9 +12,9 @@ and every other step passed. The layout is that of r04 but for two changes.
 The first is the SRAM clock lead. The clock report of r04, run after the
 record was written, missed its target at the two westmost history macros:
 they led the register mean by 66.5 and 65.8 ps at SS, against 50 +- 15 ps.
-The tree had met the lead to within its tolerance of 9 ps on the estimates
+The tree had met that lead to within its tolerance of 9 ps on the estimates
 (55.1 ps), but after routing those branches came out 11 ps earlier than
-estimated. The tree now meets the lead to within 3 ps on the estimates, with
+estimated. The tree now meets each SRAM's lead to within 3 ps on the estimates, with
 32 BUFx2 delay buffers in front of the nine SRAM clock gates, and the routed
 leads are 41.2 to 49.6 ps.
 
@@ -206,7 +206,7 @@ The sign-off command's verdict, with times and notes left out:
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clean checkout, so nothing was compared)
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
