@@ -69,3 +69,13 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - 15,251 routed (cells 9,184 and macros 5,979; core 25,339)
      - r05_vt_recovery_signoff.rst
+   * - r06
+     - c976907 (database of f7661e0)
+     - release run of the sign-off command on the r05 database (PASS)
+     - 0 (worst slack +7.2)
+     - 0
+     - +7.7
+     - 0
+     - 0 (deck and router)
+     - as r05
+     - r06_release.rst
