@@ -157,6 +157,12 @@ synth-counts:
 clean:
 	rm -rf $(FLOW_DIR)
 
+# After a fresh checkout beside an older build folder: committed files take their commit dates, so
+# that only stages whose inputs changed run again
+.PHONY: restamp
+restamp:
+	python3 scripts/restamp.py
+
 # The README's picture: the routed layout picture reduced to 1400 pixels and 64 colours
 doc-picture: $(FLOW_DIR)/final.png
 	convert $< -resize 1400x -colors 64 doc/images/layout.png
@@ -164,7 +170,9 @@ doc-picture: $(FLOW_DIR)/final.png
 # The whole sign-off from a clean checkout: the recovered, routed design and its GDS, the sign-off
 # command (SIGNOFF_ARGS=--record renews runs/signoff.csv), the bench at the other two sizes, then the
 # project's own checks on the final netlist and DEF. The floorplan check reads the placed DEF, which
-# recovery leaves as it is but for the masters. Every step runs, and the target fails if any failed.
+# recovery leaves as it is but for the masters. Release 1.1 follows: the ECO on that database, its
+# sign-off, the bench of the patched tree at the other sizes and the own checks on the ECO
+# database. Every step runs, and the target fails if any failed.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 
@@ -180,7 +188,14 @@ signoff: final clock-report
 	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(FLOW_DIR)/final.v || failed=1; \
 	$(MAKE) --no-print-directory vt-mix DEF=$(FLOW_DIR)/final.def || failed=1; \
 	$(MAKE) --no-print-directory leakage NETLIST=$(FLOW_DIR)/final.v || failed=1; \
+	$(MAKE) --no-print-directory eco1 || failed=1; \
+	signoff run signoff/balas_req_eco1.toml $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/balas_req_eco1_taps1.toml --only lock,design,bench || failed=1; \
+	signoff run signoff/balas_req_eco1_taps3.toml --only lock,design,bench || failed=1; \
+	$(MAKE) --no-print-directory eco1-checks || failed=1; \
 	exit $$failed
+
+include eco/eco1.mk
 
 # Feed points for the IR analysis, where the chip's M8 straps (21.6 um a net, VDD from 5.4 um)
 # cross the block's M7 supply pins. The output is committed and regenerated when the pins move.

@@ -1,0 +1,112 @@
+# Release 1.1: the STATUS clipping flags as a functional ECO on release 1.0's final database.
+# Release 1.0's tree stays as it is. The patches below turn a copy of it under build/ into the
+# RTL, model and tests of release 1.1, and the layout stages work on release 1.0's results.
+
+ECO_DIR      := build/eco1
+ECO_TREE     := $(ECO_DIR)/tree
+ECO_FLOW     := $(ECO_DIR)/flow
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_COPIED   := $(shell git ls-files rtl model tests tb doc design.json designs flow constraints)
+ECO_RTL       = $(addprefix $(ECO_TREE)/,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
+ECO_STAGE_ENV = FLOW_BUILD=$(ECO_FLOW)
+
+.PHONY: eco1-tree eco1-synth eco1-patch eco1-patch-selftest eco1 eco1-clock-report eco1-checks eco1-signoff-function
+
+eco1-tree: $(ECO_DIR)/tree.done
+eco1-synth: $(ECO_FLOW)/synth.v
+eco1-patch: $(ECO_FLOW)/patch/eco1.patch
+eco1: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.png
+
+# The patched copy, its vectors from the patched model, and design descriptions whose paths point into it
+$(ECO_DIR)/tree.done: $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_designs.py
+	rm -rf $(ECO_TREE) $(ECO_DIR)/designs
+	mkdir -p $(ECO_TREE)
+	git ls-files -z rtl model tests tb doc design.json designs flow constraints | xargs -0 cp --parents -t $(ECO_TREE)
+	for file in $(ECO_PATCHES); do \
+	  patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --quiet < $$file || { echo "$$file does not apply"; exit 1; }; \
+	done
+	cd $(ECO_TREE) && python3 model/gen_cases.py > gen_cases.log || { tail -n 20 gen_cases.log; exit 1; }
+	cd $(ECO_TREE) && python3 model/test_model.py > test_model.log 2>&1 || { tail -n 20 test_model.log; exit 1; }
+	python3 scripts/eco_designs.py --tree $(ECO_TREE) --out $(ECO_DIR)
+	touch $@
+
+# Synthesis of the patched RTL, the reference of the equivalence checks and of the patch
+$(ECO_FLOW)/synth.v: $(ECO_DIR)/tree.done tools/synth.tcl $(FLOW_SDC) flow/settings.tcl
+	@rm -rf $(ECO_FLOW)/synth_hints
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	$(call synthesize,$@,$(ECO_FLOW)/reports,$(ECO_FLOW)/synth_hints,$(TAPS_PER_ARM)) > $(ECO_FLOW)/logs/synth.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW)/logs/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO_FLOW)/logs/synth.log
+
+$(ECO_FLOW)/synth.v: FLOW_RTL = $(ECO_RTL)
+
+# The netlist patch: what the patched synthesis adds or changes, cut at release 1.0's own nets
+# where a proof finds them. The change is meant to alter only these registers of release 1.0, and
+# the patch fails on any other.
+ECO_CHANGED := u_stream_out.out_data[1]$$_SDFF_PP0_ u_stream_out.out_data[2]$$_SDFF_PP0_
+
+$(ECO_FLOW)/patch/eco1.patch: scripts/eco_patch.py $(ECO_FLOW)/synth.v $(FLOW_DIR)/final.odb
+	@rm -rf $(ECO_FLOW)/patch
+	python3 scripts/eco_patch.py --old $(FLOW_DIR)/final.v --new $(ECO_FLOW)/synth.v \
+	  $(addprefix --lib ,$(FLOW_LIBS)) $(foreach name,$(ECO_CHANGED),--allow-changed '$(name)') \
+	  --out $(ECO_FLOW)/patch > $(ECO_FLOW)/logs/eco1_patch.log 2>&1 \
+	  || { tail -n 30 $(ECO_FLOW)/logs/eco1_patch.log; rm -f $@; exit 1; }
+	@sed -n '/^Totals/,/^$$/p' $(ECO_FLOW)/patch/eco1_report.txt
+
+# The patch must keep a proved pair and reject a wrong polarity and another net
+eco1-patch-selftest: $(ECO_FLOW)/synth.v $(FLOW_DIR)/final.odb
+	python3 scripts/eco_patch.py --old $(FLOW_DIR)/final.v --new $(ECO_FLOW)/synth.v \
+	  $(addprefix --lib ,$(FLOW_LIBS)) $(foreach name,$(ECO_CHANGED),--allow-changed '$(name)') \
+	  --out $(ECO_DIR)/patch_selftest --self-test
+
+# Layout stages on release 1.0's final database and parasitics
+$(ECO_FLOW)/eco1_global_route.odb: flow/eco1_edit.tcl $(ECO_FLOW)/patch/eco1.patch $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)
+	$(call run_stage,eco1_edit,$(ECO_STAGE_ENV) ECO_START=$(FLOW_DIR)/final.odb ECO_START_SPEF=$(FLOW_DIR)/final.spef \
+	  ECO_PATCH=$(ECO_FLOW)/patch/eco1.patch $(LAYOUT_ROUTE_RUN) flow/eco1_edit.tcl)
+	@sed -n '/^cells added/,$$p' $(ECO_FLOW)/reports/eco1_edit.txt
+
+$(ECO_FLOW)/eco1_route.odb: flow/eco1_route.tcl $(ECO_FLOW)/eco1_global_route.odb
+	$(call run_stage,eco1_route,$(ECO_STAGE_ENV) $(LAYOUT_ROUTE_RUN) flow/eco1_route.tcl)
+	@cat $(ECO_FLOW)/reports/eco1_route_drc.txt
+
+$(ECO_FLOW)/eco1_vt.odb: flow/eco1_vt.tcl $(ECO_FLOW)/eco1_route.odb
+	$(call run_stage,eco1_vt,$(ECO_STAGE_ENV) ECO_EDIT_RECORD=$(ECO_FLOW)/reports/eco1_edit.txt \
+	  $(LAYOUT_ROUTE_RUN) flow/eco1_vt.tcl)
+	@cat $(ECO_FLOW)/reports/eco1_vt.txt
+
+$(ECO_FLOW)/final.odb: flow/eco1_final.tcl $(ECO_FLOW)/eco1_vt.odb
+	$(call run_stage,eco1_final,$(ECO_STAGE_ENV) $(LAYOUT_ROUTE_RUN) flow/eco1_final.tcl)
+	@cat $(ECO_FLOW)/reports/final_drc.txt $(ECO_FLOW)/reports/final_timing.txt
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/final.odb
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/gds.py
+	$(call run_stage,eco1_gds,$(PYTHON_EXE) flow/gds.py --def $(ECO_FLOW)/final.def $(GDS_INPUTS) --out $@)
+
+$(ECO_FLOW)/final.png: $(ECO_FLOW)/final.odb flow/picture.tcl
+	$(call run_stage,eco1_picture,FLOW_DEF=$(ECO_FLOW)/final.def FLOW_IMAGE=$(abspath $@) $(DRAW_RUN) flow/picture.tcl)
+
+eco1-clock-report: $(ECO_FLOW)/final.odb
+	CLOCK_STAGE=final FLOW_BUILD=$(ECO_FLOW) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
+	  > $(ECO_FLOW)/logs/clock_report.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/clock_report.log; exit 1; }
+	@cat $(ECO_FLOW)/reports/clock_final.txt
+
+# The bench of the patched tree through the sign-off command, as CI runs it
+eco1-signoff-function: $(ECO_DIR)/tree.done
+	signoff run signoff/balas_req_eco1.toml --only lock,design,bench -j 8
+	signoff run signoff/balas_req_eco1_taps1.toml --only lock,design,bench -j 8
+	signoff run signoff/balas_req_eco1_taps3.toml --only lock,design,bench -j 8
+
+# The project's own checks on the ECO database. Every step runs, and the target fails if any failed.
+eco1-checks: $(ECO_FLOW)/final.odb eco1-clock-report
+	@failed=0; \
+	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/final.def --settings flow/settings.tcl \
+	  --outline $(FLOW_DIR)/reports/floorplan.json --extra-flops $$(grep -c '^new .* SDFH' $(ECO_FLOW)/reports/eco1_edit.txt) \
+	  || failed=1; \
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_FLOW)/final.v SCAN_RECORD=$(ECO_FLOW)/reports/scan_chains.txt \
+	  CHECK_DIR=$(ECO_DIR)/checks || failed=1; \
+	$(MAKE) --no-print-directory xprop XPROP_RTL="$(ECO_RTL)" CHECK_DIR=$(ECO_DIR)/checks || failed=1; \
+	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(ECO_FLOW)/final.v CHECK_DIR=$(ECO_DIR)/checks || failed=1; \
+	$(MAKE) --no-print-directory vt-mix DEF=$(ECO_FLOW)/final.def CHECK_DIR=$(ECO_DIR)/checks || failed=1; \
+	$(MAKE) --no-print-directory leakage NETLIST=$(ECO_FLOW)/final.v CHECK_DIR=$(ECO_DIR)/checks || failed=1; \
+	exit $$failed
