@@ -49,6 +49,8 @@ def read_lef_sizes(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
                 sizes[name if kind == "MACRO" else ("SITE", name)] = (float(size.group(1)), float(size.group(2)))
+            if kind == "MACRO" and re.search(r"CLASS\s+CORE\s+SPACER", body):
+                sizes[("SPACER", name)] = True
     if not sizes:
         raise Unreadable("no cell sizes in the LEF files")
     return sizes
@@ -117,7 +119,8 @@ def read_def(text):
             body = section(text, name)
         except Unreadable:
             continue
-        for words in re.findall(r"(?:LAYER|ROUTED|NEW|RECT|POLYGON)\s+(\S+)|LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", body):
+        # A routed DEF's patches give RECT with no layer: names start with a letter
+        for words in re.findall(r"(?:LAYER|ROUTED|NEW|RECT|POLYGON)\s+([A-Za-z]\S*)|LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", body):
             layers.update(word for word in words if word)
     design["layers"] = layers
     return design
@@ -139,7 +142,7 @@ class Check:
             self.misses.append(message)
 
 
-def check(design, settings, outline, sizes):
+def check(design, settings, outline, sizes, extra_flops=0):
     result = Check()
     expect = result.expect
     number = lambda name: float(settings[name])
@@ -178,6 +181,9 @@ def check(design, settings, outline, sizes):
             raise Unreadable(f"no LEF size for {component['master']}")
         if component["place"] is None:
             result.misses.append(f"{name} is not placed")
+        # Fill of a routed design takes no place from the logic
+        if ("SPACER", component["master"]) in sizes:
+            continue
         width, height = sizes[component["master"]]
         placed_area += width * height
     placed = placed_area / core_area
@@ -345,7 +351,8 @@ def check(design, settings, outline, sizes):
     medians = [row[2] for row in sorted(chain_rows)]
     expect(medians == sorted(medians), "chains are not in bands from south to north")
     lengths = [row[1] for row in chain_rows]
-    expect(len(lengths) == chains and max(lengths) - min(lengths) <= 1, f"chain lengths differ: {lengths}")
+    expect(len(lengths) == chains and max(lengths) - min(lengths) <= 1 + extra_flops,
+           f"chain lengths differ: {lengths}")
 
     # Routing and supply layers between M1 and M7
     top = layer_rank(settings["max_routing_layer"])
@@ -368,7 +375,7 @@ def run(args, text):
         outline = json.load(open(args.outline))
     except (OSError, ValueError) as error:
         raise Unreadable(f"{args.outline}: {error}")
-    return check(read_def(text), settings, outline, sizes)
+    return check(read_def(text), settings, outline, sizes, args.extra_flops)
 
 
 def main():
@@ -376,6 +383,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--outline", required=True)
+    parser.add_argument("--extra-flops", type=int, default=0,
+                        help="flops that an ECO added to the chains of their bands, by which the lengths may differ more")
     parser.add_argument("--self-test", action="store_true",
                         help="the placed design must pass, and a copy with a history bank turned by 90 degrees fail")
     args = parser.parse_args()
