@@ -603,7 +603,7 @@ index 4a06d80..a95be0a 100644
      $display("counts: %0d cycles, %0d checked against the model, %0d resets", cycles_driven, checked_cycles, resets);
      $display("counts: %0d symbols offered, %0d accepted, %0d discarded, %0d out (%0d expected by the framing rules)",
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index e093ff5..d3c0a0a 100644
+index e093ff5..7ee71c7 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -15,9 +15,13 @@ convergence rule below. Every file begins with a comment line
@@ -623,7 +623,7 @@ index e093ff5..d3c0a0a 100644
  
  The sign-off command's bench runs the sizes 1 and 3 through configurations of
  their own (signoff/balas_req_taps1.toml and signoff/balas_req_taps3.toml, with
-@@ -160,6 +164,28 @@ drives the residual from 20600 to 27112 in 16 rounds, while the rule through
+@@ -160,6 +164,27 @@ drives the residual from 20600 to 27112 in 16 rounds, while the rule through
  the main taps reaches the band. With the balanced mix of this case, the
  frozen rule only wanders within an eighth of ``R_0``.
  
@@ -640,19 +640,18 @@ index e093ff5..d3c0a0a 100644
 +Reads with the flags set carry ones in their unused data bits, which must not
 +clear anything.
 +
-+The case was seen to fail at every size on three faults of the RTL: the
-+clear carried one stage too few (21 readbacks wrong), a flag set from an S8
-+slot without a valid symbol (41), and an output of exactly 511 taken as
-+clipped (21, and 2 in the registers case). A clear carried one stage too many
-+can't be seen at the ports, because it lands in the slot of the next word. A
-+clipping symbol there sets the flag again, as stream order asks, and a read
-+there already sees the clear. That version passes every run, so the stage
-+count of the clear rests on the RTL review and not on this case.
++The case was seen to fail at sizes 1, 2 and 3 on these faults of the RTL: a
++flag set by the S9 slot without a valid symbol (41 readbacks wrong) and an
++output of exactly 511 taken as clipped (21, and 2 in the registers case). The
++clear carry one register short (4) or one register long (15) fails it at sizes
++2 and 3. A read right behind a clear sees the clear only if the carry is no
++longer than its ``F + 2`` registers, and a symbol right ahead of a clear loses
++its flag only if the carry is no shorter.
 +
  Cases
  -----
  
-@@ -260,6 +286,18 @@ with a dash where the case is not written at that size.
+@@ -260,6 +285,18 @@ with a dash where the case is not written at that size.
       - \-
       - 5067
       - \-

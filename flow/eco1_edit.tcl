@@ -62,6 +62,16 @@ proc find_inst {name} {
   return $inst
 }
 
+# The database keeps the brackets of an escaped Verilog name escaped, as in
+# u_stream_out.out_data\[1\]$_SDFF_PP0_, and only a bus bit of a port plain. New names follow it,
+# or the DEF's names would part from the netlist's and leave the new nets without parasitics.
+proc database_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  string map {[ \\[ ] \\]} $name
+}
+
 set new_insts {}
 set new_flops {}
 set gated_flops {}
@@ -74,7 +84,7 @@ while {[gets $patch line] >= 0} {
   set fields [lassign $fields kind]
   switch -- $kind {
     net {
-      lassign $fields name
+      set name [database_name [lindex $fields 0]]
       if {[$block findNet $name] ne "NULL"} {
         error "new net $name exists already"
       }
@@ -82,6 +92,7 @@ while {[gets $patch line] >= 0} {
     }
     inst {
       lassign $fields name master_name
+      set name [database_name $name]
       set master [$db findMaster $master_name]
       if {$master eq "NULL"} {
         error "no master $master_name for $name"
@@ -94,7 +105,7 @@ while {[gets $patch line] >= 0} {
     }
     tap {
       lassign $fields name net_name
-      dict set taps $name $net_name
+      dict set taps [database_name $name] $net_name
     }
     connect {
       lassign $fields name pin net_name
@@ -112,11 +123,11 @@ while {[gets $patch line] >= 0} {
       [[find_inst $name] findITerm $pin] disconnect
     }
     flop {
-      lappend new_flops [lindex $fields 0]
+      lappend new_flops [database_name [lindex $fields 0]]
     }
     gate {
       set fields [lassign $fields name]
-      dict set gated_flops $name $fields
+      dict set gated_flops [database_name $name] $fields
     }
     remove {
       lassign $fields name
@@ -522,7 +533,7 @@ foreach name $new_flops {
   }
   set output [$inst findITerm QN]
   if {[$output getNet] eq "NULL"} {
-    $output connect [odb::dbNet_create $block ${name}_scan]
+    $output connect [odb::dbNet_create $block [database_name ${name}_scan]]
   }
   if {$position < [llength $order]} {
     set after [[lindex $order $position] findITerm SI]

@@ -27,9 +27,8 @@ def rewrite(design, tree):
     if cases not in bench["data"]:
         raise ValueError("the bench's data must hold tests/cases")
     bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+    # The flow's settings and constraints are release 1.0's, which the patches leave alone
     design["model"] = moved(design["model"], tree)
-    design["flow"]["config"] = moved(design["flow"]["config"], tree)
-    design["flow"]["sdc"] = [moved(path, tree) for path in design["flow"]["sdc"]]
     return design
 
 
