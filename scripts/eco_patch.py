@@ -1351,7 +1351,11 @@ class Engine:
             data = instance.pins["D"]
             self.walk(data, name)
             if name in self.new_flops:
-                flop = rvt_master("SDFHx1_ASAP7_75t_L", self.library)
+                # Layout takes the scan flop; a synthesis view keeps the new netlist's own flop
+                if self.args.synthesis_view:
+                    flop = rvt_master(self.new.instance(name).master, self.library)
+                else:
+                    flop = rvt_master("SDFHx1_ASAP7_75t_L", self.library)
                 self.patch.instances.append((name, flop))
                 gates = self.matching_gates(name, enables) if enables else []
                 if gates:
@@ -1551,6 +1555,8 @@ def apply_patch(netlist, patch, library, clock="clk", scan_enable="scan_en"):
     for name in patch.flops:
         instance = instances[name]
         for pin, net in (("CLK", clock), ("SE", scan_enable), ("SI", scan_enable)):
+            if pin not in library[instance.master].directions:
+                continue
             if pin not in instance.pins:
                 instance.pins[pin] = net
                 instance.order.append(pin)
@@ -1684,6 +1690,8 @@ def main():
     parser.add_argument("--check-rounds", type=int, default=32)
     parser.add_argument("--abc", default=shutil.which("yosys-abc") or "/usr/local/bin/yosys-abc")
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--synthesis-view", action="store_true",
+                        help="keep the new netlist's flops, for a patched copy of a synthesized netlist")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     times = []

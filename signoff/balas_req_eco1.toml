@@ -4,7 +4,7 @@ name = "balas_req-eco1"
 design = "build/eco1/design.json"
 
 [files]
-synth = "build/eco1/flow/synth.v"
+synth = "build/eco1/flow/reference/patched.v"
 def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/final.gds"
 
