@@ -270,3 +270,57 @@ margin rests on them.
      - Already handled: the update delay is 8 clock cycles and the model takes
        every input cycle.
      - ``gaps``; ``tail_converge`` with random gaps
+   * - R28
+     - The last symbol of a burst clips X I. In the gap, STATUS is written
+       with bit 1 and then read. The gated S8 output register holds that symbol
+       through the gap, so a clip taken from it would set the flag again after
+       the clear.
+     - serious
+     - Only a valid symbol sets a flag: the clip bits are registered with the
+       symbol and the flags take them only while it is valid.
+     - ``status_flags`` (clipping last symbol, clear in the gap, read returns
+       clear), at sizes 1, 2 and 3
+   * - R29
+     - The flags' fan-in in the patched synthesis runs back through the S8
+       rounding and sum to the S7 registers. Copied as a cone, that is
+       hundreds of cells among locked cells, loading loop registers.
+     - serious
+     - The ECO takes the clip terms from release 1.0's own saturation-select
+       nets, found by proof against the patched synthesis, with a tap buffer
+       on each. The smallest cone stands in only where no such net exists.
+     - the ECO patch (eight select nets proved, 30 gates copied), the ECO
+       configuration's cells-added goal, its equiv and rtl checks, and setup
+       on the S8 paths
+   * - R30
+     - At ``TAPS_PER_ARM`` = 3 the front end is 8 stages, so a clear carried a
+       fixed number of stages lands ahead of a clipping symbol that preceded
+       it, and a read after both returns set. No planned test caught an early
+       clear.
+     - moderate
+     - The clear carry is ``F + 2`` registers, which follows the readback
+       path's depth at every size.
+     - ``status_flags`` at sizes 1 to 3 (clip, then clear, then read returns
+       clear; a read of another register with a flag set; reset in mid-traffic
+       with a read in the first ready cycle). A carry one register short or
+       long fails it
+   * - R31
+     - A STATUS write after an idle gap is a bubble at S8, whose stage gates
+       open only for valid symbols, so a flop on a gated leaf misses the clear,
+       and one on a gate that reset does not force open is never reset.
+     - moderate
+     - The carry and the flags sit on ungated leaves. The clip bits capture
+       only with a valid symbol and sit below clock gates whose enable is
+       proved equal to that of the S8 output register.
+     - ``status_flags`` (clear in a gap, reset) on the RTL and through the ECO
+       configuration's bench on the ECO netlist; the four-state run
+   * - R32
+     - Release 1.0's final database is filled, so new cells have no free site
+       with every old cell locked, and the new flop-to-flop and scan paths
+       cross leaves with up to about 30 ps of skew at the fast corner with no
+       hold repair planned.
+     - moderate
+     - The ECO removes fill before placement and inserts it again after. Fill
+       is an exception of the frozen placement, and hold is repaired with new
+       cells only, counted in the cells-added bound.
+     - the ECO configuration's frozen check and goals, and hold at FF in its
+       sign-off

@@ -199,7 +199,9 @@ ignore writes.
      - STATUS
      - r, write 1 to clear
      - 0x0000
-     - bit 0 protocol error, sticky
+     - bit 0 protocol error, sticky. From release 1.1, bit 1 an X output
+       clipped and bit 2 a Y output clipped, both sticky (Clipping flags).
+       Release 1.0 reads 0 in bits 2:1
    * - 0x02
      - RESTART
      - w, reads 0
@@ -355,6 +357,35 @@ Where requests meet
    * - a protocol error and a burst in flight
      - the cut-off burst drains as if it had ended, and the next burst start is
        accepted only 32 cycles after the cut-off burst's start
+   * - a STATUS read and a clipping symbol (release 1.1)
+     - stream order. The read returns bits 2:1 of every symbol ahead of it
+       and of none behind it, however close the two words are and whatever
+       gaps lie between them
+   * - a STATUS clear and a clipping symbol (release 1.1)
+     - stream order. A clear removes the flags of the symbols ahead of it.
+       A symbol right behind it sets its flag again
+   * - a STATUS clear and a read (release 1.1)
+     - stream order. A read right behind a clear returns the cleared bits as
+       0, and a read right ahead of it returns them as they were
+
+Clipping flags
+--------------
+
+Release 1.1 adds two flags to STATUS that show whether the output saturated.
+Bit 1 is set when the round and saturate of an output symbol clipped its X
+output, I or Q, that is when ``(a_X + 32) >>> 6`` lay outside -512 to 511,
+and bit 2 likewise for Y. A value that rounds to exactly 511 or -512 is not
+clipped. Only accepted symbols count, so a discarded symbol sets nothing. The
+flags stay set until software writes 1 to them, each bit on its own (a write
+of 0x0002 clears bit 1 and leaves bit 2). Reset clears them. RESTART, protocol
+errors and writes to other registers leave them as they are, and a write of 1
+to bit 0 clears only the protocol error.
+
+The flags follow stream order (Where requests meet). For example, with a burst
+whose last symbol clips X, a read of STATUS offered in the next cycle returns
+0x0002, a write of 0x0002 offered in the gap after it and a read right behind
+that write return 0x0000, and a symbol of the next burst that clips Y then sets
+bit 2 for every read behind it.
 
 Reset
 -----

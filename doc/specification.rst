@@ -598,3 +598,73 @@ optimism of 13.9 ps, which the recovered copy repeats. A swap only slows
 cells, so hold moves only where a swapped cell with a smaller input
 capacitance speeds up its driver, or a swapped flop changes the load of its
 clock leaf.
+
+Release 1.1: clipping flags
+---------------------------
+
+The 10-bit outputs saturate silently when the initial taps, the tail gains or
+the input level are set too high, and software could see that only by scanning
+the output words. Release 1.1 adds two sticky flags to STATUS. Bit 1 is set
+when S8's round and saturate clips the I or Q output of polarization X of a
+valid symbol, that is when ``(a_p + 32) >>> 6`` lies outside -512 to 511, and
+bit 2 likewise for Y. A value that rounds to exactly 511 or -512 is not
+clipped. Only a valid symbol counts, because the S8 output register is gated
+and holds its last symbol through gaps and configuration words. Writing 1 to a
+bit clears it, each bit on its own. Reset clears both, and neither RESTART nor
+a protocol error touches them. Bit 0 keeps its meaning and timing.
+
+The flags follow stream order. A STATUS read returns bits 1 and 2 for every
+symbol ahead of it in the input stream since the last clear ahead of it, and
+nothing of a symbol behind it. Reads and writes execute in S1, but a symbol
+ahead of a read reaches S8 only later, so the flags sit beside the output
+merge in ``stream_out``. Each symbol's two clip bits are registered with its
+output at the end of S8, under the same clock gate, because the saturation
+selects come at the end of the S8 sum and leave no time for more logic in that
+cycle. The flags take them in S9 when the symbol is valid there. A STATUS write
+sends its two clear bits from S1 through a carry of ``F + 2`` registers, so
+that they reach the flags in the same cycle position that their word held in
+the input stream (``F - 6`` extra front-end stages, S2 to S8, and the output
+register). A readback word of STATUS takes the flags in S9 as well, before
+anything behind it can change them. One word passes each stage per cycle, so
+a clip, a clear and a read never meet in one cycle. The carry and the flags
+capture in every cycle, since a clear or a reset can come in a gap, so they
+hang on an ungated clock leaf. The clip bits capture only with a valid symbol
+and share the gate of the S8 output register.
+
+**The ECO.** Release 1.1 is made on release 1.0's routed, recovered database,
+whose RTL and flow stay as they are. The RTL, model and test changes are
+patches in ``eco/``, which the build applies to a copy of the tree. The
+patched RTL is synthesized with release 1.0's script, and a patch finder
+compares that netlist with release 1.0's final netlist. It simulates both with
+the same random values on their common registers, ports and macro outputs,
+and finds the registers that are new or whose next state changed (the 20 new
+flops, and ``out_data`` bits 1 and 2). From each of them it walks back through
+the new netlist and stops at every net that equals an old net, which a
+combinational equivalence proof on the two cones must confirm. Everything in
+between is copied as new cells. The clip terms end on release 1.0's own
+saturation selects, two per output component, so no part of the S8 sum or
+rounding is copied. Every old net that the new logic reads gets a tap buffer
+of its own beside its driver, which keeps the new wires off the old net.
+The old logic of readback bits 1 and 2 then drives nothing and is removed.
+
+The layout stage removes the fill, places the new cells with every old cell
+locked, hangs each new flop on a clock leaf (the carry and the flags on
+ungated leaves whose flops have at least 30 ps of setup and 15 ps of hold
+slack, the clip bits below a clock gate whose enable is proved equal to that of
+the S8 output register, on the one of the nearest leaves with the latest
+clock), stitches each new flop into the chain of its band, repairs hold on the
+new paths with new RVT buffers to the hold guard of 15 ps, inserts the fill
+again and routes the changed nets. New cells start at RVT and step to a faster
+flavour only where their slack lies under the setup guard of 12 ps. Old cells
+keep their places and masters, and the clock tree keeps its cells.
+
+The expected size follows from the patched synthesis: 20 flops, since it has
+20 registers more than release 1.0's (16 in the carry at ``TAPS_PER_ARM`` = 2,
+two flags and two clip bits), at most 30 copied gates (the clear decode, the
+carry's reset terms, the flag update, the clip ORs and the readback merge),
+one tap for each of the 28 old nets that they read, and at most two hold
+buffers for each new flop, one on its data path and one on its scan link. The
+two gates of the old readback logic are removed. The bounds of the ECO
+configuration are these counts (118 cells added at most, 2 removed, none
+moved), and the nets whose pins change with a quarter more for neighbours
+that the router moves (201 nets rerouted at most).
