@@ -13,3 +13,17 @@ balas_req,setup_slack_ns,0.007177
 balas_req,synth_cells,50841
 balas_req,timed_endpoints,41565
 balas_req,wire_length_um,378888
+balas_req-eco1,bench_error_to_tap_cycles,8
+balas_req-eco1,bench_symbols_per_cycle,1
+balas_req-eco1,cell_area_um2,9197.44
+balas_req-eco1,core_area_um2,25338.8
+balas_req-eco1,die_area_um2,26265.2
+balas_req-eco1,excepted_endpoints,0
+balas_req-eco1,exceptions,2
+balas_req-eco1,hold_slack_ns,0.007724
+balas_req-eco1,period_ns,1
+balas_req-eco1,power_mw,62.6397
+balas_req-eco1,setup_slack_ns,0.007161
+balas_req-eco1,synth_cells,50917
+balas_req-eco1,timed_endpoints,41645
+balas_req-eco1,wire_length_um,379532
