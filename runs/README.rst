@@ -79,3 +79,43 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r05
      - r06_release.rst
+   * - r07
+     - 3ac7bd0 (edit stage before its name fix)
+     - ECO on release 1.0's database, routed, GDS, whole sign-off stopped after its layout and timing checks (FAIL: parasitics, frozen)
+     - 0 (worst slack +7.2)
+     - 0
+     - +7.7
+     - 0
+     - 0 (router)
+     - 15,264 routed (106 cells added)
+     - r07_eco_first_signoff.rst
+   * - r08
+     - 3f5a057
+     - ECO, whole sign-off (FAIL: equiv undecided against a fresh synthesis, no record row)
+     - 0 (worst slack +7.2)
+     - 0
+     - +7.7
+     - 0
+     - 0 (deck and router)
+     - 15,264 routed (cells 9,197 and macros 5,979; core 25,339)
+     - r08_eco_signoff_equivalence.rst
+   * - r09
+     - 93ace8f
+     - whole ``make signoff`` from a clean checkout: release 1.0 rebuilt and signed off, the ECO of release 1.1 and its sign-off (PASS on both)
+     - 0 (worst slack +7.2)
+     - 0
+     - +7.7
+     - 0
+     - 0 (deck and router)
+     - 15,264 routed (cells 9,197 and macros 5,979; core 25,339)
+     - r09_eco_make_signoff.rst
+   * - r10
+     - d6563fa (database of 93ace8f)
+     - release run of the sign-off command on the ECO database (PASS)
+     - 0 (worst slack +7.2)
+     - 0
+     - +7.7
+     - 0
+     - 0 (deck and router)
+     - as r09
+     - r10_eco_release.rst
