@@ -61,3 +61,6 @@ equivalence: $(FLOW_DIR)/detail_place.odb
 	} > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep 'Verdict' $(EQ_DIR)/eqcheck.log; exit $$status
+
+# The ECO patch finder proves its cut points, combinational cone pairs, with eqcheck
+CONE_PROVER := tools/eqcheck_cones.py

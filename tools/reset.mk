@@ -4,6 +4,7 @@ RESET_DIR     ?= build/reset
 RESET_SEEDS   ?= 1 2 3 4 5 6 7 8
 RESET_TAPS    ?= 2
 RESET_TIMEOUT ?= 600
+RESET_DESIGN  ?= design.json
 RESET_BENCH   := tests/reset/reset_random_tb.sv
 RESET_MODELS  := $(wildcard tb/models/*.sv)
 
@@ -16,8 +17,8 @@ RESET_SIM = timeout $(RESET_TIMEOUT) poppy sim --timescale 1ns/1ps --threads 4 -
 define reset_prepare
 	@command -v poppy > /dev/null || { echo "RESET RANDOM FAIL: no simulator (poppy) on PATH"; exit 1; }
 	@mkdir -p $(RESET_DIR)
-	@python3 -c 'import json; print(*json.load(open("design.json"))["files"], sep="\n")' > $(RESET_DIR)/files.f \
-	  || { echo "RESET RANDOM FAIL: no file list in design.json"; exit 1; }
+	@python3 -c 'import json; print(*json.load(open("$(RESET_DESIGN)"))["files"], sep="\n")' > $(RESET_DIR)/files.f \
+	  || { echo "RESET RANDOM FAIL: no file list in $(RESET_DESIGN)"; exit 1; }
 	@printf '%s\n' $(RESET_MODELS) $(RESET_BENCH) >> $(RESET_DIR)/files.f
 	@while read -r file; do test -f "$$file" || { echo "RESET RANDOM FAIL: no $$file"; exit 1; }; done < $(RESET_DIR)/files.f
 	@python3 tests/reset/gen_reset.py --out $(RESET_DIR)/vectors --seeds $(1) --taps $(RESET_TAPS) > $(RESET_DIR)/vectors.log 2>&1 \
