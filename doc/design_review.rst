@@ -319,8 +319,9 @@ margin rests on them.
        cross leaves with up to about 30 ps of skew at the fast corner with no
        hold repair planned.
      - moderate
-     - The ECO removes fill before placement and inserts it again after. Fill
-       is an exception of the frozen placement, and hold is repaired with new
-       cells only, counted in the cells-added bound.
+     - The ECO removes fill before placement and inserts it again after. The
+       frozen check does not compare fill, so fill is not listed as an
+       exception. Hold is repaired with new cells only, which are counted in
+       the cells-added bound.
      - the ECO configuration's frozen check and goals, and hold at FF in its
        sign-off

@@ -59,10 +59,10 @@ $(ECO_FLOW)/synth.v: FLOW_RTL = $(ECO_RTL)
 # the patch fails on any other.
 ECO_CHANGED := u_stream_out.out_data[1]$$_SDFF_PP0_ u_stream_out.out_data[2]$$_SDFF_PP0_
 
-$(ECO_FLOW)/patch/eco1.patch: scripts/eco_patch.py $(ECO_FLOW)/synth.v $(ECO_BASE)/final.odb
+$(ECO_FLOW)/patch/eco1.patch: scripts/eco_patch.py $(CONE_PROVER) $(ECO_FLOW)/synth.v $(ECO_BASE)/final.odb
 	@rm -rf $(ECO_FLOW)/patch
 	python3 scripts/eco_patch.py --old $(ECO_BASE)/final.v --new $(ECO_FLOW)/synth.v \
-	  $(addprefix --lib ,$(FLOW_LIBS)) $(foreach name,$(ECO_CHANGED),--allow-changed '$(name)') \
+	  $(addprefix --lib ,$(FLOW_LIBS)) $(foreach name,$(ECO_CHANGED),--allow-changed '$(name)') --prover $(CONE_PROVER) \
 	  --out $(ECO_FLOW)/patch > $(ECO_FLOW)/logs/eco1_patch.log 2>&1 \
 	  || { tail -n 30 $(ECO_FLOW)/logs/eco1_patch.log; rm -f $@; exit 1; }
 	@sed -n '/^Totals/,/^$$/p' $(ECO_FLOW)/patch/eco1_report.txt
@@ -71,11 +71,11 @@ $(ECO_FLOW)/patch/eco1.patch: scripts/eco_patch.py $(ECO_FLOW)/synth.v $(ECO_BAS
 # found the same way. A fresh synthesis of the patched RTL builds the unchanged arithmetic anew,
 # and its multipliers and sums can't be proved against release 1.0's cells in the check's limits,
 # while this netlist keeps their form. The check against the patched RTL itself stays as it is.
-$(ECO_FLOW)/reference/patched.v: scripts/eco_patch.py $(ECO_FLOW)/synth.v $(ECO_BASE)/synth.v
+$(ECO_FLOW)/reference/patched.v: scripts/eco_patch.py $(CONE_PROVER) $(ECO_FLOW)/synth.v $(ECO_BASE)/synth.v
 	@rm -rf $(ECO_FLOW)/reference
 	@mkdir -p $(ECO_FLOW)/logs
 	python3 scripts/eco_patch.py --old $(ECO_BASE)/synth.v --new $(ECO_FLOW)/synth.v --synthesis-view \
-	  $(addprefix --lib ,$(FLOW_LIBS)) $(foreach name,$(ECO_CHANGED),--allow-changed '$(name)') \
+	  $(addprefix --lib ,$(FLOW_LIBS)) $(foreach name,$(ECO_CHANGED),--allow-changed '$(name)') --prover $(CONE_PROVER) \
 	  --out $(ECO_FLOW)/reference > $(ECO_FLOW)/logs/eco1_reference.log 2>&1 \
 	  || { tail -n 30 $(ECO_FLOW)/logs/eco1_reference.log; rm -f $@; exit 1; }
 	@sed -n '/^Totals/,/^$$/p' $(ECO_FLOW)/reference/eco1_report.txt
@@ -83,7 +83,7 @@ $(ECO_FLOW)/reference/patched.v: scripts/eco_patch.py $(ECO_FLOW)/synth.v $(ECO_
 # The patch must keep a proved pair and reject a wrong polarity and another net
 eco1-patch-selftest: $(ECO_FLOW)/synth.v $(ECO_BASE)/final.odb
 	python3 scripts/eco_patch.py --old $(ECO_BASE)/final.v --new $(ECO_FLOW)/synth.v \
-	  $(addprefix --lib ,$(FLOW_LIBS)) $(foreach name,$(ECO_CHANGED),--allow-changed '$(name)') \
+	  $(addprefix --lib ,$(FLOW_LIBS)) $(foreach name,$(ECO_CHANGED),--allow-changed '$(name)') --prover $(CONE_PROVER) \
 	  --out $(ECO_DIR)/patch_selftest --self-test
 
 # Layout stages on release 1.0's final database and parasitics

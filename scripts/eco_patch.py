@@ -3,10 +3,9 @@
 import argparse
 import gzip
 import hashlib
+import importlib.util
 import os
 import re
-import shutil
-import subprocess
 import sys
 import time
 
@@ -817,10 +816,10 @@ class Simulation:
 # Cones and proofs
 
 class Cone:
-    """Combinational fan-in of one net down to the design's sources, written as BLIF."""
+    """Combinational fan-in of one net down to the design's sources, one truth table per gate."""
 
     def __init__(self, design, net, held):
-        self.lines = []
+        self.tables = []
         self.sources = set()
         self.gates = 0
         names = {}
@@ -841,18 +840,18 @@ class Cone:
             done.add(current)
             output = local(current)
             if current in ("1'b0", "1'b1"):
-                self.lines.append(f".names {output}" + ("\n1" if current == "1'b1" else ""))
+                self.tables.append(([], output, [""] if current == "1'b1" else []))
                 continue
             source = design.driver.get(current)
             if source is None:
                 raise EcoError(f"{design.label}: net {current} has no driver")
             if source[0] == "port":
                 if current in held:
-                    self.lines.append(f".names {output}" + ("\n1" if held[current] else ""))
+                    self.tables.append(([], output, [""] if held[current] else []))
                 else:
                     key = "port:" + current
                     self.sources.add(key)
-                    self.lines.append(f".names {source_name(key)} {output}\n1 1")
+                    self.tables.append(([source_name(key)], output, ["1"]))
                 continue
             name, pin = source
             model = design.model(name)
@@ -865,15 +864,14 @@ class Cone:
                 state_high = function(0 if model.inverted_state else 1, 1 if model.inverted_state else 0, 1)
                 state_low = function(1 if model.inverted_state else 0, 0 if model.inverted_state else 1, 1)
                 if state_high == state_low:
-                    self.lines.append(f".names {output}" + ("\n1" if state_high else ""))
+                    self.tables.append(([], output, [""] if state_high else []))
                 else:
-                    row = "1 1" if state_high else "0 1"
-                    self.lines.append(f".names {source_name(key)} {output}\n{row}")
+                    self.tables.append(([source_name(key)], output, ["1" if state_high else "0"]))
                 continue
             if model.kind == "macro":
                 key = f"macro:{name}/{pin}"
                 self.sources.add(key)
-                self.lines.append(f".names {source_name(key)} {output}\n1 1")
+                self.tables.append(([source_name(key)], output, ["1"]))
                 continue
             self.gates += 1
             inputs = [instance.pins[input_pin] for input_pin in model.inputs]
@@ -882,71 +880,71 @@ class Cone:
             rows = []
             for row in range(1 << len(inputs)):
                 if table >> row & 1:
-                    rows.append("".join("1" if row >> position & 1 else "0"
-                                        for position in range(len(inputs))) + " 1")
-            header = " ".join(local(input_net) for input_net in inputs)
-            self.lines.append(f".names {header} {output}".replace("  ", " ") + ("\n" + "\n".join(rows) if rows else ""))
+                    rows.append("".join("1" if row >> position & 1 else "0" for position in range(len(inputs))))
+            self.tables.append(([local(input_net) for input_net in inputs], output, rows))
             pending.extend(inputs)
         self.root = local(net)
 
-    def write(self, path, sources, invert):
-        with open(path, "w") as handle:
-            handle.write(".model cone\n")
-            handle.write(".inputs " + " ".join(source_name(key) for key in sorted(sources)) + "\n")
-            handle.write(".outputs result\n")
-            handle.write("\n".join(self.lines) + "\n")
-            handle.write(f".names {self.root} result\n" + ("0 1\n" if invert else "1 1\n"))
-            handle.write(".end\n")
+    def verilog(self, sources, invert):
+        """The cone as a module 'cone' with one input per source and the output 'result', as sums of products."""
+        inputs = [source_name(key) for key in sorted(sources)]
+        lines = ["module cone(" + ", ".join(inputs + ["result"]) + ");"]
+        lines += [f"  input {name};" for name in inputs]
+        lines.append("  output result;")
+        lines += [f"  wire {output};" for _, output, _ in self.tables]
+        for table_inputs, output, rows in self.tables:
+            terms = []
+            for row in rows:
+                literals = [name if bit == "1" else "~" + name for name, bit in zip(table_inputs, row)]
+                terms.append("(" + " & ".join(literals) + ")" if literals else "1'b1")
+            value = " | ".join(terms) if terms else "1'b0"
+            lines.append(f"  assign {output} = {value};")
+        lines.append(f"  assign result = {'~' if invert else ''}{self.root};")
+        lines.append("endmodule")
+        return "\n".join(lines) + "\n"
 
 
 def source_name(key):
     return "s_" + hashlib.sha1(key.encode()).hexdigest()[:16]
 
 
+def load_prover(path):
+    """The cone prover: a Python file whose class ConeProver finds its tool and proves one pair of cones."""
+    if not os.path.isfile(path):
+        raise EcoError(f"the cone prover {path} does not exist")
+    spec = importlib.util.spec_from_file_location("cone_prover", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    try:
+        return module.ConeProver()
+    except RuntimeError as error:
+        raise EcoError(f"the cone prover {path} cannot run: {error}")
+
+
 class Prover:
-    def __init__(self, workdir, abc, timeout):
+    def __init__(self, workdir, backend, timeout):
         self.workdir = workdir
-        self.abc = abc
+        self.backend = backend
         self.timeout = timeout
         self.count = 0
         self.results = {"equivalent": 0, "not equivalent": 0, "undecided": 0}
-        if not abc or not os.access(abc, os.X_OK):
-            raise EcoError(f"the prover {abc} is not executable")
         os.makedirs(workdir, exist_ok=True)
 
     def prove(self, new_design, new_net, old_design, old_net, invert, held):
         self.count += 1
-        stem = os.path.join(self.workdir, f"proof{self.count:04d}")
+        stem = f"proof{self.count:04d}"
         new_cone = Cone(new_design, new_net, held)
         old_cone = Cone(old_design, old_net, held)
         sources = new_cone.sources | old_cone.sources
-        new_cone.write(stem + "_new.blif", sources, False)
-        old_cone.write(stem + "_old.blif", sources, invert)
-        command = [self.abc, "-c", f"cec -T {self.timeout} {stem}_new.blif {stem}_old.blif"]
-        environment = dict(os.environ, TMPDIR="/tmp")
         try:
-            run = subprocess.run(command, capture_output=True, text=True, timeout=self.timeout * 3 + 30,
-                                 env=environment)
-        except subprocess.TimeoutExpired:
-            verdict = "undecided"
-            detail = "time-out"
-        else:
-            text = run.stdout + run.stderr
-            with open(stem + ".log", "w") as handle:
-                handle.write(text)
-            if run.returncode != 0:
-                raise EcoError(f"the prover failed on {stem} (exit {run.returncode})")
-            if "Networks are equivalent" in text:
-                verdict = "equivalent"
-            elif "NOT EQUIVALENT" in text:
-                verdict = "not equivalent"
-            elif "UNDECIDED" in text or "undecided" in text.lower():
-                verdict = "undecided"
-            else:
-                raise EcoError(f"the prover gave no verdict on {stem}: {text.strip()[-300:]}")
-            detail = f"{new_cone.gates}/{old_cone.gates} gates"
+            verdict = self.backend.prove(os.path.join(self.workdir, stem), new_cone.verilog(sources, False),
+                                         old_cone.verilog(sources, invert), "cone", self.timeout)
+        except RuntimeError as error:
+            raise EcoError(f"the prover failed on {stem}: {error}")
+        if verdict not in self.results:
+            raise EcoError(f"the prover gave no verdict on {stem}: {verdict}")
         self.results[verdict] += 1
-        return verdict, detail, os.path.basename(stem)
+        return verdict, f"{new_cone.gates}/{old_cone.gates} gates", stem
 
 
 # Patch
@@ -1027,13 +1025,14 @@ def rvt_master(master, library):
 
 
 class Engine:
-    def __init__(self, old, new, library, models, args, log):
+    def __init__(self, old, new, library, models, args, log, backend):
         self.old = old
         self.new = new
         self.library = library
         self.models = models
         self.args = args
         self.log = log
+        self.backend = backend
         self.prefix = args.prefix
         self.held = {"scan_en": 0}
         self.width = args.bits
@@ -1328,7 +1327,7 @@ class Engine:
     def run(self):
         self.simulate()
         self.find_targets()
-        self.prover = Prover(os.path.join(self.args.out, "proofs"), self.args.abc, self.args.proof_timeout)
+        self.prover = Prover(os.path.join(self.args.out, "proofs"), self.backend, self.args.proof_timeout)
         self.new_flops = {}
         targets = self.targets_new + self.targets_changed
         for name in self.targets_new:
@@ -1688,11 +1687,20 @@ def main():
     parser.add_argument("--proof-timeout", type=int, default=60)
     parser.add_argument("--detect-rounds", type=int, default=4)
     parser.add_argument("--check-rounds", type=int, default=32)
-    parser.add_argument("--abc", default=shutil.which("yosys-abc") or "/usr/local/bin/yosys-abc")
+    parser.add_argument("--prover", required=True,
+                        help="Python file whose ConeProver proves a pair of combinational cones")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--synthesis-view", action="store_true",
                         help="keep the new netlist's flops, for a patched copy of a synthesized netlist")
     args = parser.parse_args()
+
+    # A missing prover stops the run here, before the netlists are read
+    try:
+        backend = load_prover(args.prover)
+    except EcoError as error:
+        print(f"ERROR: {error}", file=sys.stderr, flush=True)
+        return 1
+
     os.makedirs(args.out, exist_ok=True)
     times = []
     clock = time.time()
@@ -1704,7 +1712,7 @@ def main():
         print(stamp, flush=True)
 
     try:
-        status = run(args, log, times)
+        status = run(args, log, times, backend)
     except EcoError as error:
         log(f"ERROR: {error}")
         status = 1
@@ -1713,7 +1721,7 @@ def main():
     return status
 
 
-def run(args, log, times):
+def run(args, log, times, backend):
     start = time.time()
     library = read_liberty(args.lib)
     log(f"read {len(library)} cells from {len(args.lib)} Liberty files")
@@ -1732,7 +1740,7 @@ def run(args, log, times):
     log(f"new netlist: {len(new_netlist.instances)} instances, {len(new.registers)} registers, {len(new.macros)} macros")
     times.append(("read", time.time() - start))
 
-    engine = Engine(old, new, library, models, args, log)
+    engine = Engine(old, new, library, models, args, log, backend)
     engine.run()
     times.append(("patch", time.time() - start))
     gates = len(engine.patch.instances) - len(engine.patch.flops) - len(engine.taps)
@@ -1842,7 +1850,7 @@ def self_test(engine, args, log):
         log("SELF-TEST FAILED: the run proved no net, so there is no pair to test")
         return 1
     failures = 0
-    prover = Prover(os.path.join(args.out, "self_test_proofs"), args.abc, args.proof_timeout)
+    prover = Prover(os.path.join(args.out, "self_test_proofs"), engine.backend, args.proof_timeout)
     # the pair with the largest cones (a clip signal on this change), and another bit's net
     proved.sort(key=lambda item: -int(item[5].split("/")[0]))
     target, net, old_net, polarity, _, _, _ = proved[0]
