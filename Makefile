@@ -5,7 +5,11 @@ TAPS_PER_ARM  ?= 2
 FLOW_TOP      := balas_req
 FLOW_RTL      ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 FLOW_SDC      := constraints/func.sdc constraints/shift.sdc
-FLOW_SCRIPTS  := flow/settings.tcl flow/common.tcl
+FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_FLOORPLAN ?= flow/floorplan.tcl
+SIGNOFF_CONFIG ?= signoff/balas_req.toml
+FLOW_SCRIPTS  := $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/common.tcl
+export FLOW_SETTINGS
 FLOW_LIBS     := $(shell printf 'source flow/settings.tcl\nputs [concat $$slow_libs $$macro_libs]\n' | tclsh)
 GDS_INPUTS    := $(shell printf 'source flow/settings.tcl\nputs "--tech $$klayout_tech --lef $$tech_lef [concat $$cell_lefs $$macro_lefs] --gds $$cell_gds --black-box $$black_box_cells"\n' | tclsh)
 
@@ -51,8 +55,8 @@ $(FLOW_DIR)/synth.v: $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC) flow/settings.tcl
 	@$(SYNTH_SUMMARY) $(FLOW_DIR)/logs/synth.log
 
 # Layout stages, each from the checkpoint before it
-$(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl $(FLOW_DIR)/synth.v $(FLOW_SCRIPTS) $(FLOW_SDC)
-	$(call run_stage,floorplan,FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_DIR)/synth.v $(LAYOUT_RUN) flow/floorplan.tcl)
+$(FLOW_DIR)/floorplan.odb: $(sort flow/floorplan.tcl $(FLOW_FLOORPLAN)) $(FLOW_DIR)/synth.v $(FLOW_SCRIPTS) $(FLOW_SDC)
+	$(call run_stage,floorplan,FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_DIR)/synth.v $(LAYOUT_RUN) $(FLOW_FLOORPLAN))
 
 $(FLOW_DIR)/pdn.odb: flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
 	$(call run_stage,pdn,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_RUN) flow/pdn.tcl)
@@ -115,6 +119,23 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	$(call run_stage,final_picture,FLOW_DEF=$(FLOW_DIR)/final.def FLOW_IMAGE=$(abspath $@) $(DRAW_RUN) flow/picture.tcl)
 
+# Congestion by region on the global routes, with its map, and the check that it fails without a route
+.PHONY: congestion congestion-selftest
+congestion: $(FLOW_DIR)/global_route.odb flow/congestion.tcl scripts/congestion_map.py
+	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) flow/congestion.tcl > $(FLOW_DIR)/logs/congestion.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/congestion.log; exit 1; }
+	python3 scripts/congestion_map.py --map $(FLOW_DIR)/reports/congestion_map.csv \
+	  --boxes $(FLOW_DIR)/reports/congestion_boxes.csv --out $(FLOW_DIR)/reports/congestion_map.png
+	@cat $(FLOW_DIR)/reports/congestion_regions.txt
+
+congestion-selftest: $(FLOW_DIR)/detail_place.odb flow/congestion.tcl
+	@if CONGESTION_STAGE=detail_place FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) flow/congestion.tcl \
+	  > $(FLOW_DIR)/logs/congestion_selftest.log 2>&1; then \
+	  echo "the congestion report passed a design without a global route"; exit 1; \
+	fi
+	@grep -q "holds no global route" $(FLOW_DIR)/logs/congestion_selftest.log
+	@echo "the congestion report rejects a design without a global route"
+
 # Own clock figures of the routed tree, and the check that a design without a tree fails them
 clock-report: $(FLOW_DIR)/final.odb
 	CLOCK_STAGE=final FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
@@ -131,17 +152,17 @@ clock-report-selftest: $(FLOW_DIR)/detail_place.odb
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_DIR)/detail_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings $(FLOW_SETTINGS) \
 	  --outline $(FLOW_DIR)/reports/floorplan.json
 
 # The check must reject a layout with a history bank turned by 90 degrees
 check-floorplan-selftest: $(FLOW_DIR)/detail_place.odb
-	python3 scripts/check_floorplan.py --self-test --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --self-test --def $(FLOW_DIR)/placed.def --settings $(FLOW_SETTINGS) \
 	  --outline $(FLOW_DIR)/reports/floorplan.json
 
 # Early sign-off: constraints in every mode and corner, and taps, on the placed DEF
 signoff-early: $(FLOW_DIR)/detail_place.odb
-	signoff run signoff/balas_req.toml --early $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def
 
 # Cells at each size of the parameter
 synth-counts:
@@ -196,10 +217,12 @@ signoff: final clock-report
 	exit $$failed
 
 include eco/eco1.mk
+include flow/compact/compact.mk
 
 # Feed points for the IR analysis, where the chip's M8 straps (21.6 um a net, VDD from 5.4 um)
 # cross the block's M7 supply pins. The output is committed and regenerated when the pins move.
 .PHONY: feed-points
+FEED_POINTS ?= signoff/power_sources.toml
 feed-points: $(FLOW_DIR)/final.odb
 	python3 scripts/feed_points.py --def $(FLOW_DIR)/final.def --pitch 21.6 --offset 5.4 \
-	  --output signoff/power_sources.toml
+	  --output $(FEED_POINTS)

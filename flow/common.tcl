@@ -1,6 +1,11 @@
 # Steps common to the layout stages
 
-source flow/settings.tcl
+# A derivative names its own settings, which start from these
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 set build_dir $::env(FLOW_BUILD)
 set report_dir $build_dir/reports

@@ -4,10 +4,11 @@ source flow/common.tcl
 open_stage place
 set block [ord::get_db_block]
 
-# Scan flops from south to north, dealt into bands of equal count
+# Scan flops from south to north, dealt into bands of equal count. Spare flops stay off the
+# chains, since their clock leaves and tied pins are kept for metal-only fixes.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set box [$inst getBBox]
     lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
   }

@@ -304,7 +304,9 @@ def check(design, settings, outline, sizes, extra_flops=0):
                 outputs[(owner, pin)] = net
             else:
                 loads[net].append((owner, pin))
-    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    spares = {name for name in design["components"] if is_spare(name)}
+    scan_flops = {name for name, component in design["components"].items()
+                  if component["master"].startswith("SDF") and name not in spares}
     seen = set()
     chain_rows = []
     chains = int(number("scan_chains"))
@@ -324,7 +326,9 @@ def check(design, settings, outline, sizes, extra_flops=0):
                     found.append(None)
                 for owner, pin in loads[current]:
                     master = design["components"].get(owner, {}).get("master", "")
-                    if owner in scan_flops and pin == "SI":
+                    if owner in spares and pin == "SI":
+                        result.misses.append(f"spare flop {owner} is on chain {chain}")
+                    elif owner in scan_flops and pin == "SI":
                         found.append(owner)
                     elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
                         stack.append(outputs.get((owner, "Y")))
@@ -354,6 +358,12 @@ def check(design, settings, outline, sizes, extra_flops=0):
     expect(len(lengths) == chains and max(lengths) - min(lengths) <= 1 + extra_flops,
            f"chain lengths differ: {lengths}")
 
+    spare_worst = None
+    if "spare_group" in settings:
+        spare_worst = round(check_spares(design, settings, outline, sizes, spares, keepouts, expect), 1)
+    else:
+        expect(not spares, f"{len(spares)} spare cells in a design without spare groups")
+
     # Routing and supply layers between M1 and M7
     top = layer_rank(settings["max_routing_layer"])
     expect(top is not None and top <= 7, f"routing reaches {settings['max_routing_layer']}")
@@ -364,7 +374,110 @@ def check(design, settings, outline, sizes, extra_flops=0):
 
     report = {"core_um": [round(core_width, 3), round(core_height, 3)], "starting_utilization": round(synthesized, 4),
               "placed_utilization": round(placed, 4), "chains": [row[1] for row in sorted(chain_rows)]}
+    if spare_worst is not None:
+        report["spare_cells"] = len(spares)
+        report["farthest_site_from_spares_um"] = spare_worst
     return result.misses, report
+
+
+SPARE_INPUTS = {"SDFHx": {"CLK", "D", "SI", "SE"}, "TIELOx": set(), "NAND2x": {"A", "B"}, "NOR2x": {"A", "B"},
+                "AOI21x": {"A1", "A2", "B"}, "OAI21x": {"A1", "A2", "B"}, "AOI22x": {"A1", "A2", "B1", "B2"},
+                "OAI22x": {"A1", "A2", "B1", "B2"}, "INVx": {"A"}, "BUFx": {"A"}}
+
+
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
+
+
+def check_spares(design, settings, outline, sizes, spares, keepouts, expect):
+    """Spare groups: their cells and count, RVT, inputs on their own ties, flops on ungated clock
+    leaves, and every logic site within reach of a group."""
+    components = design["components"]
+    planned = dict(zip(settings["spare_group"].split()[0::2], map(int, settings["spare_group"].split()[1::2])))
+    groups = defaultdict(list)
+    for name in spares:
+        match = re.match(r"\\?(spare_g\d+)_", name)
+        expect(match is not None, f"spare cell {name} belongs to no group")
+        if match:
+            groups[match.group(1)].append(name)
+    expect(len(spares) == outline.get("spare_cells", -1),
+           f"{len(spares)} spare cells, the floorplan placed {outline.get('spare_cells')}")
+    expect(len(groups) == len(outline.get("spare_groups", [])),
+           f"{len(groups)} spare groups, the floorplan placed {len(outline.get('spare_groups', []))}")
+    for group, names in sorted(groups.items()):
+        counts = defaultdict(int)
+        for name in names:
+            counts[components[name]["master"]] += 1
+        for master, count in planned.items():
+            expect(counts.get(master, 0) == count, f"{group} holds {counts.get(master, 0)} {master}, not {count}")
+    for name in spares:
+        master = components[name]["master"]
+        expect(master.endswith("_ASAP7_75t_R"), f"spare cell {name} is {master}, not RVT")
+        expect(components[name]["place"] is not None, f"spare cell {name} is not placed")
+
+    # Connections: every input of a spare on a net that only a spare tie drives and only spares
+    # load; outputs open; flop clocks on clock leaves without a gate
+    pins_of = defaultdict(dict)
+    nets_of = {}
+    for net, terminals in design["nets"].items():
+        for owner, pin in terminals:
+            if owner != "PIN":
+                pins_of[owner][pin] = net
+        nets_of[net] = terminals
+    driver_pins = ("Y", "QN", "Q", "L", "H", "GCLK")
+    drivers = {}
+    for net, terminals in nets_of.items():
+        for owner, pin in terminals:
+            if owner != "PIN" and pin in driver_pins:
+                drivers[net] = owner
+    for name in spares:
+        master = components[name]["master"]
+        for pin, net in pins_of.get(name, {}).items():
+            if pin in ("VDD", "VSS"):
+                continue
+            if pin in driver_pins:
+                others = [owner for owner, _ in nets_of[net] if owner != name]
+                if not master.startswith("TIE"):
+                    expect(not others, f"spare output {name}/{pin} drives {others[:3]}")
+                else:
+                    expect(all(owner in spares for owner in others), f"spare tie {name} drives logic")
+            elif pin == "CLK":
+                # Before the tree the leaves are the clock port's own net
+                driver = drivers.get(net)
+                driver_master = components.get(driver, {}).get("master", "")
+                on_port = ("PIN", "clk") in nets_of[net]
+                expect(on_port or re.match(r"BUF", driver_master) is not None,
+                       f"spare flop {name} is clocked by {driver} ({driver_master}), not by a clock leaf buffer")
+            else:
+                driver = drivers.get(net)
+                expect(driver in spares and components[driver]["master"].startswith("TIE"),
+                       f"spare input {name}/{pin} is not tied by a spare tie cell")
+        kind = re.match(r"[A-Z]+[0-9]*x", master).group(0) if re.match(r"[A-Z]+[0-9]*x", master) else master
+        expect(kind in SPARE_INPUTS, f"spare cell {name} is a {master}, which no group holds")
+        open_inputs = SPARE_INPUTS.get(kind, set()) - set(pins_of.get(name, {}))
+        expect(not open_inputs, f"spare cell {name} has open inputs {sorted(open_inputs)}")
+
+    # Spread: sites of the logic rows, one a micron, against the groups' centres
+    centres = []
+    for names in groups.values():
+        points = [components[name]["place"] for name in names if components[name]["place"]]
+        if points:
+            centres.append((statistics.fmean(x for x, _ in points), statistics.fmean(y for _, y in points)))
+    reach = float(settings["spare_reach"])
+    worst, worst_site = 0.0, None
+    for x0, y, count, step in design["rows"]:
+        x = x0
+        while x <= x0 + count * step:
+            inside = any(left - halo[0] <= x <= right + halo[2] and bottom - halo[1] <= y <= top + halo[3]
+                         for (left, bottom, right, top), halo in keepouts)
+            if not inside and centres:
+                distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
+                if distance > worst:
+                    worst, worst_site = distance, (x, y)
+            x += 1.0
+    expect(centres and worst <= reach, f"logic site at {worst_site} lies {worst:.1f} um from the nearest spare "
+           f"group, over the reach of {reach:g} um")
+    return worst
 
 
 def run(args, text):

@@ -2,6 +2,7 @@
 """Scan chains of a netlist, traced back from each scan_out along the SI pins."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -208,6 +209,7 @@ def main():
     parser.add_argument("--top", default="balas_req")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--record", help="the stitch report: chain N: LENGTH flops, from FIRST to LAST")
+    parser.add_argument("--spares", default="spare_*", help="names of spare flops, which no chain may hold")
     parser.add_argument("--plusargs", help="file for the simulation's +length_N and +invert_N")
     options = parser.parse_args()
 
@@ -249,9 +251,15 @@ def main():
                 print(f"chain {result['chain']}: ends {flops[0]} .. {flops[-1]}, the stitch report has {first} .. {last}")
                 failed = True
 
-    missing = scan_flops - on_chains.keys()
+    # Spare flops are kept off the chains for metal-only fixes
+    spares = {name for name in scan_flops if fnmatch.fnmatchcase(name.lstrip("\\"), options.spares)}
+    chained_spares = sorted(spares & on_chains.keys())
+    missing = scan_flops - spares - on_chains.keys()
     repeated = [name for name, chains in on_chains.items() if len(chains) > 1]
-    print(f"scan flops: {len(scan_flops)} in the netlist, {len(on_chains)} on the chains")
+    print(f"scan flops: {len(scan_flops)} in the netlist, {len(spares)} of them spares, {len(on_chains)} on the chains")
+    if chained_spares:
+        print(f"{len(chained_spares)} spare flops are on a chain, such as {chained_spares[0]}")
+        failed = True
     if missing:
         print(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
         failed = True
