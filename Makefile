@@ -193,7 +193,9 @@ doc-picture: $(FLOW_DIR)/final.png
 # project's own checks on the final netlist and DEF. The floorplan check reads the placed DEF, which
 # recovery leaves as it is but for the masters. Release 1.1 follows: the ECO on that database, its
 # sign-off, the bench of the patched tree at the other sizes and the own checks on the ECO
-# database. Every step runs, and the target fails if any failed.
+# database, then the check that both final DEFs equal run r09's. Release 2.0 comes last: the
+# compact derivative from synthesis, its sign-off, benches and own checks. Every step runs, and the
+# target fails if any failed.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 
@@ -214,7 +216,18 @@ signoff: final clock-report
 	signoff run signoff/balas_req_eco1_taps1.toml --only lock,design,bench || failed=1; \
 	signoff run signoff/balas_req_eco1_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory eco1-checks || failed=1; \
+	$(MAKE) --no-print-directory rebuild-check || failed=1; \
+	$(MAKE) --no-print-directory compact-final || failed=1; \
+	signoff run signoff/balas_req_compact.toml $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/balas_req_compact_taps1.toml --only lock,design,bench || failed=1; \
+	signoff run signoff/balas_req_compact_taps3.toml --only lock,design,bench || failed=1; \
+	$(MAKE) --no-print-directory compact-checks || failed=1; \
 	exit $$failed
+
+# Releases 1.0 and 1.1 rebuild with the final DEFs of run r09, byte for byte
+.PHONY: rebuild-check
+rebuild-check:
+	@grep -v '^#' runs/r09_final_defs.sha256 | sha256sum --check
 
 include eco/eco1.mk
 include flow/compact/compact.mk

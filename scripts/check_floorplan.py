@@ -111,7 +111,8 @@ def read_def(text):
     for entry in section(text, "NETS").split(";"):
         match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
         if match:
-            design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+            # Connections come before the first '+', routing points after it
+            design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+", 1)[0])
 
     layers = set()
     for name in ("VIAS", "SPECIALNETS", "NETS", "PINS"):
@@ -491,6 +492,28 @@ def run(args, text):
     return check(read_def(text), settings, outline, sizes, args.extra_flops)
 
 
+def spare_self_test(args, text):
+    """Copies with the first spare group moved onto the second and with one spare input untied must fail."""
+    place = r"(- (spare_g0[01])_\S+ \S+ \+ (?:FIXED|PLACED) \( )(-?\d+ -?\d+)( \))"
+    target = next((found.group(3) for found in re.finditer(place, text) if found.group(2) == "spare_g01"), None)
+    if target is None:
+        raise Unreadable("no spare group spare_g01 to move onto")
+    moved = re.sub(place, lambda found: found.group(1) + (target if found.group(2) == "spare_g00" else found.group(3))
+                   + found.group(4), text)
+    untied, count = re.subn(r"\( spare_g00_nand2x1_0 A \)", "", text, count=1)
+    if count != 1:
+        raise Unreadable("no tie connection of spare_g00_nand2x1_0/A to take away")
+    results = []
+    for label, copy, word in (("moved spare group", moved, "nearest spare group"),
+                              ("untied spare input", untied, "open inputs")):
+        bad, _ = run(args, copy)
+        print(f"{label}: {len(bad)} misses")
+        for miss in bad:
+            print(f"  {miss}")
+        results.append(any(word in miss for miss in bad))
+    return all(results)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -513,7 +536,10 @@ def main():
             print(f"placed design: {len(misses)} misses; turned bank: {len(bad)} misses")
             for miss in bad:
                 print(f"  {miss}")
-            sys.exit(0 if not misses and any("turned" in miss for miss in bad) else 1)
+            caught = not misses and any("turned" in miss for miss in bad)
+            if "spare_group" in read_settings(args.settings):
+                caught = spare_self_test(args, text) and caught
+            sys.exit(0 if caught else 1)
     except (Unreadable, OSError, KeyError, ValueError) as error:
         print(f"check_floorplan: can't read the design: {error}")
         sys.exit(2)

@@ -140,7 +140,7 @@ foreach point $points {
   set ties {}
   for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_fanout} {
     set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${group_name}_tie_[llength $ties]]
-    set net [odb::dbNet_create $block ${group_name}_tie_[llength $ties]]
+    set net [odb::dbNet_create $block ${group_name}_low_[llength $ties]]
     [$tie findITerm L] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] {
       $iterm connect $net
