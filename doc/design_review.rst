@@ -325,3 +325,82 @@ margin rests on them.
        the cells-added bound.
      - the ECO configuration's frozen check and goals, and hold at FF in its
        sign-off
+
+Release 2.0, the compact derivative with spare cells, was read against the
+requirements, the plan and the rows above for failing cases in the same way.
+The specification (Release 2.0: compact derivative) carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R33
+     - The spare groups exist from the floorplan on, and the stitch takes every
+       scan flop by its place, so a spare flop at x = 40 um joins its band's
+       chain. With its clock pin tied it does not shift, and every bit behind
+       it reads a fixed value in the scan flush.
+     - serious
+     - The stitch skips every ``spare_*`` flop. Release 1.0 has no spares, so
+       its rebuild stays byte-equal.
+     - the scan flush through every chain of the derivative's final netlist,
+       whose trace also fails on a spare flop on a chain (run r11: 9,328 scan
+       flops, the 64 spares on none, 8 chains of 1,158); the floorplan
+       check's item that no spare flop is on a chain; the check in
+       ``make signoff`` that releases 1.0 and 1.1 rebuild with the final DEFs
+       of run r09, byte for byte
+   * - R34
+     - A spare flop with its clock pin tied is an unclocked register. Its D, SI
+       and SE pins are endpoints without a check, so the CI flow fails on
+       unconstrained endpoints, and sign-off times them alike.
+     - serious
+     - Each spare flop is on ``clk`` from the floorplan, so the clock tree
+       hangs it on the nearest ungated leaf as a balanced sink, with D, SI
+       and SE tied.
+     - the constraint check at the end of the placed flow in CI, which fails
+       on any unconstrained endpoint. It failed once in run r11, while the
+       spare clock pins were still open, with 48 unclocked register pins. The
+       floorplan check requires every spare flop on a clock leaf buffer, the
+       clock report counts the spares among the zones' registers, and the
+       derivative's sign-off times them with the rest
+   * - R35
+     - The plan keeps two cycles of the latency limit for timing fixes, but
+       the short-tap update delay is part of the function. A ninth loop
+       register makes an error reach the taps one symbol later than the
+       locked model says, and the first output whose rounded tap differs fails
+       the bench.
+     - moderate
+     - The derivative keeps the loop at 8 stages and closes its timing by
+       placement, sizing, Vt and moving logic between the loop's stages.
+     - the locked bench, bit-exact against the locked model at sizes 1, 2 and
+       3 through the derivative's sign-off configurations, and ``latency``
+       (``error_to_tap_cycles`` must be 8)
+   * - R36
+     - The same power in a die 15% smaller, with M7 pins 8% shorter and fewer
+       of them, raises the current at each M8 crossing, and the chip's own drop
+       above the crossings adds to the block's.
+     - moderate
+     - None, as in R15. The block is one level, and the 2% applies from the
+       crossings. The integration notes restate the feed points for the new
+       width (90 for VDD and 93 for VSS, against 132 and 99) and leave the
+       chip's drop to the chip. Release 1.0 measured 0.69% (run r05).
+     - the IR check in the sign-off of the derivative, fed at the points
+       generated from its own final DEF
+   * - R37
+     - The plan gave the core and the band on mixed bases. The band was 29 um
+       in release 1.0 without keep-outs and 21.5 um in the derivative with
+       them, so the loss read 26%, and the die margin was not stated.
+     - moderate
+     - The die is set at the goal first with release 1.0's margin of 1.08 um,
+       and the core is the largest 5:1 core in whole rows whose die fits
+       (326.70 x 65.34 um, die 22,198 um2). On one basis, from the DEFs, the
+       band under the keep-outs goes from 27.26 to 21.30 um and the
+       full-height centre from 141.00 to 112.22 um, 22% and 20% less.
+     - the specification's derivation; the sign-off goal on ``die_area_um2``
+       (at most 22,325 um2); the floorplan check, which holds the die and core
+       to the floorplan's record and the starting utilization to the settings
+       within one point

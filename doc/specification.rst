@@ -668,3 +668,180 @@ two gates of the old readback logic are removed. The bounds of the ECO
 configuration are these counts (118 cells added at most, 2 removed, none
 moved), and the nets whose pins change with a quarter more for neighbours
 that the router moves (201 nets rerouted at most).
+
+Release 2.0: compact derivative
+-------------------------------
+
+The DSP carries 16 instances of the block, so every square micron of the strip
+counts 16 times. Release 1.0 was sized at the starting utilization of 53%. Its
+routed layout leaves the south-west and south-east corners without logic, and
+its global route uses 15.7% of the tracks (run r05). Release 2.0 is the same
+function in a smaller strip, with a die of at most 22,325 um2, 85% of release
+1.0's 26,265 um2. It is laid out anew from synthesis, and it is the first base
+with spare cells, so that later fixes can be made in metal only.
+
+**Function.** The RTL is release 1.1's, that is the frozen RTL with the
+patches in ``eco/``, and the testbench, the model and the vectors are release
+1.1's as they stand. The derivative is bit-exact against the patched model at
+every ``TAPS_PER_ARM``, and it has no RTL patch of its own. Because it starts
+from synthesis, the clipping flags are synthesized like the rest of the logic,
+and none of the ECO's tap buffers remain. The adaptation loop stays at 8
+stages. The short-tap update delay is part of the function that the model
+fixes, so a ninth loop register would change the outputs even though the
+latency limit of 10 cycles allows it (design review, R35). Loop timing is
+closed by placement, sizing, Vt and moving logic between the loop's stages.
+
+**Outline.** We set the die first, at the goal with release 1.0's margin of
+1.08 um on each side. A 5:1 core inside a die of exactly 22,325 um2 would be
+327.6 x 65.5 um. In whole rows of 0.27 um that is 242 rows (65.34 um), and at
+5:1 each row has 6,050 sites of 0.054 um (326.70 um). The core is then
+21,346.6 um2 and the die 328.86 x 67.50 um, or 22,198 um2. One row more would
+give a core of 328.05 x 65.61 um and a die of 330.21 x 67.77 um (22,378 um2),
+over the goal. The settings derive these rows and sites from the goal, so the
+outline is not typed in.
+
+Synthesis of release 1.1's RTL at 2 taps per arm gives 50,613 cells and
+7,469 um2 of standard cells (run r11), and with the macros' 5,979.1 um2 the
+starting utilization is 63.0%. The floorplan measures the cells by their LEF
+outlines, which come to 7,600 um2 for the same netlist, and adds the 528 spare
+cells (65 um2), so it records 63.9%. The settings give 64%, and the floorplan
+check holds the record to that within one point.
+
+The history banks are 42 um tall, and their tops lie a fraction of an M4
+track under the core's north edge (0.036 um here, 0.024 um in release 1.0),
+because their pins are put on tracks. The band of logic under their 2 um
+keep-outs is therefore 65.34 - 42.00 - 0.036 - 2.00 = 21.30 um, against
+27.26 um in release 1.0. Both wings keep their width, so the whole loss in
+width falls on the centre. Between the wings' keep-outs it is 132.94 um wide,
+and east of the tap store's keep-out it is free over the whole height for
+112.22 um, against 141.00 um. The band and the full-height centre are thus 22%
+and 20% smaller. The sizes in the table are taken from the final DEFs of runs
+r05 and r11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - release 1.0
+     - release 2.0
+   * - die (um)
+     - 357.64 x 73.44 (26,265 um2)
+     - 328.86 x 67.50 (22,198 um2)
+   * - core (um)
+     - 355.48 x 71.28 (25,339 um2)
+     - 326.70 x 65.34 (21,347 um2)
+   * - rows x sites
+     - 264 x 6,583
+     - 242 x 6,050
+   * - starting utilization, from synthesis
+     - 53.0% (7,450 um2 of cells, run r01)
+     - 63.0% (7,469 um2 of cells, run r11)
+   * - rows outside the keep-outs (um2)
+     - 17,669
+     - 13,677
+   * - band under the history banks' keep-outs (um)
+     - 27.26
+     - 21.30
+   * - centre between the wings' keep-outs (um)
+     - 161.72
+     - 132.94
+   * - full-height centre east of the tap store (um)
+     - 141.00
+     - 112.22
+   * - wings end at (share of the core's width)
+     - 29% and 71%
+     - 29.7% and 70.3%
+   * - placement target density
+     - 0.62
+     - 0.70
+   * - spare cells
+     - none
+     - 528 in 16 groups
+
+**Floorplan.** The derivative runs release 1.0's floorplan script on the new
+core, and its own script adds only the spare groups. Every place is found by
+query from the outline, so nothing is scaled from release 1.0. The four history
+copies are facing pairs on the north edge, bank A mirrored and bank B
+unmirrored with a 12 um channel, copies 0 and 1 from the core's west edge and
+copies 2 and 3 back to its east edge. Bank A of copies 0 to 3 lies at
+x = 1.08, 50.52, 232.90 and 282.34 um, and each bank B 28.72 um east of its
+bank A. The tap store takes the same place as in release 1.0, against copy 1's
+keep-out at x = 99.96 um, mirrored with its pins facing east. The clock zones
+follow the pairs. Each wing ends at the keep-out of its two pairs, 96.88 um from the
+core's edge, which is 29.7% and 70.3% of the core's width. The settings compute
+these shares from the bank size, the channel and the keep-out instead of
+keeping release 1.0's 29% and 71%.
+
+The pins keep their rules and sides. The inputs take the centre of the north
+edge with ``clk`` in the middle of them, the outputs the centre of the south
+edge, and the scan pins the middle of each of the eight bands on the west and
+east edges. The integration notes (Release 2.0) give the places.
+
+The power grid keeps release 1.0's widths and pitches: M5 straps every 3.6 um,
+M6 straps every 5.4 um and M7 pins every 10.8 um a net, now 30 for VDD and 31
+for VSS. The chip's M8 straps are taken at the same pitch as before, 21.6 um a
+net with VDD at 5.4 um from the die's lower edge and VSS half a pitch above.
+The die is 5.94 um shorter, so the VDD strap at 70.2 um lies above it, and IR is
+fed at 90 crossings for VDD and 93 for VSS, against 132 and 99 in release 1.0
+(design review, R36). The sign-off IR analysis of the derivative uses these
+points.
+
+**Spare cells.** The floorplan places 16 groups by query on a grid. The core
+is cut into eight columns of 40.84 um, the nearest to a pitch of 40 um, and
+each column has one group at mid-height of the band (y = 11.73 um) and one at
+mid-height of the upper part (y = 44.40 um). In a wing the upper part is
+macro but for the channels, so the upper group moves to the middle of the
+nearest channel. The cells of a group fill free sites outward from its point,
+6 um of each row. One point falls inside the tap store's keep-out, and its
+group lands just east of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - each group
+     - cells (all RVT)
+   * - scan flops
+     - 4 SDFHx1
+   * - gates
+     - 3 NAND2x1, 3 NOR2x1, 3 AOI21x1, 3 OAI21x1, 2 AOI22x1, 2 OAI22x1
+   * - inverters and buffers
+     - 3 INVx2, 3 BUFx4
+   * - ties
+     - 7 TIELOx1, each on at most ten inputs of its own group
+
+Every input of a spare is tied low, the flops' D, SI and SE included, and every
+output is left open. The 528 spare cells (64 of them flops) are about 1% of the
+cells, and they count in the utilization. Every spare cell is named
+``spare_*``.
+
+Each spare flop has its clock pin on ``clk`` from the floorplan on, so the
+clock tree takes it as an ordinary sink and hangs it on the nearest leaf,
+balanced with the others. No clock gate lies above those leaves (all 64 flops
+in run r11). A flop with an open or tied clock would be an unclocked register,
+whose D, SI and SE pins are endpoints without a check, and the placed flow
+fails on them (design review, R34). Clocked this way, every pin of a spare
+flop is timed, and a fix that uses it does not touch the tree. The scan stitch
+skips every ``spare_*`` flop, so no spare is on a chain (design review, R33).
+Release 1.0 has no spares, so it still rebuilds with this stitch byte for
+byte, which ``make signoff`` checks against the final DEFs of run r09.
+
+The spare gates and ties are marked dont-touch, so that repair and Vt recovery
+neither remove nor change them. The flops are not, because the clock tree must
+connect their clock pins to its leaves. They start at RVT, and recovery only
+steps cells towards RVT.
+
+The floorplan check counts the groups and their cells, requires every spare at
+RVT, every input on a spare tie, every output open, every spare
+flop on a clock leaf buffer and none on a chain, and bounds the spread. Every
+logic site must lie within 32 um of a group's centre, and the farthest lies
+29.8 um away (run r11). Its self-test moves the first group onto the second
+and unties one input, and the check must fail on both copies.
+
+**Placement.** At the start of global placement the cells take 61.1% of the
+free area outside the keep-outs, and 63.4% after the placer's own timing
+repair (run r11), so release 1.0's target density of 0.62 can't be met. The
+derivative places at a target density of 0.70. Global routing then uses 18.1%
+of the tracks with no congested gcell, against 15.7% in release 1.0 (run r05).
+Measured by region on both global routes, the band carries the rise, from
+12.2% to 22.9%, while the channels (14.1% to 15.5%) and the centre (21.7% to
+22.6%) change little.

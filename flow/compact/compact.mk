@@ -6,7 +6,7 @@ COMPACT_DIR  := build/compact
 COMPACT_FLOW := $(COMPACT_DIR)/flow
 COMPACT_VARS  = FLOW_DIR=$(COMPACT_FLOW) FLOW_SETTINGS=flow/compact/settings.tcl \
   FLOW_FLOORPLAN=flow/compact/floorplan.tcl SIGNOFF_CONFIG=signoff/balas_req_compact.toml \
-  FEED_POINTS=signoff/power_sources_compact.toml \
+  FEED_POINTS=signoff/power_sources_compact.toml VIEWS_DIR=$(COMPACT_DIR)/views \
   FLOW_RTL="$(ECO_RTL)"
 COMPACT_MAKE  = $(MAKE) --no-print-directory $(COMPACT_VARS)
 

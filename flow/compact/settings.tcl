@@ -38,7 +38,7 @@ set wing_width [expr {2 * (2 * $bank_width + $bank_channel) + 3 * $macro_halo}]
 set west_wing_end [expr {$wing_width / $core_width}]
 set east_wing_start [expr {1.0 - $west_wing_end}]
 
-# Placement: the free area outside the keep-outs holds about 58% of cells at the start
+# Placement: the cells take about 61% of the free area outside the keep-outs at the start
 set place_density 0.70
 
 # Spare groups on a grid: a column every 40 um along the strip, with a group in the band under the
