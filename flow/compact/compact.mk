@@ -38,3 +38,9 @@ compact-checks: compact-final compact-clock-report
 	$(MAKE) --no-print-directory vt-mix DEF=$(COMPACT_FLOW)/final.def CHECK_DIR=$(COMPACT_DIR)/checks || failed=1; \
 	$(MAKE) --no-print-directory leakage NETLIST=$(COMPACT_FLOW)/final.v CHECK_DIR=$(COMPACT_DIR)/checks || failed=1; \
 	exit $$failed
+
+# The README's pictures of the derivative: the routed layout and the global-route congestion map
+.PHONY: compact-doc-pictures
+compact-doc-pictures: compact-final compact-congestion
+	convert $(COMPACT_FLOW)/final.png -resize 1400x -colors 64 doc/images/layout_compact.png
+	convert $(COMPACT_FLOW)/reports/congestion_map.png -resize 1400x doc/images/congestion_compact.png
