@@ -27,3 +27,17 @@ balas_req-eco1,setup_slack_ns,0.007161
 balas_req-eco1,synth_cells,50917
 balas_req-eco1,timed_endpoints,41645
 balas_req-eco1,wire_length_um,379532
+balas_req_compact,bench_error_to_tap_cycles,8
+balas_req_compact,bench_symbols_per_cycle,1
+balas_req_compact,cell_area_um2,9163.97
+balas_req_compact,core_area_um2,21346.6
+balas_req_compact,die_area_um2,22198
+balas_req_compact,excepted_endpoints,0
+balas_req_compact,exceptions,2
+balas_req_compact,hold_slack_ns,0.00906
+balas_req_compact,period_ns,1
+balas_req_compact,power_mw,62.2513
+balas_req_compact,setup_slack_ns,0.006257
+balas_req_compact,synth_cells,50604
+balas_req_compact,timed_endpoints,41645
+balas_req_compact,wire_length_um,364729
