@@ -119,3 +119,33 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r09
      - r10_eco_release.rst
+   * - r11
+     - 55766f6
+     - release 2.0, the compact derivative: first floorplan, routed, GDS, whole sign-off (all passed but the record, which had no row yet)
+     - 0 (worst slack +6.3)
+     - 0
+     - +9.1
+     - 0
+     - 0 (deck and router)
+     - 15,143 routed (cells 9,164 and macros 5,979; core 21,347, die 22,198)
+     - r11_compact_first_layout.rst
+   * - r12
+     - 55766f6
+     - whole ``make signoff`` from a clean checkout: releases 1.0 and 1.1 rebuilt byte for byte and signed off, the derivative built and signed off (PASS on all three)
+     - 0 (worst slack +6.3)
+     - 0
+     - +9.1
+     - 0
+     - 0 (deck and router)
+     - as r11
+     - r12_make_signoff_three_releases.rst
+   * - r13
+     - 021bbca (database of 55766f6)
+     - release run of the sign-off command on the derivative's database (PASS)
+     - 0 (worst slack +6.3)
+     - 0
+     - +9.1
+     - 0
+     - 0 (deck and router)
+     - as r11
+     - r13_compact_release.rst

@@ -10,37 +10,44 @@ a subcarrier's equalizer settles at. It is a 5:1 strip of about 50,000 cells
 and nine SRAM macros between the subcarrier demultiplexer (north) and carrier
 recovery (south). Release 1.1 adds two STATUS flags that show when the output
 saturated, made as a functional ECO on the routed database of release 1.0.
+Release 2.0 is release 1.1's function laid out anew in a strip 15% smaller,
+with spare cells for later metal-only fixes.
 
-![Routed layout of release 1.1, run r09](doc/images/layout.png)
+![Routed layout of release 2.0, runs r11 and r12](doc/images/layout_compact.png)
 
-One whole `make signoff` from a clean checkout of commit 93ace8f (run r09)
-gave **SIGNOFF PASS** for release 1.0 and for the ECO of release 1.1, and
-every project check in that target passed on both databases. The release run
-of the sign-off command passed on each database (runs r06 and r10).
+One whole `make signoff` from a clean checkout of commit 55766f6 (run r12)
+gave **SIGNOFF PASS** for release 1.0, for the ECO of release 1.1 and for the
+compact derivative of release 2.0, rebuilt the final DEFs of releases 1.0 and
+1.1 byte for byte as in run r09, and every project check in that target
+passed on the three databases. The release run of the sign-off command passed
+on each database (runs r06, r10 and r13).
 
 ## Targets and results
 
-Release 1.1's figures come from run r09 on commit 93ace8f, release 1.0's from
-run r05 on commit f7661e0, whose database r09 rebuilt bit for bit. Figures on
-paths through an SRAM, and power and IR, rest on the SRAMs' typical-only views
-and are estimates.
+Release 2.0's figures come from run r12, the whole `make signoff` from a clean
+checkout of commit 55766f6, release 1.1's from run r09 on commit 93ace8f, and
+release 1.0's from run r05 on commit f7661e0, whose databases r09 and r12
+rebuilt bit for bit. Figures on paths through an SRAM, and power and IR, rest
+on the SRAMs' typical-only views and are estimates.
 
-| target | specification | release 1.1 (r09) | release 1.0 (r05) | check |
-|---|---|---|---|---|
-| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | worst slack +7.2 ps | +7.2 ps | sign-off slack |
-| hold | met at SS and FF, 8 ps uncertainty | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
-| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 5.7%, LVT 24.8%, RVT 69.4% | 5.7%, 24.9%, 69.4% after recovery (13.7%, 34.7%, 51.6% before) | own, vt-mix |
-| TT leakage | recorded | 1.2095 mW (standard cells 0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before recovery | own, leakage |
-| static IR drop | at most 2% per rail | 0.69% (4.8 mV) | 0.69% | sign-off ir |
-| throughput | one symbol per cycle sustained | `symbols_per_cycle` 1.0000 | the same | bench, workload run |
-| adaptation latency | at most 10 cycles | `error_to_tap_cycles` 8 | the same | bench, latency run |
-| size | about 50,000 cells | 50,917 in the reference netlist, 58,895 standard cells placed | 50,841, 58,791 placed | sign-off size, vt-mix |
-| ECO | old cells kept in place, frozen outline, pins and clock tree | 106 cells added, 2 removed, 0 moved, 174 nets rerouted (bounds 118, 2, 0, 201) | no ECO | sign-off frozen, goals |
-| outline | 53% starting utilization, 5:1, die at most 26,266 um2 | die 357.64 x 73.44 um (26,265 um2) | the same, frozen with the RTL | sign-off goals, own floorplan check |
-| DRC and router | no violation | 0 and 0 | 0 and 0 | sign-off drc, routing |
-| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | 315.5 ps, 22.6 ps; SRAM lead 41.2 to 49.6 ps | the same | own, clock report |
-| power | recorded | 62.6 mW on the workload | 62.6 mW | sign-off power |
-| tests | bench bit-exact against the model | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20 in control logic) | 12 runs, 7 and 7; 100%; 28 of 30 (20 of 20) | sign-off bench, coverage, mutants |
+| target | specification | release 2.0 (r12) | release 1.1 (r09) | release 1.0 (r05) | check |
+|---|---|---|---|---|---|
+| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | worst slack +6.3 ps | +7.2 ps | +7.2 ps | sign-off slack |
+| hold | met at SS and FF, 8 ps uncertainty | +9.1 ps at FF, +24.0 ps at SS | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
+| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 4.7%, LVT 23.8%, RVT 71.5% (11.1%, 34.5%, 54.4% before recovery) | 5.7%, 24.8%, 69.4% | 5.7%, 24.9%, 69.4% (13.7%, 34.7%, 51.6% before) | own, vt-mix |
+| TT leakage | recorded | 1.2040 mW (standard cells 0.0438 mW); 1.2436 mW before recovery | 1.2095 mW (0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before | own, leakage |
+| static IR drop | at most 2% per rail | 0.96% (6.7 mV) on VDD, 0.73% on VSS | 0.69% (4.8 mV) | 0.69% | sign-off ir |
+| throughput | one symbol per cycle sustained | `symbols_per_cycle` 1.0000 | the same | the same | bench, workload run |
+| adaptation latency | at most 10 cycles | `error_to_tap_cycles` 8 | the same | the same | bench, latency run |
+| size | about 50,000 cells | 50,604 in the reference netlist, 58,503 standard cells placed (528 of them spares) | 50,917, 58,895 placed | 50,841, 58,791 placed | sign-off size, vt-mix |
+| outline | 5:1; die at most 22,325 um2 (2.0), 26,266 um2 (1.0 and 1.1) | die 328.86 x 67.50 um (22,198 um2), 63.9% starting utilization | die 357.64 x 73.44 um (26,265 um2) | the same, 53.8% | sign-off goals, own floorplan check |
+| ECO | old cells kept in place, frozen outline, pins and clock tree | laid out anew | 106 cells added, 2 removed, 0 moved, 174 nets rerouted (bounds 118, 2, 0, 201) | no ECO | sign-off frozen, goals |
+| spare cells | about 1% of the cells, spread over the logic, off the chains, every pin timed | 528 in 16 groups, every logic site within 29.8 um of a group (bound 32 um), none on a chain | none | none | own floorplan check, scan flush, sign-off timing |
+| DRC and router | no violation | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, routing |
+| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | 293.9 ps, 28.6 ps; SRAM lead 48.6 to 64.3 ps | 315.5 ps, 22.6 ps; 41.2 to 49.6 ps | the same | own, clock report |
+| global routing | no overflow | 18.1% of tracks, worst gcell 61.4%, none over 100% | not measured | 15.7%, 63.6% | own, congestion report |
+| power | recorded | 62.3 mW on the workload | 62.6 mW | 62.6 mW | sign-off power |
+| tests | bench bit-exact against the model | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20 in control logic) | the same | 12 runs, 7 and 7; 100%; 28 of 30 (20 of 20) | sign-off bench, coverage, mutants |
 
 ## What is closed and what is open
 
@@ -49,8 +56,8 @@ Closed:
 - The specification (doc/specification.rst), the interface with the register
   map and the outcome wherever requests meet (doc/interface.rst), the proof of
   the history bank schedule (doc/history_schedule.rst), the design review
-  table with rows R1 to R32 (doc/design_review.rst) and the integration notes
-  of both releases (doc/integration.rst).
+  table with rows R1 to R37 (doc/design_review.rst) and the integration notes
+  of the three releases (doc/integration.rst).
 - Release 1.0: the design with the tail through the main taps (rows R17 and
   R18), the bit-exact reference model (model/) and its vectors (tests/cases/)
   at `TAPS_PER_ARM` 1, 2 and 3, the RTL (rtl/), the testbench (tb/), the reset
@@ -74,7 +81,21 @@ Closed:
   and fails on a clear carry one register short or long, on a flag set without
   a valid symbol and on 511 taken as clipped (tests/cases/README.rst in the
   patched tree). Review rows R28 to R32 name their tests.
-- The two mutants that survive in both configurations can't change any
+- Release 2.0, the compact derivative (specification, Release 2.0): release
+  1.1's RTL from synthesis in a die of 22,198 um2 derived from the goal of
+  22,325 um2, with release 1.0's flow stages run on the derivative's settings
+  and floorplan script (flow/compact/). Sixteen spare groups of 33 RVT cells
+  sit on a 40 um grid in the band, the channels and the centre, tied low,
+  their flops on ungated clock leaves and off the chains. The floorplan check
+  covers their groups, ties, clocks and spread, and fails on a moved group
+  and an untied input (its self-test). The scan stitch and the scan trace skip
+  spare flops, and releases 1.0 and 1.1 still rebuild with the final DEFs of
+  run r09 (`make rebuild-check` in `make signoff`). Global-route congestion
+  by region (channels, band, centre) is reported by `make congestion`.
+- The ECO patch finder proves its cones with the team's equivalence tool,
+  found on the path, and stops with a clear message without it
+  (tools/README.rst, ECO cone proofs).
+- The two mutants that survive in every configuration can't change any
   output, with the reason for each in tests/cases/README.rst (Surviving
   mutants).
 
@@ -102,7 +123,39 @@ Open:
   expected a few. They repair the fast-corner hold of links between leaves to
   the 15 ps hold guard.
 
+- Release 2.0 was laid out from one floorplan: release 1.0's placement
+  rules, found by query on the new outline, with the spare grid added. It
+  met every target at global route (run r11), so no other floorplan was run
+  against it, and the die is 0.6% under its goal.
+- Release 2.0's clock figures pass with little margin: the SRAM clock pins of
+  copy 0 lead the register mean by 64.3 ps against the clock plan's 65 ps, and
+  the west zone's skew is 28.6 ps against 30 ps. The worst setup paths
+  (+6.3 ps) run from copy 0's samples to its echo multiply with a launch clock
+  43 ps later than the capture clock (runs/r11_compact_first_layout.rst).
+- The plan asks that the sign-off structure check list the spares with their
+  reason. The check finds nothing to list, since open outputs and tied inputs
+  are none of its kinds, and an entry that matches nothing fails, so the
+  spares are covered by the project's floorplan check instead.
+
 Nothing is in signoff/pending, and no limit misstates the requirements.
+
+## Release 2.0
+
+Release 2.0 is the compact derivative's database that `make signoff` builds
+from commit 55766f6 (run r12). `make compact-final` builds it alone,
+`make compact-views` its views and `make compact-checks` the project's own
+checks on it.
+
+| step | verdict |
+|---|---|
+| `make signoff` from a clean checkout (run r12) | SIGNOFF PASS for `balas_req`, `balas_req-eco1` and `balas_req_compact`, every project check passed on the three databases |
+| `signoff run signoff/balas_req_compact.toml --release` on the same database (run r13) | SIGNOFF PASS, nothing open, lock compared, every figure equal to the record |
+| `make compact-views` from the same database | views built, views check passed |
+
+The release 2.0 column of the targets table is that of this database. Its
+congestion map at global route, from run r11, is below.
+
+![Global-route congestion of release 2.0 by gcell, run r11](doc/images/congestion_compact.png)
 
 ## Release 1.1
 
@@ -140,13 +193,15 @@ steps it runs), and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: model self-check, vectors, the bench's self-test, history unit bench, random-start reset runs, the sign-off function checks (lock, design, bench, coverage, mutants) and the bench at sizes 1 and 3, the patched tree of release 1.1 and its bench at sizes 1, 2 and 3, the flow through placement, the floorplan check, scan flush, four-state runs, Vt mix, equivalence and early sign-off |
+| `.ci/run` | the test command: model self-check, vectors, the bench's self-test, history unit bench, random-start reset runs, the sign-off function checks (lock, design, bench, coverage, mutants) and the bench at sizes 1 and 3, the patched tree of release 1.1 and its bench at sizes 1, 2 and 3, the flow through placement, the floorplan check, scan flush, four-state runs, Vt mix, equivalence and early sign-off, the congestion report's self-test, and for release 2.0 the bench at sizes 1, 2 and 3, the flow through placement with its floorplan check and the check's self-test, equivalence and early sign-off |
 | `make place` | synthesis, floorplan, grid, scan, placement and repair into build/flow/ |
 | `make final` | clock tree, routing, Vt recovery, fill, the final database, DEF, netlist, parasitics and GDS |
 | `make views` | the hand-off views into build/views/ |
 | `make eco1` | release 1.1: the patched tree, its synthesis, the netlist patch and the ECO stages on release 1.0's final database, into build/eco1/ |
 | `make eco1-views` | release 1.1's hand-off views into build/eco1/views/ |
-| `make signoff` | everything from a clean checkout to GDS, release 1.0's whole sign-off and own checks, then the ECO, its whole sign-off and the own checks on its database |
+| `make compact-final` | release 2.0: the compact derivative from synthesis of the patched tree to GDS, into build/compact/ (any target above works with the prefix `compact-`, such as `compact-place`) |
+| `make compact-views`, `make compact-checks` | release 2.0's hand-off views into build/compact/views/, and the project's own checks on its database |
+| `make signoff` | everything from a clean checkout to GDS: release 1.0's whole sign-off and own checks, then the ECO, its whole sign-off and the own checks on its database, the check that both final DEFs equal run r09's, and release 2.0's flow, whole sign-off and own checks |
 | `make restamp` | after a fresh checkout beside an older build folder, dates committed files by their commits, so that only changed stages run again |
 | `make bench`, `make bench-sizes` | every bench run on the RTL, at size 2 or at every size |
 | `make reset-random` | minimum resets from random two-state starts, bit-exact against the model |
