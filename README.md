@@ -113,16 +113,15 @@ Open:
 - The bench at `TAPS_PER_ARM` 1 and 3 runs through sign-off configurations of
   its own, not as extra benches of the main one, because the command's mutant
   check reads the RTL without an extra bench's defines (tests/cases/README.rst).
-  Coverage and mutants are judged at size 2 only, in both releases.
+  Coverage and mutants are judged at size 2 only, in every release.
 - The worst setup paths (+7.2 ps) start at the heavily loaded ring position
   register in S1 and end at clock gate enables in the west wing
-  (runs/r05_vt_recovery_signoff.rst), in both releases. The ECO's own worst
+  (runs/r05_vt_recovery_signoff.rst), in releases 1.0 and 1.1. The ECO's own worst
   path, through the clip bits at the end of S8, has +11.4 ps in the flow, just
   under the 12 ps setup guard after its cells stepped to SLVT.
 - The ECO added 28 hold buffers, all on new scan links, where the plan
   expected a few. They repair the fast-corner hold of links between leaves to
   the 15 ps hold guard.
-
 - Release 2.0 was laid out from one floorplan: release 1.0's placement
   rules, found by query on the new outline, with the spare grid added. It
   met every target at global route (run r11), so no other floorplan was run
