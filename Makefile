@@ -231,6 +231,7 @@ rebuild-check:
 
 include eco/eco1.mk
 include flow/compact/compact.mk
+include flow/compact_eco1/compact_eco1.mk
 
 # Feed points for the IR analysis, where the chip's M8 straps (21.6 um a net, VDD from 5.4 um)
 # cross the block's M7 supply pins. The output is committed and regenerated when the pins move.

@@ -1,0 +1,111 @@
+# Release 2.1: the burst cut-off flag in STATUS, made as a metal-only ECO on release 2.0's final
+# database with its spare cells. Its RTL, model and tests are the patches in eco/compact_eco1/,
+# applied to a copy of release 2.0's tree, which is release 1.1's patched tree.
+
+CEC_DIR     := build/compact_eco1
+CEC_TREE    := $(CEC_DIR)/tree
+CEC_FLOW    := $(CEC_DIR)/flow
+CEC_PATCHES := $(sort $(wildcard eco/compact_eco1/*.patch))
+CEC_RTL      = $(addprefix $(CEC_TREE)/,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
+
+.PHONY: compact-eco1-tree compact-eco1-synth
+
+compact-eco1-tree: $(CEC_DIR)/tree.done
+compact-eco1-synth: $(CEC_FLOW)/synth.v
+
+# The patched copy of release 2.0's tree, its vectors from the patched model, and design
+# descriptions whose paths point into it
+$(CEC_DIR)/tree.done: $(ECO_DIR)/tree.done $(CEC_PATCHES) scripts/eco_designs.py
+	rm -rf $(CEC_TREE) $(CEC_DIR)/designs
+	mkdir -p $(CEC_TREE)
+	cd $(ECO_TREE) && cp -r --parents rtl model tests tb design.json designs $(abspath $(CEC_TREE))
+	for file in $(CEC_PATCHES); do \
+	  patch -d $(CEC_TREE) -p1 --no-backup-if-mismatch --quiet < $$file || { echo "$$file does not apply"; exit 1; }; \
+	done
+	cd $(CEC_TREE) && python3 model/gen_cases.py > gen_cases.log || { tail -n 20 gen_cases.log; exit 1; }
+	cd $(CEC_TREE) && python3 model/test_model.py > test_model.log 2>&1 || { tail -n 20 test_model.log; exit 1; }
+	python3 scripts/eco_designs.py --tree $(CEC_TREE) --out $(CEC_DIR)
+	touch $@
+
+# Synthesis of the patched RTL, the reference of the equivalence checks
+$(CEC_FLOW)/synth.v: $(CEC_DIR)/tree.done tools/synth.tcl $(FLOW_SDC) flow/settings.tcl
+	@rm -rf $(CEC_FLOW)/synth_hints
+	@mkdir -p $(CEC_FLOW)/logs $(CEC_FLOW)/reports
+	$(call synthesize,$@,$(CEC_FLOW)/reports,$(CEC_FLOW)/synth_hints,$(TAPS_PER_ARM)) > $(CEC_FLOW)/logs/synth.log 2>&1 \
+	  || { tail -n 20 $(CEC_FLOW)/logs/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(CEC_FLOW)/logs/synth.log
+
+$(CEC_FLOW)/synth.v: FLOW_RTL = $(CEC_RTL)
+
+# The probe: a synthesis of the same RTL with (* keep *) on the signals that the ECO connects to,
+# so that they stand as nets whose functions the patch finder looks for among release 2.0's nets
+CEC_PROBE      := $(CEC_DIR)/probe
+CEC_PROBE_KEEP := balas_req.cut_off balas_req.word_value balas_req.read_data \
+  config_regs.status_write config_regs.status_select config_regs.register_data
+CEC_PROBE_RTL   = $(addprefix $(CEC_PROBE)/rtl/,$(notdir $(CEC_RTL)))
+
+$(CEC_PROBE)/synth.v: $(CEC_DIR)/tree.done scripts/probe_rtl.py flow/compact_eco1/compact_eco1.mk tools/synth.tcl $(FLOW_SDC) flow/settings.tcl
+	@rm -rf $(CEC_PROBE)
+	python3 scripts/probe_rtl.py --out $(CEC_PROBE)/rtl $(addprefix --keep ,$(CEC_PROBE_KEEP)) $(CEC_RTL)
+	@mkdir -p $(CEC_PROBE)/reports
+	$(call synthesize,$@,$(CEC_PROBE)/reports,$(CEC_PROBE)/synth_hints,$(TAPS_PER_ARM)) > $(CEC_PROBE)/synth.log 2>&1 \
+	  || { tail -n 20 $(CEC_PROBE)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(CEC_PROBE)/synth.log
+
+$(CEC_PROBE)/synth.v: FLOW_RTL = $(CEC_PROBE_RTL)
+
+# The patch: the flag's nets among release 2.0's by proof, mapped onto the spare cells of the group
+# nearest config_regs, and checked against the probe
+CEC_BASE := $(COMPACT_FLOW)
+
+$(CEC_FLOW)/patch/spare_eco.patch: scripts/spare_eco.py scripts/eco_patch.py $(CONE_PROVER) $(CEC_PROBE)/synth.v \
+    $(CEC_BASE)/final.odb
+	@rm -rf $(CEC_FLOW)/patch
+	@mkdir -p $(CEC_FLOW)/logs
+	python3 scripts/spare_eco.py --old $(CEC_BASE)/final.v --probe $(CEC_PROBE)/synth.v --defin $(CEC_BASE)/final.def \
+	  --floorplan $(CEC_BASE)/reports/floorplan.json $(addprefix --lib ,$(FLOW_LIBS)) --prover $(CONE_PROVER) \
+	  --out $(CEC_FLOW)/patch > $(CEC_FLOW)/logs/spare_eco.log 2>&1 \
+	  || { tail -n 30 $(CEC_FLOW)/logs/spare_eco.log; rm -f $@; exit 1; }
+	@sed -n '/^Spares used/,/^$$/p' $(CEC_FLOW)/patch/spare_eco_report.txt
+
+# Layout stages on release 2.0's final database and parasitics
+CEC_STAGE_ENV = FLOW_BUILD=$(CEC_FLOW) FLOW_SETTINGS=flow/compact/settings.tcl
+
+define cec_stage
+	@mkdir -p $(CEC_FLOW)/logs $(CEC_FLOW)/reports
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(CEC_FLOW)/logs/$(1).log 2>&1; then \
+	  tail -n 40 $(CEC_FLOW)/logs/$(1).log; echo "== $(1) failed, log in $(CEC_FLOW)/logs/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(CEC_FLOW)/reports/stage_times.txt
+endef
+
+$(CEC_FLOW)/eco_global_route.odb: flow/compact_eco1/edit.tcl $(CEC_FLOW)/patch/spare_eco.patch $(FLOW_SCRIPTS)
+	$(call cec_stage,eco_edit,$(CEC_STAGE_ENV) ECO_START=$(CEC_BASE)/final.odb ECO_START_SPEF=$(CEC_BASE)/final.spef \
+	  ECO_PATCH=$(CEC_FLOW)/patch/spare_eco.patch $(LAYOUT_ROUTE_RUN) flow/compact_eco1/edit.tcl)
+	@cat $(CEC_FLOW)/reports/eco_global_route_timing.txt
+
+$(CEC_FLOW)/eco_route.odb: flow/compact_eco1/route.tcl $(CEC_FLOW)/eco_global_route.odb
+	$(call cec_stage,eco_route,$(CEC_STAGE_ENV) $(LAYOUT_ROUTE_RUN) flow/compact_eco1/route.tcl)
+	@cat $(CEC_FLOW)/reports/eco_route_drc.txt
+
+$(CEC_FLOW)/final.odb: flow/compact_eco1/final.tcl $(CEC_FLOW)/eco_route.odb
+	$(call cec_stage,eco_final,$(CEC_STAGE_ENV) $(LAYOUT_ROUTE_RUN) flow/compact_eco1/final.tcl)
+	@cat $(CEC_FLOW)/reports/final_drc.txt $(CEC_FLOW)/reports/final_timing.txt
+
+$(CEC_FLOW)/final.def $(CEC_FLOW)/final.v $(CEC_FLOW)/final.spef: $(CEC_FLOW)/final.odb
+
+$(CEC_FLOW)/final.gds: $(CEC_FLOW)/final.odb flow/gds.py
+	$(call cec_stage,eco_gds,$(PYTHON_EXE) flow/gds.py --def $(CEC_FLOW)/final.def $(GDS_INPUTS) --out $@)
+
+$(CEC_FLOW)/final.png: $(CEC_FLOW)/final.odb flow/picture.tcl
+	$(call cec_stage,eco_picture,FLOW_DEF=$(CEC_FLOW)/final.def FLOW_IMAGE=$(abspath $@) $(DRAW_RUN) flow/picture.tcl)
+
+.PHONY: compact-eco1 compact-eco1-clock-report
+compact-eco1: $(CEC_FLOW)/final.gds $(CEC_FLOW)/final.png
+
+compact-eco1-clock-report: $(CEC_FLOW)/final.odb
+	CLOCK_STAGE=final $(CEC_STAGE_ENV) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
+	  > $(CEC_FLOW)/logs/clock_report.log 2>&1 || { tail -n 20 $(CEC_FLOW)/logs/clock_report.log; exit 1; }
+	@cat $(CEC_FLOW)/reports/clock_final.txt
