@@ -1,0 +1,12 @@
+Fault: every STATUS write clears the flag, whatever its bit 3
+--- a/rtl/config_regs.sv
++++ b/rtl/config_regs.sv
+@@ -105,7 +105,7 @@
+       cut_off_flag <= 1'b0;
+     end else if (cut_off) begin
+       cut_off_flag <= 1'b1;
+-    end else if (status_write && value[3]) begin
++    end else if (status_write) begin
+       cut_off_flag <= 1'b0;
+     end
+   end
