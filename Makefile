@@ -193,9 +193,10 @@ doc-picture: $(FLOW_DIR)/final.png
 # project's own checks on the final netlist and DEF. The floorplan check reads the placed DEF, which
 # recovery leaves as it is but for the masters. Release 1.1 follows: the ECO on that database, its
 # sign-off, the bench of the patched tree at the other sizes and the own checks on the ECO
-# database, then the check that both final DEFs equal run r09's. Release 2.0 comes last: the
-# compact derivative from synthesis, its sign-off, benches and own checks. Every step runs, and the
-# target fails if any failed.
+# database. Release 2.0 follows: the compact derivative from synthesis, the check that the three
+# final DEFs equal runs r09's and r14's, its sign-off, benches and own checks. Release 2.1 comes
+# last: the metal-only ECO on release 2.0's database, its sign-off, benches and own checks. Every
+# step runs, and the target fails if any failed.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 
@@ -216,18 +217,24 @@ signoff: final clock-report
 	signoff run signoff/balas_req_eco1_taps1.toml --only lock,design,bench || failed=1; \
 	signoff run signoff/balas_req_eco1_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory eco1-checks || failed=1; \
-	$(MAKE) --no-print-directory rebuild-check || failed=1; \
 	$(MAKE) --no-print-directory compact-final || failed=1; \
+	$(MAKE) --no-print-directory rebuild-check || failed=1; \
 	signoff run signoff/balas_req_compact.toml $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/balas_req_compact_taps1.toml --only lock,design,bench || failed=1; \
 	signoff run signoff/balas_req_compact_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory compact-checks || failed=1; \
+	$(MAKE) --no-print-directory compact-eco1 || failed=1; \
+	signoff run signoff/balas_req_compact_eco1.toml $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/balas_req_compact_eco1_taps1.toml --only lock,design,bench || failed=1; \
+	signoff run signoff/balas_req_compact_eco1_taps3.toml --only lock,design,bench || failed=1; \
+	$(MAKE) --no-print-directory compact-eco1-checks || failed=1; \
 	exit $$failed
 
-# Releases 1.0 and 1.1 rebuild with the final DEFs of run r09, byte for byte
+# Releases 1.0 and 1.1 rebuild with the final DEFs of run r09, and release 2.0 with that of run
+# r14, byte for byte
 .PHONY: rebuild-check
 rebuild-check:
-	@grep -v '^#' runs/r09_final_defs.sha256 | sha256sum --check
+	@grep -hv '^#' runs/r09_final_defs.sha256 runs/r14_compact_final_def.sha256 | sha256sum --check
 
 include eco/eco1.mk
 include flow/compact/compact.mk

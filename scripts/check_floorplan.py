@@ -143,7 +143,8 @@ class Check:
             self.misses.append(message)
 
 
-def check(design, settings, outline, sizes, extra_flops=0):
+def check(design, settings, outline, sizes, extra_flops=0, used=None):
+    used = used or {}
     result = Check()
     expect = result.expect
     number = lambda name: float(settings[name])
@@ -327,7 +328,9 @@ def check(design, settings, outline, sizes, extra_flops=0):
                     found.append(None)
                 for owner, pin in loads[current]:
                     master = design["components"].get(owner, {}).get("master", "")
-                    if owner in spares and pin == "SI":
+                    if owner in spares and owner in used and pin == "SI":
+                        found.append(owner)
+                    elif owner in spares and pin == "SI":
                         result.misses.append(f"spare flop {owner} is on chain {chain}")
                     elif owner in scan_flops and pin == "SI":
                         found.append(owner)
@@ -361,7 +364,7 @@ def check(design, settings, outline, sizes, extra_flops=0):
 
     spare_worst = None
     if "spare_group" in settings:
-        spare_worst = round(check_spares(design, settings, outline, sizes, spares, keepouts, expect), 1)
+        spare_worst = round(check_spares(design, settings, outline, sizes, spares, keepouts, expect, used), 1)
     else:
         expect(not spares, f"{len(spares)} spare cells in a design without spare groups")
 
@@ -375,6 +378,8 @@ def check(design, settings, outline, sizes, extra_flops=0):
 
     report = {"core_um": [round(core_width, 3), round(core_height, 3)], "starting_utilization": round(synthesized, 4),
               "placed_utilization": round(placed, 4), "chains": [row[1] for row in sorted(chain_rows)]}
+    if used:
+        report["used_spares"] = used
     if spare_worst is not None:
         report["spare_cells"] = len(spares)
         report["farthest_site_from_spares_um"] = spare_worst
@@ -390,7 +395,7 @@ def is_spare(name):
     return name.lstrip("\\").startswith("spare_")
 
 
-def check_spares(design, settings, outline, sizes, spares, keepouts, expect):
+def check_spares(design, settings, outline, sizes, spares, keepouts, expect, used):
     """Spare groups: their cells and count, RVT, inputs on their own ties, flops on ungated clock
     leaves, and every logic site within reach of a group."""
     components = design["components"]
@@ -431,8 +436,12 @@ def check_spares(design, settings, outline, sizes, spares, keepouts, expect):
         for owner, pin in terminals:
             if owner != "PIN" and pin in driver_pins:
                 drivers[net] = owner
+    for name in sorted(set(used) - spares):
+        expect(False, f"used spare {name} is not a spare cell of the design")
     for name in spares:
         master = components[name]["master"]
+        if name in used:
+            continue
         for pin, net in pins_of.get(name, {}).items():
             if pin in ("VDD", "VSS"):
                 continue
@@ -489,7 +498,28 @@ def run(args, text):
         outline = json.load(open(args.outline))
     except (OSError, ValueError) as error:
         raise Unreadable(f"{args.outline}: {error}")
-    return check(read_def(text), settings, outline, sizes, args.extra_flops)
+    return check(read_def(text), settings, outline, sizes, args.extra_flops, read_used(args.used_spares))
+
+
+def read_used(path):
+    """Spares that an ECO took for logic, each with its reason: they may drive logic and be on a chain."""
+    used = {}
+    if path is None:
+        return used
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, _, reason = line.partition(" ")
+        if not reason.strip():
+            raise Unreadable(f"{path}: used spare {name} has no reason")
+        used[name] = reason.strip()
+    if not used:
+        raise Unreadable(f"{path}: no used spare is listed")
+    return used
 
 
 def spare_self_test(args, text):
@@ -514,6 +544,20 @@ def spare_self_test(args, text):
     return all(results)
 
 
+def used_self_test(args, text):
+    """Without its list of used spares, the design must fail on every one of them."""
+    used = read_used(args.used_spares)
+    bare = argparse.Namespace(**dict(vars(args), used_spares=None))
+    bad, _ = run(bare, text)
+    print(f"without the used spares: {len(bad)} misses")
+    for miss in bad:
+        print(f"  {miss}")
+    named = {name for name in used if any(name in miss for miss in bad)}
+    for name in sorted(set(used) - named):
+        print(f"  no miss names used spare {name}")
+    return named == set(used)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -521,6 +565,7 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--extra-flops", type=int, default=0,
                         help="flops that an ECO added to the chains of their bands, by which the lengths may differ more")
+    parser.add_argument("--used-spares", help="file of spares that an ECO took for logic, one with its reason a line")
     parser.add_argument("--self-test", action="store_true",
                         help="the placed design must pass, and a copy with a history bank turned by 90 degrees fail")
     args = parser.parse_args()
@@ -539,6 +584,8 @@ def main():
             caught = not misses and any("turned" in miss for miss in bad)
             if "spare_group" in read_settings(args.settings):
                 caught = spare_self_test(args, text) and caught
+            if args.used_spares:
+                caught = used_self_test(args, text) and caught
             sys.exit(0 if caught else 1)
     except (Unreadable, OSError, KeyError, ValueError) as error:
         print(f"check_floorplan: can't read the design: {error}")

@@ -47,6 +47,17 @@ FORMS = {
         ("load_n", "INV", {"A": "load"}, "Y", "load_n"),
     ]),
 }
+PURPOSES = {
+    "keep": "cut-off flag: clear term, the STATUS write decode NAND write data bit 3",
+    "hold_n": "cut-off flag: the flag held unless cleared",
+    "next_n": "cut-off flag: next value, complemented",
+    "next": "cut-off flag: next value",
+    "load": "cut-off flag: next value, cut-off or held, out of reset",
+    "load_n": "cut-off flag: the flop's data, the next value complemented",
+    "select": "STATUS read select, the NOR of the decode terms that gate bit 0",
+    "read_n": "read bit 3: the read-path net complemented",
+    "read": "read bit 3: the flag and the STATUS select join the read path",
+}
 # The STATUS select is the pair of decode terms that gate bit 0 into the read data, joined by one gate
 SELECT_GATES = {"NOR2": lambda x, y, mask: mask ^ (x | y), "NAND2": lambda x, y, mask: mask ^ (x & y)}
 # The flag joins read bit 3 at a net of the read path: where it carries the bit, as an OR
@@ -431,7 +442,7 @@ class SpareEco:
             leaf, links = self.scan_link(flop)
         else:
             flop, leaf, links = best
-        self.used.append((flop, "cut-off flag, holding its complement"))
+        self.used.append((flop, "cut-off flag (STATUS bit 3), holding its complement"))
         self.flop = flop
         self.leaf = leaf
         self.links = links
@@ -444,7 +455,7 @@ class SpareEco:
         for role, (net, polarity, _) in self.chosen.items():
             nets[role] = net
             if polarity:
-                name = take("invx2", f"inverts {net} for {role}")
+                name = take("invx2", f"cut-off flag: {role} net {net} complemented")
                 out = self.prefix + role
                 self.new_nets.append(out)
                 self.connects.append((name, "A", net))
@@ -453,7 +464,7 @@ class SpareEco:
                 nets[role] = out
         self.gate_names = {}
         for label, kind, inputs, output, net in FORMS[self.form][1]:
-            name = take(KINDS[kind], label)
+            name = take(KINDS[kind], PURPOSES[label])
             self.gate_names[label] = name
             nets.setdefault(net, self.prefix + net)
             if nets[net] not in self.new_nets:
@@ -466,7 +477,7 @@ class SpareEco:
 
         # the STATUS select
         kind, first, second, _ = self.select
-        name = take(KINDS[kind], "STATUS read select")
+        name = take(KINDS[kind], PURPOSES["select"])
         self.gate_names["select"] = name
         nets["select"] = self.prefix + "select"
         self.new_nets.append(nets["select"])
@@ -480,7 +491,7 @@ class SpareEco:
             nets["point_n"] = self.old.instance(driver).pins[self.old.model(driver).inputs[0]]
         point_loads = list(self.old.loads.get(point, ()))
         for label, kind, inputs, output, net in READ_GATES[mode]:
-            name = take(KINDS[kind], f"read bit 3 ({label})")
+            name = take(KINDS[kind], PURPOSES[label])
             self.gate_names[label] = name
             nets[net] = self.prefix + net
             self.new_nets.append(nets[net])

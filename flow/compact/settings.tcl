@@ -29,7 +29,9 @@ while 1 {
 }
 set core_width [expr {$frozen_sites * $site_width}]
 
-# Starting utilization that the synthesized cells, the spares and the macros give in that core
+# The floorplan takes the rows above and never reads this figure. It is what the floorplan check
+# expects of the starting utilization that the synthesized cells, the spares and the macros give in
+# that core (0.6392 in the floorplan's record of run r11), within one point.
 set utilization 0.64
 
 # Clock zones: the wings end at the keep-outs of the two pairs of banks on each side

@@ -91,7 +91,7 @@ $(CEC_FLOW)/eco_route.odb: flow/compact_eco1/route.tcl $(CEC_FLOW)/eco_global_ro
 	@cat $(CEC_FLOW)/reports/eco_route_drc.txt
 
 $(CEC_FLOW)/final.odb: flow/compact_eco1/final.tcl $(CEC_FLOW)/eco_route.odb
-	$(call cec_stage,eco_final,$(CEC_STAGE_ENV) $(LAYOUT_ROUTE_RUN) flow/compact_eco1/final.tcl)
+	$(call cec_stage,eco_final,$(CEC_STAGE_ENV) ECO_USED=$(CEC_FLOW)/patch/used_spares.txt $(LAYOUT_ROUTE_RUN) flow/compact_eco1/final.tcl)
 	@cat $(CEC_FLOW)/reports/final_drc.txt $(CEC_FLOW)/reports/final_timing.txt
 
 $(CEC_FLOW)/final.def $(CEC_FLOW)/final.v $(CEC_FLOW)/final.spef: $(CEC_FLOW)/final.odb
@@ -109,3 +109,67 @@ compact-eco1-clock-report: $(CEC_FLOW)/final.odb
 	CLOCK_STAGE=final $(CEC_STAGE_ENV) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
 	  > $(CEC_FLOW)/logs/clock_report.log 2>&1 || { tail -n 20 $(CEC_FLOW)/logs/clock_report.log; exit 1; }
 	@cat $(CEC_FLOW)/reports/clock_final.txt
+
+# The bench of the patched RTL through the sign-off command, at the three sizes, as CI runs it
+.PHONY: compact-eco1-signoff-function compact-eco1-checks compact-eco1-same-cells compact-eco1-views
+compact-eco1-signoff-function: $(CEC_DIR)/tree.done
+	signoff run signoff/balas_req_compact_eco1.toml --only lock,design,bench -j 8
+	signoff run signoff/balas_req_compact_eco1_taps1.toml --only lock,design,bench -j 8
+	signoff run signoff/balas_req_compact_eco1_taps3.toml --only lock,design,bench -j 8
+
+# The ECO changes no cell, so the Vt mix and the leakage must be release 2.0's to the last digit.
+# The first line of each report names its input and is left out.
+compact-eco1-same-cells: $(CEC_FLOW)/final.odb $(COMPACT_FLOW)/final.odb
+	@failed=0; \
+	for release in compact compact_eco1; do \
+	  flow=build/$$release/flow; \
+	  $(MAKE) --no-print-directory vt-mix DEF=$$flow/final.def CHECK_DIR=$(CEC_DIR)/same/$$release > /dev/null \
+	    || failed=1; \
+	  $(MAKE) --no-print-directory leakage NETLIST=$$flow/final.v CHECK_DIR=$(CEC_DIR)/same/$$release > /dev/null \
+	    || failed=1; \
+	done; \
+	for report in vt_mix leakage; do \
+	  grep -v '^\[INFO\|^\[WARNING\|^Warning' $(CEC_DIR)/same/compact/$$report.log | tail -n +2 > $(CEC_DIR)/same/$$report.2.0; \
+	  grep -v '^\[INFO\|^\[WARNING\|^Warning' $(CEC_DIR)/same/compact_eco1/$$report.log | tail -n +2 > $(CEC_DIR)/same/$$report.2.1; \
+	  test -s $(CEC_DIR)/same/$$report.2.1 || { echo "SAME CELLS FAIL: no $$report report"; failed=1; }; \
+	  if diff $(CEC_DIR)/same/$$report.2.0 $(CEC_DIR)/same/$$report.2.1; then \
+	    echo "$$report: release 2.1 equals release 2.0"; \
+	  else \
+	    echo "SAME CELLS FAIL: $$report differs from release 2.0's"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# The project's own checks on the ECO database. Every step runs, and the target fails if any failed.
+compact-eco1-checks: $(CEC_FLOW)/final.odb compact-eco1-clock-report
+	@failed=0; \
+	python3 scripts/check_floorplan.py --def $(CEC_FLOW)/final.def --settings flow/compact/settings.tcl \
+	  --outline $(COMPACT_FLOW)/reports/floorplan.json --used-spares $(CEC_FLOW)/patch/used_spares.txt || failed=1; \
+	python3 scripts/check_floorplan.py --def $(CEC_FLOW)/final.def --settings flow/compact/settings.tcl \
+	  --outline $(COMPACT_FLOW)/reports/floorplan.json --used-spares $(CEC_FLOW)/patch/used_spares.txt --self-test \
+	  > $(CEC_DIR)/floorplan_selftest.log 2>&1 || { tail -n 20 $(CEC_DIR)/floorplan_selftest.log; failed=1; }; \
+	$(MAKE) --no-print-directory reset-random RESET_DESIGN=$(CEC_DIR)/design.json RESET_DIR=$(CEC_DIR)/reset \
+	  || failed=1; \
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(CEC_FLOW)/final.v SCAN_RECORD=$(COMPACT_FLOW)/reports/scan_chains.txt \
+	  CHECK_DIR=$(CEC_DIR)/checks || failed=1; \
+	$(MAKE) --no-print-directory xprop XPROP_RTL="$(CEC_RTL)" CHECK_DIR=$(CEC_DIR)/checks || failed=1; \
+	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(CEC_FLOW)/final.v CHECK_DIR=$(CEC_DIR)/checks || failed=1; \
+	$(MAKE) --no-print-directory compact-eco1-same-cells || failed=1; \
+	exit $$failed
+
+# Hand-off views of release 2.1, from the ECO database by the rules of release 1.0's views
+CEC_VIEW_INPUTS := $(addprefix $(CEC_FLOW)/,final.odb final.def final.v final.spef final.gds)
+
+compact-eco1-views: $(CEC_FLOW)/final.gds
+	$(MAKE) --no-print-directory views FLOW_DIR=$(CEC_FLOW) FLOW_SETTINGS=flow/compact/settings.tcl \
+	  VIEWS_DIR=$(CEC_DIR)/views $(addprefix -o ,$(CEC_VIEW_INPUTS))
+
+# The run record's close-up of the change: used spares, new nets and release 2.0's changed nets
+.PHONY: compact-eco1-doc-picture
+compact-eco1-doc-picture: $(CEC_FLOW)/final.odb flow/compact_eco1/closeup.tcl
+	FLOW_SETTINGS=flow/compact/settings.tcl FLOW_DEF=$(CEC_FLOW)/final.def FLOW_IMAGE=$(abspath $(CEC_FLOW)/closeup.png) \
+	  ECO_RECORD=$(CEC_FLOW)/reports/eco_edit.txt ECO_USED=$(CEC_FLOW)/patch/used_spares.txt ECO_PREFIX=cutoff_ \
+	  CLOSEUP_MARGIN=3 $(DRAW_RUN) flow/compact_eco1/closeup.tcl > $(CEC_FLOW)/logs/closeup.log 2>&1 \
+	  || { tail -n 20 $(CEC_FLOW)/logs/closeup.log; exit 1; }
+	convert $(CEC_FLOW)/closeup.png -resize 1400x -colors 64 doc/images/eco_closeup_compact.png
+include eco/compact_eco1/faults.mk

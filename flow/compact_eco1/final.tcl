@@ -56,6 +56,26 @@ read_spef $build_dir/final.spef
 report_stage_timing final
 report_cell_usage -verbose > $report_dir/final_cells.txt
 
+# Worst setup and hold through each output of the used spares, on extracted wires
+set used [open $::env(ECO_USED)]
+set paths [open $report_dir/final_new_paths.txt w]
+puts $paths [format "%-22s %-4s %12s %12s %12s" cell pin "setup SS" "hold FF" "hold SS"]
+while {[gets $used line] >= 0} {
+  if {![regexp {^(spare_\S+)} $line -> name]} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set row [list $name [[$iterm getMTerm] getName]]
+    foreach {scene check} {slow max fast min slow min} {
+      set path [find_timing_paths -through $pin -path_delay $check -scenes $scene]
+      lappend row [expr {$path eq "" ? "unconstrained" : [format %.1f [get_property $path slack]]}]
+    }
+    puts $paths [format "%-22s %-4s %12s %12s %12s" {*}$row]
+  }
+}
+close $used
+close $paths
+
 if {$markers} {
   error "the router's check left $markers markers (see $report_dir/final_drc.rpt)"
 }
