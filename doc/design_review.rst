@@ -404,3 +404,76 @@ The specification (Release 2.0: compact derivative) carries the fixes.
        (at most 22,325 um2); the floorplan check, which holds the die and core
        to the floorplan's record and the starting utilization to the settings
        within one point
+
+Release 2.1, the burst cut-off flag made as a metal-only ECO with release
+2.0's spare cells, was read against the requirements, the plan and the rows
+above in the same way. The specification (Release 2.1: burst cut-off flag)
+carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R38
+     - The plan ORs the flag into read bit 3 but names no STATUS read select,
+       and the write decode cannot stand in for one, because ``write`` is low
+       for every read packet. After a cut-off, CONTROL would read 0x000B for
+       0x0003 and an unlisted address 0x0008 for 0. With the write decode as
+       the select, a STATUS read right behind the cutting word returns 0x0001
+       for 0x0009.
+     - serious
+     - The flag is ANDed with the STATUS decode that gates bit 0 into the read
+       data. In release 2.0's netlist that decode is the pair of terms beside
+       STATUS bit 0 at its read gate, joined by one spare NOR, which a proof
+       holds equal to the patched RTL's select.
+     - ``cut_off_flag`` (every register and an unlisted address read with bit
+       3 set) at every size on the patched RTL and on the ECO netlist (the
+       sign-off gate-level runs); the proofs of the patch finder
+   * - R39
+     - The plan applies the 2.1 patches after release 1.1's. Had release 2.0
+       moved logic between loop stages by a patch of its own, the reference
+       would lack it, and the equivalence and rtl checks would compare the
+       ECO netlist's registers against another split. Release 2.0 has no
+       patch of its own, so the case does not arise today.
+     - moderate
+     - The patches apply to a copy of release 2.0's tree, after every patch
+       that it has.
+     - the ECO configuration's equiv and rtl checks
+   * - R40
+     - Joining a chain makes two new QN to SI links. Between flops on
+       different leaves they see up to about 30 ps of skew at FF in
+       ``shift``. Release 1.1 needed 28 hold buffers for such links of 20
+       flops, and a metal-only fix has only the spare buffers.
+     - moderate
+     - The chain is cut only at a link between two flops on the spare flop's
+       own leaf. If no such link meets hold with spare buffers alone, the
+       flop stays off the chains and is listed. Release 2.0's group 7 has
+       none on its leaf, so the flag flop stays off the chains.
+     - hold at FF in ``shift`` in the ECO's sign-off; the scan flush; the
+       patch finder's report, which lists the links it found
+   * - R41
+     - The used flop keeps its ``spare_*`` name, since a rename reads as a
+       removed and an added cell in the frozen comparison. The floorplan
+       check's rules for spares (inputs tied, outputs open, none on a chain)
+       then fail, and a chip test built from release 2.0's chain description
+       fails on a chain that is one flop longer and inverts once more.
+     - moderate
+     - The floorplan check takes the used spares, each with its reason, as the
+       exception to those rules, and the integration notes give release
+       2.1's chain order, length and polarity.
+     - the floorplan check on the ECO database, seen to fail with the
+       exception removed; the scan flush
+   * - R42
+     - A closed burst can see a start within 32 cycles of the last accepted
+       start only after a cut-off, which has already set bit 3. The planned
+       test "start within 32 cycles, bit 0 only" then fails against the model,
+       or cannot show that a refused start leaves bit 3 clear.
+     - moderate
+     - The test clears bit 3 with a write of 0x0008 between the cut-off and
+       the refused start, then reads 0x0001.
+     - ``cut_off_flag`` at every size

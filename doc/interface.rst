@@ -201,7 +201,8 @@ ignore writes.
      - 0x0000
      - bit 0 protocol error, sticky. From release 1.1, bit 1 an X output
        clipped and bit 2 a Y output clipped, both sticky (Clipping flags).
-       Release 1.0 reads 0 in bits 2:1
+       From release 2.1, bit 3 a burst cut off, sticky (Burst cut-off flag).
+       Release 1.0 reads 0 in bits 3:1, and releases 1.1 and 2.0 in bit 3
    * - 0x02
      - RESTART
      - w, reads 0
@@ -367,6 +368,12 @@ Where requests meet
    * - a STATUS clear and a read (release 1.1)
      - stream order. A read right behind a clear returns the cleared bits as
        0, and a read right ahead of it returns them as they were
+   * - a STATUS read and a word that cuts off a burst (release 2.1)
+     - stream order. A read right behind the cutting word returns bit 3 set,
+       and a read right ahead of it returns bit 3 as it was
+   * - a STATUS clear of bit 3 and a word that cuts off a burst (release 2.1)
+     - stream order. A cutting word right behind a clear sets bit 3 again, and
+       a clear right behind a cutting word leaves it clear
 
 Clipping flags
 --------------
@@ -386,6 +393,25 @@ whose last symbol clips X, a read of STATUS offered in the next cycle returns
 0x0002, a write of 0x0002 offered in the gap after it and a read right behind
 that write return 0x0000, and a symbol of the next burst that clips Y then sets
 bit 2 for every read behind it.
+
+Burst cut-off flag
+------------------
+
+Release 2.1 adds a flag to STATUS that tells a burst that was cut off from a
+burst start that was only refused. Bit 3 is set by a word that cuts off an
+open burst, that is a burst start or a symbol of another subcarrier while a
+burst is open, which is the first protocol error above. Such a burst lost its
+later symbols, and its tap write-back was shortened. A refused burst start (a
+repeat of the last subcarrier, or a start within 32 cycles of the last
+accepted one) sets bit 0 only. The flag stays set until software writes 1 to
+bit 3. Reset clears it, and RESTART and writes of 1 to bits 0 to 2 leave it as
+it is. A write of 0x0008 clears bit 3 alone.
+
+For example, a burst of subcarrier 2 cut off after 5 symbols by a start of
+subcarrier 2 makes a read of STATUS offered as the next word return 0x0009. A
+write of 0x0008 and a read right behind it return 0x0001, and a start of
+subcarrier 5 within 32 cycles of the cut-off burst's start is refused and
+leaves the read at 0x0001. Every address other than STATUS reads as before.
 
 Reset
 -----

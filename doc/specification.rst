@@ -845,3 +845,101 @@ of the tracks with no congested gcell, against 15.7% in release 1.0 (run r05).
 Measured by region on both global routes, the band carries the rise, from
 12.2% to 22.9%, while the channels (14.1% to 15.5%) and the centre (21.7% to
 22.6%) change little.
+
+Release 2.1: burst cut-off flag
+-------------------------------
+
+STATUS bit 0 is set by every protocol error, so software can't tell a burst
+that was cut off, which lost symbols and shortened its tap write-back, from a
+burst start that was only refused. Release 2.1 adds STATUS bit 3 for the
+first kind. It is set by a word that cuts off an open burst, that is a burst
+start or a symbol of another subcarrier while a burst is open (the first
+protocol error of the interface). A refused burst start sets bit 0 only. Bit 3
+is sticky, reset clears it, and a write of 1 to it clears it. RESTART and
+writes of 1 to bits 0 to 2 leave it, and a write of 1 to bit 3 leaves bits 0
+to 2. Bits 0 to 2 keep their meaning and timing.
+
+**Function.** The cut-off, STATUS writes and STATUS reads are all decided in
+S1, one word per cycle, so the flag is one register beside ``status`` in
+``config_regs``. It is set from the cut-off term of ``stream_in`` and read in
+S1 like bit 0, through the STATUS address decode that gates bit 0 into the
+read data (design review, R38), so every other register reads as before. A
+read right behind the cutting word returns bit 3 set, a read right behind a
+clear returns it clear, and a cutting word right behind a clear sets it again.
+A cut-off comes with a symbol and a clear with a configuration packet, so the
+two never meet in one cycle. The RTL, model and test changes are patches in
+``eco/compact_eco1/``, applied to a copy of release 2.0's tree, which is
+release 1.1's patched tree since release 2.0 has none of its own (R39). In
+that RTL the flag joins bit 3 behind the read tree, which is how the ECO
+builds it.
+
+**The ECO.** Release 2.1 is a metal-only change of release 2.0's final
+database. No cell is added, removed, moved, resized or changed in threshold,
+fill stays, and M8 and M9 are untouched, so only the metal masks change. The
+flag and its logic are built from spare cells, and the nets they connect to
+are release 2.0's own, found by proof against the patched RTL.
+
+A probe synthesis of the patched RTL keeps as nets, by a keep attribute on a
+copy of the sources, the cut-off term, the STATUS write decode and read
+select, the write data and the read data, and also the read data ahead of the
+flag, for which release 2.0 turned out to hold no net. The unit reset of
+``config_regs`` is its reset leaf register. The patch finder simulates release
+2.0's final netlist and the probe with the same random values on their
+registers, which pair by name, and on their ports and macro outputs. A net of
+release 2.0 whose values equal a probe signal's, or their complement, is a
+candidate, and a combinational equivalence proof of the two cones must confirm
+it. Release 2.0 holds single nets for the cut-off term (as its complement),
+the write decode, write data bit 3 and the unit reset. It has none for the
+STATUS select or read bit 3, because synthesis merged both into the read tree.
+STATUS bit 0 enters an OA332 as ``(!status | d1 | d2)``, so the select is
+``NOR(d1, d2)``, the very decode terms that gate bit 0, and one spare NOR
+builds it. Read bit 3 is a product-of-sums tree that one AO32 merges with the
+symbol data in front of payload bit 3. The finder tries each net of that
+register's read path with the flag term joined, as ``net | flag & select``
+where the net carries the bit and as ``net & !(flag & select)`` where it
+carries its complement, and keeps the nets after which the register loads what
+the probe's register loads. Of the 32 such nets it takes the one with the
+fewest gates and the lowest logic level, whose data arrive earliest.
+
+The flop holds the flag's complement, so that its QN gives the flag itself:
+``D = !(reset_n & (cut | flag & !(write & data)))``. With the cut-off term
+found as its complement, that takes two NAND2, an AOI21 and an inverter. The
+select takes a NOR2, and the join into the read path an inverter and an AOI21.
+The patch is applied to a copy of the netlist, which must equal the probe in
+every register, output and macro input over 32 x 8,192 random vectors, and
+proofs hold the flag's next state, the select and the payload register's
+next state equal to the probe's.
+
+All eight cells come from group 7, the group nearest the STATUS register (14.5
+um). Its spare flops hang on a clock leaf that drives two other flops, which
+are not neighbours on a chain, so no link between two flops of that leaf
+exists and the flag stays off the chains (R40). It is the one flop of the
+design without scan, and its logic is tested only functionally. A flop of
+group 6, 47 um away, would have had such a link on its leaf, but that would
+have put two long wires on the flag's loop for one flop of scan.
+
+The layout stages open release 2.0's final database and its extracted
+parasitics, move the spare pins from their ties to the found nets, check that
+every cell keeps its master, place and orientation, and remove the wires of
+each net whose pins changed. Global routing runs incrementally, and the
+detailed router draws those nets again on M1 to M7. The ECO then extracts the
+wires and writes the database, DEF, netlist, SPEF and GDS. No buffer was
+needed, since the longest new connection runs 57 um from the driver of write
+data bit 3 and every new path meets timing with margin.
+
+**Bounds.** The expected size was 1 flop, about 7 gates, up to 4 buffers and
+about 20 nets. The patch has 1 flop, 7 gates and no buffer. Its sign-off
+goals allow no cell added, removed, moved or resized. The patch changes the
+pins of 19 nets: the 8 new nets, 7 functional nets that gain or lose a pin
+(the cut-off term, the write decode, write data bit 3, the unit reset, the two
+select terms and the read-path net), and 4 tie nets that lose pins. With a
+quarter more for neighbours that the router moves, as in release 1.1, at most
+24 nets may be rerouted. The Vt mix and the TT leakage must equal release
+2.0's, since the cells are the same, and ``make compact-eco1-same-cells``
+compares both reports line by line.
+
+The floorplan check takes the used spares, each with its reason, as the
+exception to its rules that spare inputs are tied, outputs open and no spare
+is on a chain (R41), and it must fail on every used spare without that
+exception. The chains keep release 2.0's order, length (1,158 flops each) and
+polarity, because the flag is on none of them.

@@ -149,3 +149,13 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r11
      - r13_compact_release.rst
+   * - r14
+     - 9ce6157 (release 2.0), c770b98 (release 2.1)
+     - release 2.0 rebuilt and signed off in an empty build folder (figures equal to r12), then release 2.1's first metal-only ECO and its whole sign-off (all passed but the record, which had no row yet)
+     - 0 (worst slack +6.3)
+     - 0
+     - +9.1
+     - 0
+     - 0 (deck and router)
+     - as r11; 20 nets rerouted, no cell changed
+     - r14_compact_eco_first_signoff.rst

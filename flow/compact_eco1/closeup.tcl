@@ -62,4 +62,4 @@ set area [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin) / 
   [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin) / double($dbu)}] \
   [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
 puts "Close-up area (um): $area"
-save_image -area $area -resolution 0.05 $::env(FLOW_IMAGE)
+save_image -area $area -resolution 0.034 $::env(FLOW_IMAGE)
