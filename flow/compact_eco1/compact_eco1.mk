@@ -102,11 +102,12 @@ $(CEC_FLOW)/final.gds: $(CEC_FLOW)/final.odb flow/gds.py
 $(CEC_FLOW)/final.png: $(CEC_FLOW)/final.odb flow/picture.tcl
 	$(call cec_stage,eco_picture,FLOW_DEF=$(CEC_FLOW)/final.def FLOW_IMAGE=$(abspath $@) $(DRAW_RUN) flow/picture.tcl)
 
-# Release 2.0's stages run in a make of their own, so its final database is brought up to date first
+# Release 2.0's stages run in a make of their own, so its final database is brought up to date first.
+# The synthesis of the patched RTL is the sign-off's reference, which no layout stage reads.
 .PHONY: compact-eco1 compact-eco1-clock-report
 compact-eco1:
 	$(MAKE) --no-print-directory compact-final
-	$(MAKE) --no-print-directory $(CEC_FLOW)/final.gds $(CEC_FLOW)/final.png
+	$(MAKE) --no-print-directory $(CEC_FLOW)/synth.v $(CEC_FLOW)/final.gds $(CEC_FLOW)/final.png
 
 compact-eco1-clock-report: $(CEC_FLOW)/final.odb
 	CLOCK_STAGE=final $(CEC_STAGE_ENV) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
