@@ -159,3 +159,13 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r11; 20 nets rerouted, no cell changed
      - r14_compact_eco_first_signoff.rst
+   * - r15
+     - 9482865, completed on dff0650
+     - whole ``make signoff`` from a clean checkout: releases 1.0, 1.1 and 2.0 rebuilt byte for byte and signed off (PASS), release 2.1 built with every own check passing; its sign-off, which lacked the reference netlist, run again once dff0650 built it (PASS)
+     - 0 (worst slack +6.3)
+     - 0
+     - +9.1
+     - 0
+     - 0 (deck and router)
+     - as r11; 20 nets rerouted, no cell changed
+     - r15_make_signoff_four_releases.rst

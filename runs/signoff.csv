@@ -41,3 +41,17 @@ balas_req_compact,setup_slack_ns,0.006257
 balas_req_compact,synth_cells,50604
 balas_req_compact,timed_endpoints,41645
 balas_req_compact,wire_length_um,364729
+balas_req_compact-eco1,bench_error_to_tap_cycles,8
+balas_req_compact-eco1,bench_symbols_per_cycle,1
+balas_req_compact-eco1,cell_area_um2,9163.97
+balas_req_compact-eco1,core_area_um2,21346.6
+balas_req_compact-eco1,die_area_um2,22198
+balas_req_compact-eco1,excepted_endpoints,0
+balas_req_compact-eco1,exceptions,2
+balas_req_compact-eco1,hold_slack_ns,0.00906
+balas_req_compact-eco1,period_ns,1
+balas_req_compact-eco1,power_mw,62.252
+balas_req_compact-eco1,setup_slack_ns,0.006257
+balas_req_compact-eco1,synth_cells,50848
+balas_req_compact-eco1,timed_endpoints,41647
+balas_req_compact-eco1,wire_length_um,364835
