@@ -169,3 +169,13 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r11; 20 nets rerouted, no cell changed
      - r15_make_signoff_four_releases.rst
+   * - r16
+     - 06b751e (database of r15)
+     - release run of the sign-off command on release 2.1's database (PASS)
+     - 0 (worst slack +6.3)
+     - 0
+     - +9.1
+     - 0
+     - 0 (deck and router)
+     - as r11
+     - r16_compact_eco_release.rst

@@ -11,43 +11,52 @@ and nine SRAM macros between the subcarrier demultiplexer (north) and carrier
 recovery (south). Release 1.1 adds two STATUS flags that show when the output
 saturated, made as a functional ECO on the routed database of release 1.0.
 Release 2.0 is release 1.1's function laid out anew in a strip 15% smaller,
-with spare cells for later metal-only fixes.
+with spare cells for later metal-only fixes. Release 2.1 adds a STATUS flag
+for a burst that was cut off, made in metal only from release 2.0's spare
+cells.
 
-![Routed layout of release 2.0, runs r11 and r12](doc/images/layout_compact.png)
+![Routed layout of release 2.0, whose cells release 2.1 keeps, runs r11 and r12](doc/images/layout_compact.png)
 
-One whole `make signoff` from a clean checkout of commit 55766f6 (run r12)
+A whole `make signoff` from a clean checkout of commit 9482865 (run r15)
 gave **SIGNOFF PASS** for release 1.0, for the ECO of release 1.1 and for the
 compact derivative of release 2.0, rebuilt the final DEFs of releases 1.0 and
-1.1 byte for byte as in run r09, and every project check in that target
-passed on the three databases. The release run of the sign-off command passed
-on each database (runs r06, r10 and r13).
+1.1 byte for byte as in run r09 and release 2.0's as in run r14, and every
+project check in that target passed on the four databases. Release 2.1's
+sign-off in that run could not run three checks, because the make rule left
+out their reference netlist. Commit dff0650 adds it, and the same sign-off on
+the same database then gave **SIGNOFF PASS** for release 2.1 (run r15). The
+release run of the sign-off command passed on each database (runs r06, r10,
+r13 and r16). A single `make signoff` run of dff0650 or later with all four
+verdicts is still to be made.
 
 ## Targets and results
 
-Release 2.0's figures come from run r12, the whole `make signoff` from a clean
-checkout of commit 55766f6, release 1.1's from run r09 on commit 93ace8f, and
-release 1.0's from run r05 on commit f7661e0, whose databases r09 and r12
-rebuilt bit for bit. Figures on paths through an SRAM, and power and IR, rest
-on the SRAMs' typical-only views and are estimates.
+Release 2.1's figures come from run r15, the `make signoff` from a clean
+checkout of commit 9482865 completed on dff0650, release 2.0's from run r12 on commit 55766f6,
+release 1.1's from run r09 on commit 93ace8f, and release 1.0's from run r05 on
+commit f7661e0. Run r15 rebuilt the databases of releases 1.0 and 1.1 bit for
+bit, and release 2.0's with every sign-off figure of r12. Figures on paths
+through an SRAM, and power and IR, rest on the SRAMs' typical-only views and
+are estimates.
 
-| target | specification | release 2.0 (r12) | release 1.1 (r09) | release 1.0 (r05) | check |
-|---|---|---|---|---|---|
-| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | worst slack +6.3 ps | +7.2 ps | +7.2 ps | sign-off slack |
-| hold | met at SS and FF, 8 ps uncertainty | +9.1 ps at FF, +24.0 ps at SS | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
-| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 4.7%, LVT 23.8%, RVT 71.5% (11.1%, 34.5%, 54.4% before recovery) | 5.7%, 24.8%, 69.4% | 5.7%, 24.9%, 69.4% (13.7%, 34.7%, 51.6% before) | own, vt-mix |
-| TT leakage | recorded | 1.2040 mW (standard cells 0.0438 mW); 1.2436 mW before recovery | 1.2095 mW (0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before | own, leakage |
-| static IR drop | at most 2% per rail | 0.96% (6.7 mV) on VDD, 0.73% on VSS | 0.69% (4.8 mV) | 0.69% | sign-off ir |
-| throughput | one symbol per cycle sustained | `symbols_per_cycle` 1.0000 | the same | the same | bench, workload run |
-| adaptation latency | at most 10 cycles | `error_to_tap_cycles` 8 | the same | the same | bench, latency run |
-| size | about 50,000 cells | 50,604 in the reference netlist, 58,503 standard cells placed (528 of them spares) | 50,917, 58,895 placed | 50,841, 58,791 placed | sign-off size, vt-mix |
-| outline | 5:1; die at most 22,325 um2 (2.0), 26,266 um2 (1.0 and 1.1) | die 328.86 x 67.50 um (22,198 um2), 63.9% starting utilization | die 357.64 x 73.44 um (26,265 um2) | the same, 53.8% | sign-off goals, own floorplan check |
-| ECO | old cells kept in place, frozen outline, pins and clock tree | laid out anew | 106 cells added, 2 removed, 0 moved, 174 nets rerouted (bounds 118, 2, 0, 201) | no ECO | sign-off frozen, goals |
-| spare cells | about 1% of the cells, spread over the logic, off the chains, every pin timed | 528 in 16 groups, every logic site within 29.8 um of a group (bound 32 um), none on a chain | none | none | own floorplan check, scan flush, sign-off timing |
-| DRC and router | no violation | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, routing |
-| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | 293.9 ps, 28.6 ps; SRAM lead 48.6 to 64.3 ps | 315.5 ps, 22.6 ps; 41.2 to 49.6 ps | the same | own, clock report |
-| global routing | no overflow | 18.1% of tracks, worst gcell 61.4%, none over 100% | not measured | 15.7%, 63.6% | own, congestion report |
-| power | recorded | 62.3 mW on the workload | 62.6 mW | 62.6 mW | sign-off power |
-| tests | bench bit-exact against the model | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20 in control logic) | the same | 12 runs, 7 and 7; 100%; 28 of 30 (20 of 20) | sign-off bench, coverage, mutants |
+| target | specification | release 2.1 (r15) | release 2.0 (r12) | release 1.1 (r09) | release 1.0 (r05) | check |
+|---|---|---|---|---|---|---|
+| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +6.3 ps; new paths +146.9 ps | worst slack +6.3 ps | +7.2 ps | +7.2 ps | sign-off slack |
+| hold | met at SS and FF, 8 ps uncertainty | +9.1 ps at FF, +24.0 ps at SS; new paths +52.9 ps at FF | +9.1 ps at FF, +24.0 ps at SS | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
+| Vt mix | SLVT at most 35%, RVT at least 35% | release 2.0's, line by line | SLVT 4.7%, LVT 23.8%, RVT 71.5% (11.1%, 34.5%, 54.4% before recovery) | 5.7%, 24.8%, 69.4% | 5.7%, 24.9%, 69.4% (13.7%, 34.7%, 51.6% before) | own, vt-mix |
+| TT leakage | recorded | 1.2040 mW, release 2.0's | 1.2040 mW (standard cells 0.0438 mW); 1.2436 mW before recovery | 1.2095 mW (0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before | own, leakage |
+| static IR drop | at most 2% per rail | 0.96% on VDD, 0.73% on VSS | 0.96% (6.7 mV) on VDD, 0.73% on VSS | 0.69% (4.8 mV) | 0.69% | sign-off ir |
+| throughput | one symbol per cycle sustained | the same | `symbols_per_cycle` 1.0000 | the same | the same | bench, workload run |
+| adaptation latency | at most 10 cycles | the same | `error_to_tap_cycles` 8 | the same | the same | bench, latency run |
+| size | about 50,000 cells | 50,848 in the reference netlist, 58,503 placed, 8 spares used | 50,604 in the reference netlist, 58,503 standard cells placed (528 of them spares) | 50,917, 58,895 placed | 50,841, 58,791 placed | sign-off size, vt-mix |
+| outline | 5:1; die at most 22,325 um2 (2.0), 26,266 um2 (1.0 and 1.1) | release 2.0's | die 328.86 x 67.50 um (22,198 um2), 63.9% starting utilization | die 357.64 x 73.44 um (26,265 um2) | the same, 53.8% | sign-off goals, own floorplan check |
+| ECO | old cells kept in place, frozen outline, pins and clock tree | metal only: 0 cells added, removed, moved or resized, 20 nets rerouted (bound 24), M8 and M9 untouched | laid out anew | 106 cells added, 2 removed, 0 moved, 174 nets rerouted (bounds 118, 2, 0, 201) | no ECO | sign-off frozen, goals |
+| spare cells | about 1% of the cells, spread over the logic, off the chains, every pin timed | 8 used in group 7, 520 left; the flag is on no chain | 528 in 16 groups, every logic site within 29.8 um of a group (bound 32 um), none on a chain | none | none | own floorplan check, scan flush, sign-off timing |
+| DRC and router | no violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, routing |
+| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | release 2.0's tree and figures | 293.9 ps, 28.6 ps; SRAM lead 48.6 to 64.3 ps | 315.5 ps, 22.6 ps; 41.2 to 49.6 ps | the same | own, clock report |
+| global routing | no overflow | not measured | 18.1% of tracks, worst gcell 61.4%, none over 100% | not measured | 15.7%, 63.6% | own, congestion report |
+| power | recorded | 62.3 mW | 62.3 mW on the workload | 62.6 mW | 62.6 mW | sign-off power |
+| tests | bench bit-exact against the model | 12 runs at size 2, 9 each at sizes 1 and 3, cut_off_flag at every size; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20 in control logic) | the same | 12 runs, 7 and 7; 100%; 28 of 30 (20 of 20) | sign-off bench, coverage, mutants |
 
 ## What is closed and what is open
 
@@ -56,8 +65,8 @@ Closed:
 - The specification (doc/specification.rst), the interface with the register
   map and the outcome wherever requests meet (doc/interface.rst), the proof of
   the history bank schedule (doc/history_schedule.rst), the design review
-  table with rows R1 to R37 (doc/design_review.rst) and the integration notes
-  of the three releases (doc/integration.rst).
+  table with rows R1 to R42 (doc/design_review.rst) and the integration notes
+  of the four releases (doc/integration.rst).
 - Release 1.0: the design with the tail through the main taps (rows R17 and
   R18), the bit-exact reference model (model/) and its vectors (tests/cases/)
   at `TAPS_PER_ARM` 1, 2 and 3, the RTL (rtl/), the testbench (tb/), the reset
@@ -92,6 +101,28 @@ Closed:
   spare flops, and releases 1.0 and 1.1 still rebuild with the final DEFs of
   run r09 (`make rebuild-check` in `make signoff`). Global-route congestion
   by region (channels, band, centre) is reported by `make congestion`.
+- Release 2.1, the burst cut-off flag in STATUS bit 3 (specification,
+  Release 2.1), made in metal only on release 2.0's final database. Its RTL,
+  model and test patches (eco/compact_eco1/) apply to a copy of release 2.0's
+  tree. A probe synthesis keeps the signals the flag needs as nets, and the
+  spare-cell patch finder (scripts/spare_eco.py) finds each of them among
+  release 2.0's nets by proof, builds the STATUS select from the decode terms
+  that gate bit 0 (R38), joins the flag into the read path of payload bit 3,
+  maps the logic onto one flop and seven gates of group 7, and checks the
+  patched netlist against the probe by simulation and proofs. The layout
+  stages (flow/compact_eco1/) move spare pins in the database and reroute
+  only the changed nets on M1 to M7. Its configuration freezes the base
+  layers, pins, pin order, outline, clock tree and M8 and M9, with no cell
+  added, removed, moved or resized and at most 24 nets rerouted (specification,
+  Release 2.1). The floorplan check takes the used spares with their reasons
+  and fails on each of them without that list (R41). The Vt mix and leakage
+  equal release 2.0's line by line (`make compact-eco1-same-cells`).
+- The `cut_off_flag` case covers every situation of the plan's list at sizes
+  1, 2 and 3 on the patched RTL and, through the sign-off's gate-level runs,
+  on the ECO netlist, and `make compact-eco1-case-faults` sees it catch nine
+  faults of the flag's RTL, among them a read without its select and a
+  refused start that sets bit 3 (tests/cases/README.rst in the patched tree).
+  Review rows R38 to R42 name their tests.
 - The ECO patch finder proves its cones with the team's equivalence tool,
   found on the path, and stops with a clear message without it
   (tools/README.rst, ECO cone proofs).
@@ -131,12 +162,52 @@ Open:
   the west zone's skew is 28.6 ps against 30 ps. The worst setup paths
   (+6.3 ps) run from copy 0's samples to its echo multiply with a launch clock
   43 ps later than the capture clock (runs/r11_compact_first_layout.rst).
+- Release 2.1's four verdicts were not given by one `make signoff` run: run
+  r15 of 9482865 signed off releases 1.0 to 2.0 and ran every project check,
+  and release 2.1's sign-off passed after dff0650 added the reference netlist
+  that its make rule had left out. A whole run of the current tree is next.
+- Release 2.1's flag register is on no scan chain. The plan admits a join
+  only at a link between two flops on the spare flop's own clock leaf, and
+  group 7's leaf has none, so the flag and its seven gates are tested only
+  functionally. The eight chains are release 2.0's.
+- Release 2.1 keeps release 2.0's clock tree, so its thin clock figures carry
+  over unchanged: copy 0's SRAM lead of 64.3 ps against 65 ps and the west
+  zone skew of 28.6 ps against 30 ps (clock report on the ECO database,
+  run r15).
+- Release 2.0's final DEF of run r12 was not kept, so `make rebuild-check`
+  holds release 2.0 to the DEF rebuilt in run r14, whose sign-off figures
+  equal r12's to every recorded digit.
+- No mutant of the sign-off's draw falls in the flag's logic of release 2.1.
+  The nine hand-made faults of `make compact-eco1-case-faults` stand in for
+  them there.
 - The plan asks that the sign-off structure check list the spares with their
   reason. The check finds nothing to list, since open outputs and tied inputs
   are none of its kinds, and an entry that matches nothing fails, so the
   spares are covered by the project's floorplan check instead.
 
 Nothing is in signoff/pending, and no limit misstates the requirements.
+
+## Release 2.1
+
+Release 2.1 is the metal-only ECO database that `make signoff` built from
+commit 9482865 (run r15) on release 2.0's database, which the same run
+rebuilt from the committed tree. Its final DEF equals that of run r14. `make compact-eco1` builds it alone,
+`make compact-eco1-views` its views and `make compact-eco1-checks` the
+project's own checks on it.
+
+| step | verdict |
+|---|---|
+| `make signoff` from a clean checkout of 9482865 (run r15) | SIGNOFF PASS for `balas_req`, `balas_req-eco1` and `balas_req_compact`; for `balas_req_compact-eco1` equiv, gatesim and size could not run (no reference netlist); every project check passed on the four databases |
+| `signoff run signoff/balas_req_compact_eco1.toml --record` on the same database after dff0650 built the reference (run r15) | SIGNOFF PASS, 28 checks passed, figures recorded |
+| `signoff run signoff/balas_req_compact_eco1.toml --release` on the same database (run r16) | SIGNOFF PASS, nothing open, lock compared, every figure equal to the record |
+| `make compact-eco1-views` from the same database | views built, views check passed |
+
+The release 2.1 column of the targets table is that of this database. The
+close-up below shows the change on release 2.0's layout: the used spares of
+group 7 (green), the new nets (yellow) and release 2.0's nets that the router
+drew again (magenta).
+
+![Release 2.1's change, run r14](doc/images/eco_closeup_compact.png)
 
 ## Release 2.0
 
@@ -146,7 +217,7 @@ from commit 55766f6 (run r12). `make compact-final` builds it alone,
 checks on it.
 
 | step | verdict |
-|---|---|
+|---|---|---|
 | `make signoff` from a clean checkout (run r12) | SIGNOFF PASS for `balas_req`, `balas_req-eco1` and `balas_req_compact`, every project check passed on the three databases |
 | `signoff run signoff/balas_req_compact.toml --release` on the same database (run r13) | SIGNOFF PASS, nothing open, lock compared, every figure equal to the record |
 | `make compact-views` from the same database | views built, views check passed |
@@ -163,7 +234,7 @@ Release 1.1 is the ECO database that `make signoff` builds from commit
 the committed tree. `make eco1` builds it alone, `make eco1-views` its views.
 
 | step | verdict |
-|---|---|
+|---|---|---|
 | `make signoff` from a clean checkout (run r09) | SIGNOFF PASS for `balas_req` and for `balas_req-eco1`, every project check passed on both databases |
 | `signoff run signoff/balas_req_eco1.toml --release` on the same database (run r10) | SIGNOFF PASS, nothing open, lock compared, every figure equal to the record |
 | `make eco1-views` from the same database | views built, views check passed |
@@ -178,7 +249,7 @@ flow settings, and every later commit keeps them, so `make` still builds it
 (run r09 rebuilt its DEF bit for bit) and `make signoff` still signs it off.
 
 | step | verdict |
-|---|---|
+|---|---|---|
 | `make signoff` from a clean checkout (run r05) | SIGNOFF PASS, every project check passed |
 | `signoff run signoff/balas_req.toml --release` on the same database (run r06) | SIGNOFF PASS, nothing open, every figure equal to the record |
 | `make views` from the same database | views built, views check passed |
@@ -191,8 +262,8 @@ and equivalence tools (tools/README.rst lists each with its version and the
 steps it runs), and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
-|---|---|
-| `.ci/run` | the test command: model self-check, vectors, the bench's self-test, history unit bench, random-start reset runs, the sign-off function checks (lock, design, bench, coverage, mutants) and the bench at sizes 1 and 3, the patched tree of release 1.1 and its bench at sizes 1, 2 and 3, the flow through placement, the floorplan check, scan flush, four-state runs, Vt mix, equivalence and early sign-off, the congestion report's self-test, and for release 2.0 the bench at sizes 1, 2 and 3, the flow through placement with its floorplan check and the check's self-test, equivalence and early sign-off |
+|---|---|---|
+| `.ci/run` | the test command: model self-check, vectors, the bench's self-test, history unit bench, random-start reset runs, the sign-off function checks (lock, design, bench, coverage, mutants) and the bench at sizes 1 and 3, the patched tree of release 1.1 and its bench at sizes 1, 2 and 3, the flow through placement, the floorplan check, scan flush, four-state runs, Vt mix, equivalence and early sign-off, the congestion report's self-test, for release 2.0 the bench at sizes 1, 2 and 3, the flow through placement with its floorplan check and the check's self-test, equivalence and early sign-off, and for release 2.1 the patched tree, its bench at sizes 1, 2 and 3 and the faults that its case must catch |
 | `make place` | synthesis, floorplan, grid, scan, placement and repair into build/flow/ |
 | `make final` | clock tree, routing, Vt recovery, fill, the final database, DEF, netlist, parasitics and GDS |
 | `make views` | the hand-off views into build/views/ |
@@ -200,7 +271,9 @@ steps it runs), and the `signoff` command, which is the project's sign-off.
 | `make eco1-views` | release 1.1's hand-off views into build/eco1/views/ |
 | `make compact-final` | release 2.0: the compact derivative from synthesis of the patched tree to GDS, into build/compact/ (any target above works with the prefix `compact-`, such as `compact-place`) |
 | `make compact-views`, `make compact-checks` | release 2.0's hand-off views into build/compact/views/, and the project's own checks on its database |
-| `make signoff` | everything from a clean checkout to GDS: release 1.0's whole sign-off and own checks, then the ECO, its whole sign-off and the own checks on its database, the check that both final DEFs equal run r09's, and release 2.0's flow, whole sign-off and own checks |
+| `make compact-eco1` | release 2.1: the patched tree, its synthesis and probe, the spare-cell patch and the metal-only ECO stages on release 2.0's final database, into build/compact_eco1/ |
+| `make compact-eco1-views`, `make compact-eco1-checks`, `make compact-eco1-case-faults` | release 2.1's hand-off views, the project's own checks on its database, and the faults that its case must catch |
+| `make signoff` | everything from a clean checkout to GDS: release 1.0's whole sign-off and own checks, then the ECO, its whole sign-off and the own checks on its database, release 2.0's flow, the check that the three final DEFs equal runs r09's and r14's, release 2.0's whole sign-off and own checks, and release 2.1's metal-only ECO, whole sign-off and own checks |
 | `make restamp` | after a fresh checkout beside an older build folder, dates committed files by their commits, so that only changed stages run again |
 | `make bench`, `make bench-sizes` | every bench run on the RTL, at size 2 or at every size |
 | `make reset-random` | minimum resets from random two-state starts, bit-exact against the model |
