@@ -179,3 +179,13 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r11
      - r16_compact_eco_release.rst
+   * - r17
+     - e783c4c
+     - one whole ``make signoff`` from a clean checkout: releases 1.0, 1.1 and 2.0 rebuilt byte for byte, release 2.1's ECO database rebuilt equal to r15's, all four signed off (PASS) and every project check in the target passing
+     - 0 (worst slack +6.3)
+     - 0
+     - +9.1
+     - 0
+     - 0 (deck and router)
+     - as r11; 20 nets rerouted, no cell changed
+     - r17_make_signoff_four_releases.rst

@@ -17,24 +17,25 @@ cells.
 
 ![Routed layout of release 2.0, whose cells release 2.1 keeps, runs r11 and r12](doc/images/layout_compact.png)
 
-A whole `make signoff` from a clean checkout of commit 9482865 (run r15)
-gave **SIGNOFF PASS** for release 1.0, for the ECO of release 1.1 and for the
-compact derivative of release 2.0, rebuilt the final DEFs of releases 1.0 and
-1.1 byte for byte as in run r09 and release 2.0's as in run r14, and every
-project check in that target passed on the four databases. Release 2.1's
-sign-off in that run could not run three checks, because the make rule left
-out their reference netlist. Commit dff0650 adds it, and the same sign-off on
-the same database then gave **SIGNOFF PASS** for release 2.1 (run r15). The
-release run of the sign-off command passed on each database (runs r06, r10,
-r13 and r16). A single `make signoff` run of dff0650 or later with all four
-verdicts is still to be made.
+One whole `make signoff` from a clean checkout of commit e783c4c (run r17,
+131 minutes) gave **SIGNOFF PASS** for all four releases: release 1.0
+(`balas_req`), the ECO of release 1.1 (`balas_req-eco1`), the compact
+derivative of release 2.0 (`balas_req_compact`) and its metal-only ECO of
+release 2.1 (`balas_req_compact-eco1`). It rebuilt the final DEFs of releases
+1.0 and 1.1 byte for byte as in run r09 and release 2.0's as in run r14, built
+release 2.1's database equal to runs r14 and r15, and every project check in
+that target passed on the four databases. The release run of the sign-off
+command passed on each database (runs r06, r10, r13 and r16; r16 ran on the
+database that r17 rebuilt). Later commits change only documents and run
+records.
 
 ## Targets and results
 
 Release 2.1's figures come from run r15, the `make signoff` from a clean
-checkout of commit 9482865 completed on dff0650, release 2.0's from run r12 on commit 55766f6,
+checkout of commit 9482865 completed on dff0650, which run r17's single
+`make signoff` of e783c4c gave again to every recorded digit, release 2.0's from run r12 on commit 55766f6,
 release 1.1's from run r09 on commit 93ace8f, and release 1.0's from run r05 on
-commit f7661e0. Run r15 rebuilt the databases of releases 1.0 and 1.1 bit for
+commit f7661e0. Runs r15 and r17 rebuilt the databases of releases 1.0 and 1.1 bit for
 bit, and release 2.0's with every sign-off figure of r12. Figures on paths
 through an SRAM, and power and IR, rest on the SRAMs' typical-only views and
 are estimates.
@@ -123,6 +124,11 @@ Closed:
   faults of the flag's RTL, among them a read without its select and a
   refused start that sets bit 3 (tests/cases/README.rst in the patched tree).
   Review rows R38 to R42 name their tests.
+- `make signoff` builds all four releases from a clean checkout, checks the
+  final DEFs of 1.0, 1.1 and 2.0 against runs r09 and r14 byte for byte, signs
+  off each, and runs the project's checks on each database, release 2.1's
+  floorplan check with its self-test, reset, scan flush, four-state runs,
+  clock report, Vt mix and leakage included. Run r17 passed every step.
 - The ECO patch finder proves its cones with the team's equivalence tool,
   found on the path, and stops with a clear message without it
   (tools/README.rst, ECO cone proofs).
@@ -162,10 +168,9 @@ Open:
   the west zone's skew is 28.6 ps against 30 ps. The worst setup paths
   (+6.3 ps) run from copy 0's samples to its echo multiply with a launch clock
   43 ps later than the capture clock (runs/r11_compact_first_layout.rst).
-- Release 2.1's four verdicts were not given by one `make signoff` run: run
-  r15 of 9482865 signed off releases 1.0 to 2.0 and ran every project check,
-  and release 2.1's sign-off passed after dff0650 added the reference netlist
-  that its make rule had left out. A whole run of the current tree is next.
+- `make signoff` runs the random-start reset on the RTL of releases 1.0, 2.0
+  and 2.1 but not on release 1.1's. Run by hand on run r17's checkout, it
+  passed all eight seeds there too.
 - Release 2.1's flag register is on no scan chain. The plan admits a join
   only at a link between two flops on the spare flop's own clock leaf, and
   group 7's leaf has none, so the flag and its seven gates are tested only
@@ -190,8 +195,9 @@ Nothing is in signoff/pending, and no limit misstates the requirements.
 ## Release 2.1
 
 Release 2.1 is the metal-only ECO database that `make signoff` built from
-commit 9482865 (run r15) on release 2.0's database, which the same run
-rebuilt from the committed tree. Its final DEF equals that of run r14. `make compact-eco1` builds it alone,
+commit e783c4c (run r17) on release 2.0's database, which the same run
+rebuilt from the committed tree. Its final DEF and netlist equal those of
+runs r14 and r15. `make compact-eco1` builds it alone,
 `make compact-eco1-views` its views and `make compact-eco1-checks` the
 project's own checks on it.
 
@@ -201,6 +207,7 @@ project's own checks on it.
 | `signoff run signoff/balas_req_compact_eco1.toml --record` on the same database after dff0650 built the reference (run r15) | SIGNOFF PASS, 28 checks passed, figures recorded |
 | `signoff run signoff/balas_req_compact_eco1.toml --release` on the same database (run r16) | SIGNOFF PASS, nothing open, lock compared, every figure equal to the record |
 | `make compact-eco1-views` from the same database | views built, views check passed |
+| one `make signoff` from a clean checkout of e783c4c (run r17) | SIGNOFF PASS for `balas_req`, `balas_req-eco1`, `balas_req_compact` and `balas_req_compact-eco1`; its database equal to r15's (DEF and netlist); every project check in the target passed on the four databases |
 
 The release 2.1 column of the targets table is that of this database. The
 close-up below shows the change on release 2.0's layout: the used spares of
