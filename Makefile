@@ -4,11 +4,12 @@ FLOW_DIR      ?= build/flow
 TAPS_PER_ARM  ?= 2
 FLOW_TOP      := balas_req
 FLOW_RTL      ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
-FLOW_SDC      := constraints/func.sdc constraints/shift.sdc
 FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_FUNC_SDC := $(shell printf 'source $(FLOW_SETTINGS)\nputs $$func_sdc\n' | tclsh)
+FLOW_SDC      := $(FLOW_FUNC_SDC) constraints/shift.sdc
 FLOW_FLOORPLAN ?= flow/floorplan.tcl
 SIGNOFF_CONFIG ?= signoff/balas_req.toml
-FLOW_SCRIPTS  := $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/common.tcl
+FLOW_SCRIPTS  := $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/common.tcl $(LAYOUT_GRADE_HOOK)
 export FLOW_SETTINGS
 FLOW_LIBS     := $(shell printf 'source flow/settings.tcl\nputs [concat $$slow_libs $$macro_libs]\n' | tclsh)
 GDS_INPUTS    := $(shell printf 'source flow/settings.tcl\nputs "--tech $$klayout_tech --lef $$tech_lef [concat $$cell_lefs $$macro_lefs] --gds $$cell_gds --black-box $$black_box_cells"\n' | tclsh)
@@ -155,7 +156,8 @@ check-floorplan: $(FLOW_DIR)/detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings $(FLOW_SETTINGS) \
 	  --outline $(FLOW_DIR)/reports/floorplan.json
 
-# The check must reject a layout with a history bank turned by 90 degrees
+# The check must reject a layout with a history bank turned by 90 degrees and, where there are spare
+# cells, a group moved out of reach, an untied input and a chained spare flop taken off its chain
 check-floorplan-selftest: $(FLOW_DIR)/detail_place.odb
 	python3 scripts/check_floorplan.py --self-test --def $(FLOW_DIR)/placed.def --settings $(FLOW_SETTINGS) \
 	  --outline $(FLOW_DIR)/reports/floorplan.json
@@ -193,10 +195,10 @@ doc-picture: $(FLOW_DIR)/final.png
 # project's own checks on the final netlist and DEF. The floorplan check reads the placed DEF, which
 # recovery leaves as it is but for the masters. Release 1.1 follows: the ECO on that database, its
 # sign-off, the bench of the patched tree at the other sizes and the own checks on the ECO
-# database. Release 2.0 follows: the compact derivative from synthesis, the check that the three
-# final DEFs equal runs r09's and r14's, its sign-off, benches and own checks. Release 2.1 comes
-# last: the metal-only ECO on release 2.0's database, its sign-off, benches and own checks. Every
-# step runs, and the target fails if any failed.
+# database. Release 2.0 follows: the compact derivative from synthesis, its sign-off, benches and
+# own checks. Release 2.1 comes last: the metal-only ECO on release 2.0's database, the check that
+# the four final DEFs equal the recorded ones, its sign-off, benches and own checks. Every step
+# runs, and the target fails if any failed.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 
@@ -218,23 +220,24 @@ signoff: final clock-report
 	signoff run signoff/balas_req_eco1_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory eco1-checks || failed=1; \
 	$(MAKE) --no-print-directory compact-final || failed=1; \
-	$(MAKE) --no-print-directory rebuild-check || failed=1; \
 	signoff run signoff/balas_req_compact.toml $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/balas_req_compact_taps1.toml --only lock,design,bench || failed=1; \
 	signoff run signoff/balas_req_compact_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory compact-checks || failed=1; \
 	$(MAKE) --no-print-directory compact-eco1 || failed=1; \
+	$(MAKE) --no-print-directory rebuild-check || failed=1; \
 	signoff run signoff/balas_req_compact_eco1.toml $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/balas_req_compact_eco1_taps1.toml --only lock,design,bench || failed=1; \
 	signoff run signoff/balas_req_compact_eco1_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory compact-eco1-checks || failed=1; \
 	exit $$failed
 
-# Releases 1.0 and 1.1 rebuild with the final DEFs of run r09, and release 2.0 with that of run
-# r14, byte for byte
+# Releases 1.0 and 1.1 rebuild with the final DEFs of run r09, release 2.0 with that of run r14
+# and release 2.1 with that of run r17, byte for byte
+REBUILD_SUMS := runs/r09_final_defs.sha256 runs/r14_compact_final_def.sha256 runs/r17_compact_eco1_final_def.sha256
 .PHONY: rebuild-check
 rebuild-check:
-	@grep -hv '^#' runs/r09_final_defs.sha256 runs/r14_compact_final_def.sha256 | sha256sum --check
+	@grep -hv '^#' $(REBUILD_SUMS) | sha256sum --check
 
 include eco/eco1.mk
 include flow/compact/compact.mk

@@ -132,6 +132,8 @@ eco1-checks: $(ECO_FLOW)/final.odb eco1-clock-report
 	  || failed=1; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_FLOW)/final.v SCAN_RECORD=$(ECO_FLOW)/reports/scan_chains.txt \
 	  CHECK_DIR=$(ECO_DIR)/checks || failed=1; \
+	$(MAKE) --no-print-directory reset-random RESET_DESIGN=$(ECO_DIR)/design.json RESET_DIR=$(ECO_DIR)/reset \
+	  || failed=1; \
 	$(MAKE) --no-print-directory xprop XPROP_RTL="$(ECO_RTL)" CHECK_DIR=$(ECO_DIR)/checks || failed=1; \
 	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(ECO_FLOW)/final.v CHECK_DIR=$(ECO_DIR)/checks || failed=1; \
 	$(MAKE) --no-print-directory vt-mix DEF=$(ECO_FLOW)/final.def CHECK_DIR=$(ECO_DIR)/checks || failed=1; \

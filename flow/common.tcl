@@ -9,7 +9,6 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
 
 set build_dir $::env(FLOW_BUILD)
 set report_dir $build_dir/reports
-set func_sdc constraints/func.sdc
 file mkdir $report_dir
 
 proc read_physical {} {
@@ -41,6 +40,11 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
   if {[tree_built]} {
     set_propagated_clock [all_clocks]
+  }
+
+  # A speed grade may steer the repairs of every stage through a hook of the layout tool
+  if {[info exists ::env(FLOW_GRADE_HOOK)]} {
+    source $::env(FLOW_GRADE_HOOK)
   }
 }
 

@@ -181,11 +181,11 @@ dict for {zone driver} $zone_drivers {
 }
 route_estimates
 
-# Each SRAM clock pin leads the register mean by sram_clock_lead at the slow corner, made up by
+# Each SRAM clock pin leads the register mean by sram_tree_lead at the slow corner, made up by
 # small buffers in front of its gate.
 set times [lmap pin [tree_registers $clock_net] { clock_arrival $pin slow }]
 set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-set sram_target [expr {$register_mean - $sram_clock_lead}]
+set sram_target [expr {$register_mean - $sram_tree_lead}]
 puts [format "Register mean at SS %.1f ps, SRAM clock target %.1f ps" $register_mean $sram_target]
 foreach gate $sram_gates {
   set macro_pin [dict get $sram_pins $gate]

@@ -5,10 +5,12 @@ open_stage place
 set block [ord::get_db_block]
 
 # Scan flops from south to north, dealt into bands of equal count. Spare flops stay off the
-# chains, since their clock leaves and tied pins are kept for metal-only fixes.
+# chains, since their clock leaves and tied pins are kept for metal-only fixes, unless the
+# settings put them on, with their scan input left open by the floorplan.
+set chain_spares [expr {[info exists spare_flops_on_chains] && $spare_flops_on_chains}]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]] && ($chain_spares || ![string match spare_* [$inst getName]])} {
     set box [$inst getBBox]
     lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
   }

@@ -42,6 +42,9 @@ set dont_use_cells {
 }
 set thread_count 4
 
+# Functional constraints, which set the period
+set func_sdc constraints/func.sdc
+
 # Floorplan
 set utilization 0.53
 set aspect_ratio 5.0
@@ -105,13 +108,15 @@ set sram_clock_lead 50.0
 
 # The tree's estimates put the SRAM branches up to 11 ps later than extraction finds them after
 # routing (run r04), so the SRAM lead is met to within 3 ps at the tree, well inside the 15 ps of the
-# clock report.
+# clock report. The tree aims at the lead itself.
 set sram_clock_tolerance 3.0
+set sram_tree_lead $sram_clock_lead
 
-# Own clock figures, at the slow corner
+# Own clock figures, at the slow corner, and what each must have to spare
 set clock_max_insertion 400.0
 set clock_max_zone_skew 30.0
 set sram_lead_tolerance 15.0
+set clock_spare 0.0
 
 # Repair behind the tree, with margins for the wires still to come
 set tree_setup_margin 10
@@ -120,6 +125,10 @@ set tree_hold_margin 5
 # Global route
 set route_setup_margin 5
 set route_hold_margin 3
+
+# Vt recovery: guard margins on the flow's own extracted slack
+set vt_setup_guard 12.0
+set vt_hold_guard 15.0
 
 # Fill and detailed route: decaps and fillers in every threshold flavour, since a gap takes the
 # implant of its neighbours, and a fixed seed

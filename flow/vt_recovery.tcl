@@ -18,8 +18,8 @@ read_spef $build_dir/vt_recovery.spef
 # An endpoint already under a guard before the swaps may lose at most the tolerance. Swapped
 # flops load their clock leaves differently, which moves clock arrivals, and with them the
 # reference of the port budgets, by a few hundredths of a ps that no single swap accounts for.
-set setup_guard 12.0
-set hold_guard 15.0
+set setup_guard $vt_setup_guard
+set hold_guard $vt_hold_guard
 set slack_tolerance 0.1
 
 # Expected delay increase of one step at SS, as a share of the cell's delay, and the passes:

@@ -79,11 +79,11 @@ foreach scene {slow fast} {
     set skew [expr {$latest - $earliest}]
     lappend lines [format "  %-8s %9d %9.1f %9.1f %9.1f %9.1f" $zone [llength $times] $earliest \
       [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $latest $skew]
-    if {$scene eq "slow" && $latest > $clock_max_insertion} {
-      lappend misses [format "%s insertion %.1f ps over %.0f ps" $zone $latest $clock_max_insertion]
+    if {$scene eq "slow" && $latest > $clock_max_insertion - $clock_spare} {
+      lappend misses [format "%s insertion %.1f ps over %.0f ps less %.0f ps" $zone $latest $clock_max_insertion $clock_spare]
     }
-    if {$scene eq "slow" && $skew > $clock_max_zone_skew} {
-      lappend misses [format "%s skew %.1f ps over %.0f ps" $zone $skew $clock_max_zone_skew]
+    if {$scene eq "slow" && $skew > $clock_max_zone_skew - $clock_spare} {
+      lappend misses [format "%s skew %.1f ps over %.0f ps less %.0f ps" $zone $skew $clock_max_zone_skew $clock_spare]
     }
   }
 
@@ -96,15 +96,16 @@ foreach scene {slow fast} {
     }
     set lead [expr {$mean - $time}]
     lappend lines [format "  %-62s %9.1f %9.1f" $pin $time $lead]
-    if {$scene eq "slow" && abs($lead - $sram_clock_lead) > $sram_lead_tolerance} {
-      lappend misses [format "%s leads by %.1f ps, not %.0f +- %.0f ps" $pin $lead $sram_clock_lead $sram_lead_tolerance]
+    if {$scene eq "slow" && abs($lead - $sram_clock_lead) > $sram_lead_tolerance - $clock_spare} {
+      lappend misses [format "%s leads by %.1f ps, not %.0f +- %.0f ps less %.0f ps" $pin $lead $sram_clock_lead \
+        $sram_lead_tolerance $clock_spare]
     }
   }
 }
 
 set report [open $report_dir/clock_$stage.txt w]
 puts $report [join $lines \n]
-puts $report "Targets at the slow corner: insertion up to $clock_max_insertion ps and skew up to $clock_max_zone_skew ps in each zone, SRAM lead $sram_clock_lead +- $sram_lead_tolerance ps"
+puts $report "Targets at the slow corner: insertion up to $clock_max_insertion ps and skew up to $clock_max_zone_skew ps in each zone, SRAM lead $sram_clock_lead +- $sram_lead_tolerance ps, each met with $clock_spare ps to spare"
 puts $report [expr {[llength $misses] ? "MISSED:\n[join $misses \n]" : "All met"}]
 close $report
 puts [join $lines \n]

@@ -1,7 +1,5 @@
 # Vt mix and utilization of a placed or routed DEF
 
-source flow/settings.tcl
-
 # The specification's targets after recovery, as shares of standard cells by count
 set slvt_max 35.0
 set rvt_min 35.0
@@ -199,6 +197,9 @@ proc vt_mix_self_test {mix} {
 }
 
 if {![info exists ::env(CHECK_DEF)]} return
+
+# Run on its own, the check reads release 1.0's settings; the flow has read its own by now.
+source flow/settings.tcl
 
 set def_file $::env(CHECK_DEF)
 read_lef $tech_lef
