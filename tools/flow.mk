@@ -8,7 +8,7 @@ FLOW_THREADS ?= 4
 # is searched for them.
 SYNTH_FAILS := \[SDC-00[236]\]
 synthesize = { mkdir -p $(2); \
-  SYNTH_TOP=$(FLOW_TOP) SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=constraints/func.sdc SYNTH_PARAMS="TAPS_PER_ARM=$(4)" \
+  SYNTH_TOP=$(FLOW_TOP) SYNTH_RTL="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_FUNC_SDC) SYNTH_PARAMS="TAPS_PER_ARM=$(4)" \
   SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(2) SYNTH_HINTS=$(3) \
   gatesyn tools/synth.tcl > $(2)/gatesyn.log 2>&1; status=$$?; cat $(2)/gatesyn.log; \
   test $$status -eq 0 && ! grep -E '$(SYNTH_FAILS)' $(2)/gatesyn.log; }
@@ -16,15 +16,18 @@ synthesize = { mkdir -p $(2); \
 # The run's summary line: cells, registers, area and the estimated slack
 SYNTH_SUMMARY = sed -n 's/.*\[FLOW-040\] //p'
 
-# Layout by laypnr, which runs the OpenROAD scripts in flow/
-LAYOUT_RUN = laypnr -threads $(FLOW_THREADS) -exit
+# Layout by laypnr, which runs the OpenROAD scripts in flow/. A speed grade names a hook of its
+# own, which every stage sources after the constraints.
+LAYOUT_GRADE_HOOK ?=
+LAYOUT_GRADE_ENV = $(if $(LAYOUT_GRADE_HOOK),FLOW_GRADE_HOOK=$(LAYOUT_GRADE_HOOK))
+LAYOUT_RUN = $(LAYOUT_GRADE_ENV) laypnr -threads $(FLOW_THREADS) -exit
 
 # Stages behind the clock tree take laypnr's hook, whose estimates follow the extraction rules.
 # Routing runs on a fixed count of 8 threads, so that its runs repeat exactly.
 LAYOUT_HOOK := tools/layout_hook.tcl
 ROUTE_THREADS := 8
-LAYOUT_TREE_RUN = FLOW_HOOK=$(LAYOUT_HOOK) laypnr -threads $(FLOW_THREADS) -exit
-LAYOUT_ROUTE_RUN = FLOW_HOOK=$(LAYOUT_HOOK) laypnr -threads $(ROUTE_THREADS) -exit
+LAYOUT_TREE_RUN = $(LAYOUT_GRADE_ENV) FLOW_HOOK=$(LAYOUT_HOOK) laypnr -threads $(FLOW_THREADS) -exit
+LAYOUT_ROUTE_RUN = $(LAYOUT_GRADE_ENV) FLOW_HOOK=$(LAYOUT_HOOK) laypnr -threads $(ROUTE_THREADS) -exit
 
 # Pictures by OpenROAD from the DEF, since laypnr draws none and its .odb is its own
 DRAW_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(FLOW_THREADS) -exit

@@ -32,7 +32,7 @@ check-views:
 $(VIEWS_BASE).gds: $(FLOW_DIR)/final.gds
 $(VIEWS_BASE).v: $(FLOW_DIR)/final.v
 $(VIEWS_BASE).spef: $(FLOW_DIR)/final.spef
-$(VIEWS_BASE)_func.sdc: constraints/func.sdc
+$(VIEWS_BASE)_func.sdc: $(FLOW_FUNC_SDC)
 $(VIEWS_BASE)_shift.sdc: constraints/shift.sdc
 $(VIEWS_BASE).gds $(VIEWS_BASE).v $(VIEWS_BASE).spef $(VIEWS_BASE)_func.sdc $(VIEWS_BASE)_shift.sdc:
 	@mkdir -p $(VIEWS_DIR)
@@ -42,7 +42,7 @@ $(VIEWS_BASE).lef: flow/views.tcl flow/settings.tcl flow/common.tcl $(FLOW_DIR)/
 	$(call views_step,lef,VIEWS_LEF=$@)
 
 # The timing models' constraints: the functional ones without the outside driver
-$(VIEWS_SDC): constraints/func.sdc
+$(VIEWS_SDC): $(FLOW_FUNC_SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
