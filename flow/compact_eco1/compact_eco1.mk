@@ -168,12 +168,15 @@ compact-eco1-views: $(CEC_FLOW)/final.gds
 	$(MAKE) --no-print-directory views FLOW_DIR=$(CEC_FLOW) FLOW_SETTINGS=flow/compact/settings.tcl \
 	  VIEWS_DIR=$(CEC_DIR)/views $(addprefix -o ,$(CEC_VIEW_INPUTS))
 
-# The run record's close-up of the change: used spares, new nets and release 2.0's changed nets
+# The run record's close-up of the change: used spares, new nets and release 2.0's changed nets over the
+# dimmed layout, with the inset of the whole die in its lower right corner
 .PHONY: compact-eco1-doc-picture
 compact-eco1-doc-picture: $(CEC_FLOW)/final.odb flow/compact_eco1/closeup.tcl
 	FLOW_SETTINGS=flow/compact/settings.tcl FLOW_DEF=$(CEC_FLOW)/final.def FLOW_IMAGE=$(abspath $(CEC_FLOW)/closeup.png) \
+	  FLOW_INSET=$(abspath $(CEC_FLOW)/closeup_die.png) \
 	  ECO_RECORD=$(CEC_FLOW)/reports/eco_edit.txt ECO_USED=$(CEC_FLOW)/patch/used_spares.txt ECO_PREFIX=cutoff_ \
 	  CLOSEUP_MARGIN=3 $(DRAW_RUN) flow/compact_eco1/closeup.tcl > $(CEC_FLOW)/logs/closeup.log 2>&1 \
 	  || { tail -n 20 $(CEC_FLOW)/logs/closeup.log; exit 1; }
-	convert $(CEC_FLOW)/closeup.png -resize 1400x -colors 64 doc/images/eco_closeup_compact.png
+	convert $(CEC_FLOW)/closeup.png \( $(CEC_FLOW)/closeup_die.png -bordercolor gray60 -border 2 \) \
+	  -gravity southeast -geometry +12+12 -composite -resize 1400x -colors 64 doc/images/eco_closeup_compact.png
 include eco/compact_eco1/faults.mk
