@@ -27,10 +27,16 @@ foreach inst $flops {
     }
   }
   set name [$inst getName]
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $twin $name]
   foreach {pin net} $nets {
     [$scan_flop findITerm $pin] connect $net
+  }
+
+  # A placement guide keeps its member through the swap
+  if {$region ne "NULL"} {
+    $region addInst $scan_flop
   }
   [$scan_flop findITerm SE] connect $scan_en
 }

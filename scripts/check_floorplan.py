@@ -127,6 +127,32 @@ def read_def(text):
     return design
 
 
+def spares_on_chains(settings):
+    value = settings.get("spare_flops_on_chains", "0")
+    if value not in ("0", "1"):
+        raise Unreadable(f"spare_flops_on_chains is {value!r}, not 0 or 1")
+    return value == "1"
+
+
+def fanout(design, net, loads, outputs, port_nets):
+    """Loads of a net through buffers and inverters, each with whether it sees the net inverted."""
+    found, stack, visited = [], [(net, False)], set()
+    while stack:
+        current, inverted = stack.pop()
+        if current is None or current in visited:
+            continue
+        visited.add(current)
+        if current in port_nets:
+            found.append(("PIN", port_nets[current], inverted))
+        for owner, pin in loads[current]:
+            master = design["components"].get(owner, {}).get("master", "")
+            if pin == "A" and re.match(r"(BUF|HB|INV)", master):
+                stack.append((outputs.get((owner, "Y")), inverted != master.startswith("INV")))
+            else:
+                found.append((owner, pin, inverted))
+    return found
+
+
 def layer_rank(name):
     match = re.fullmatch(r"([MV])(\d+)", name)
     if not match:
@@ -309,6 +335,9 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
     spares = {name for name in design["components"] if is_spare(name)}
     scan_flops = {name for name, component in design["components"].items()
                   if component["master"].startswith("SDF") and name not in spares}
+    chained = spares_on_chains(settings)
+    spare_flops = {name for name in spares if design["components"][name]["master"].startswith("SDF")}
+    chain_of = {}
     seen = set()
     chain_rows = []
     chains = int(number("scan_chains"))
@@ -328,7 +357,7 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
                     found.append(None)
                 for owner, pin in loads[current]:
                     master = design["components"].get(owner, {}).get("master", "")
-                    if owner in spares and owner in used and pin == "SI":
+                    if owner in spares and (owner in used or chained) and pin == "SI":
                         found.append(owner)
                     elif owner in spares and pin == "SI":
                         result.misses.append(f"spare flop {owner} is on chain {chain}")
@@ -346,6 +375,7 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
                 result.misses.append(f"chain {chain} comes back to {flop}")
                 break
             seen.add(flop)
+            chain_of[flop] = chain
             flops.append(flop)
             net = outputs.get((flop, "QN"))
         if not flops:
@@ -355,7 +385,9 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
         back = max((xs[i] - xs[i + 1] for i in range(len(xs) - 1)), default=0.0)
         expect(back <= CHAIN_BACKSTEP_UM, f"chain {chain} steps {back:.1f} um back to the west")
         chain_rows.append((chain, len(flops), statistics.median(design["components"][f]["place"][1] for f in flops)))
-    expect(len(seen) == len(scan_flops), f"{len(scan_flops) - len(seen)} scan flops are on no chain")
+    # On the chained rule the spare flops are counted apart, each by name
+    functional = seen - spare_flops if chained else seen
+    expect(len(functional) == len(scan_flops), f"{len(scan_flops) - len(functional)} scan flops are on no chain")
     medians = [row[2] for row in sorted(chain_rows)]
     expect(medians == sorted(medians), "chains are not in bands from south to north")
     lengths = [row[1] for row in chain_rows]
@@ -364,7 +396,16 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
 
     spare_worst = None
     if "spare_group" in settings:
-        spare_worst = round(check_spares(design, settings, outline, sizes, spares, keepouts, expect, used), 1)
+        chain_rule = None
+        if chained:
+            if "scan_en" not in ports:
+                raise Unreadable("DEF has no scan_en net")
+            port_nets = {net: pin for pin, net in ports.items()}
+            sinks_of = lambda net: fanout(design, net, loads, outputs, port_nets)
+            enabled = {(owner, pin) for owner, pin, inverted in sinks_of(ports["scan_en"]) if not inverted}
+            chain_rule = (chain_of, enabled, sinks_of)
+        spare_worst = round(check_spares(design, settings, outline, sizes, spares, keepouts, expect, used,
+                                         chain_rule), 1)
     else:
         expect(not spares, f"{len(spares)} spare cells in a design without spare groups")
 
@@ -382,6 +423,8 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
         report["used_spares"] = used
     if spare_worst is not None:
         report["spare_cells"] = len(spares)
+        if chained:
+            report["spare_flops_on_chains"] = len(spare_flops & seen)
         report["farthest_site_from_spares_um"] = spare_worst
     return result.misses, report
 
@@ -395,9 +438,10 @@ def is_spare(name):
     return name.lstrip("\\").startswith("spare_")
 
 
-def check_spares(design, settings, outline, sizes, spares, keepouts, expect, used):
+def check_spares(design, settings, outline, sizes, spares, keepouts, expect, used, chain_rule=None):
     """Spare groups: their cells and count, RVT, inputs on their own ties, flops on ungated clock
-    leaves, and every logic site within reach of a group."""
+    leaves, and every logic site within reach of a group. Under a chain rule every spare flop is on
+    a chain instead, with only its data input tied."""
     components = design["components"]
     planned = dict(zip(settings["spare_group"].split()[0::2], map(int, settings["spare_group"].split()[1::2])))
     groups = defaultdict(list)
@@ -438,12 +482,30 @@ def check_spares(design, settings, outline, sizes, spares, keepouts, expect, use
                 drivers[net] = owner
     for name in sorted(set(used) - spares):
         expect(False, f"used spare {name} is not a spare cell of the design")
+    if chain_rule:
+        chain_of, enabled, sinks_of = chain_rule
     for name in spares:
         master = components[name]["master"]
         if name in used:
             continue
+        chain_flop = chain_rule is not None and master.startswith("SDF")
+        if chain_flop:
+            expect(name in chain_of, f"spare flop {name} is on no chain")
         for pin, net in pins_of.get(name, {}).items():
             if pin in ("VDD", "VSS"):
+                continue
+            if chain_flop and pin == "SI":
+                # The chain walk reached it from scan_in or the previous flop's QN
+                continue
+            if chain_flop and pin == "SE":
+                expect((name, pin) in enabled, f"spare flop {name} does not take scan_en on SE")
+                continue
+            if chain_flop and pin == "QN":
+                sinks = sinks_of(net)
+                link = len(sinks) == 1 and (sinks[0][1] == "SI" and sinks[0][0] in chain_of
+                                            or sinks[0][0] == "PIN" and sinks[0][1].startswith("scan_out"))
+                expect(link, f"spare flop {name} drives {len(sinks)} loads {[sink[:2] for sink in sinks[:3]]}, "
+                       f"not exactly the next link of its chain")
                 continue
             if pin in driver_pins:
                 others = [owner for owner, _ in nets_of[net] if owner != name]
@@ -544,6 +606,63 @@ def spare_self_test(args, text):
     return all(results)
 
 
+def connections(text, net):
+    """Span of a net's connection list in the DEF text: after its name, up to its first '+' or ';'."""
+    nets = re.search(r"^NETS\s+\d+\s*;", text, re.M)
+    found = nets and re.compile(rf"^\s*-\s+{re.escape(net)}(?=\s)([^+;]*)", re.M).search(text, nets.end())
+    if not found:
+        raise Unreadable(f"no net {net} to rewrite")
+    return found.start(1), found.end(1)
+
+
+def unchain(text, design, name):
+    """The DEF text with one spare flop cut out of its chain, the chain joined round it and its scan
+    input tied like its data input."""
+    pins = {}
+    for net, terminals in design["nets"].items():
+        for owner, pin in terminals:
+            if owner == name:
+                pins[pin] = net
+    if not {"SI", "QN", "D"} <= set(pins):
+        raise Unreadable(f"spare flop {name} lacks SI, QN or D")
+    link = lambda pin: re.compile(rf"\(\s*{re.escape(name)}\s+{pin}\s*\)")
+
+    start, end = connections(text, pins["QN"])
+    following = link("QN").sub("", text[start:end]).strip()
+    text = text[:start] + f" ( {name} QN ) " + text[end:]
+
+    start, end = connections(text, pins["SI"])
+    text = text[:start] + link("SI").sub(following, text[start:end]) + text[end:]
+
+    start, end = connections(text, pins["D"])
+    return text[:start] + text[start:end].rstrip() + f" ( {name} SI ) " + text[end:]
+
+
+def chain_self_test(args, text):
+    """A copy with a spare flop taken off its chain must fail on that flop and on nothing that a
+    broken rewrite would cause."""
+    design = read_def(text)
+    flops = sorted(name for name, component in design["components"].items()
+                   if is_spare(name) and component["master"].startswith("SDF"))
+    if not flops:
+        raise Unreadable("no spare flop to take off its chain")
+    scan_inputs = {owner: net for net, terminals in design["nets"].items() for owner, pin in terminals if pin == "SI"}
+    drivers = {net: owner for net, terminals in design["nets"].items() for owner, pin in terminals if pin == "QN"}
+
+    # A spare behind an ordinary flop shows the chain joined round it
+    inner = []
+    for name in flops:
+        driver = drivers.get(scan_inputs.get(name))
+        if driver is not None and not is_spare(driver):
+            inner.append(name)
+    name = (inner or flops)[0]
+    bad, _ = run(args, unchain(text, design, name))
+    print(f"spare flop {name} off its chain: {len(bad)} misses")
+    for miss in bad:
+        print(f"  {miss}")
+    return f"spare flop {name} is on no chain" in bad and not any("forks or breaks" in miss for miss in bad)
+
+
 def used_self_test(args, text):
     """Without its list of used spares, the design must fail on every one of them."""
     used = read_used(args.used_spares)
@@ -567,7 +686,8 @@ def main():
                         help="flops that an ECO added to the chains of their bands, by which the lengths may differ more")
     parser.add_argument("--used-spares", help="file of spares that an ECO took for logic, one with its reason a line")
     parser.add_argument("--self-test", action="store_true",
-                        help="the placed design must pass, and a copy with a history bank turned by 90 degrees fail")
+                        help="the placed design must pass, and copies with a history bank turned by 90 degrees, a spare "
+                        "group moved or untied, or a chained spare flop taken off its chain fail")
     args = parser.parse_args()
     try:
         text = open(args.def_file).read()
@@ -582,8 +702,11 @@ def main():
             for miss in bad:
                 print(f"  {miss}")
             caught = not misses and any("turned" in miss for miss in bad)
-            if "spare_group" in read_settings(args.settings):
+            settings = read_settings(args.settings)
+            if "spare_group" in settings:
                 caught = spare_self_test(args, text) and caught
+            if spares_on_chains(settings):
+                caught = chain_self_test(args, text) and caught
             if args.used_spares:
                 caught = used_self_test(args, text) and caught
             sys.exit(0 if caught else 1)
