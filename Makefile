@@ -137,6 +137,16 @@ congestion-selftest: $(FLOW_DIR)/detail_place.odb flow/congestion.tcl
 	@grep -q "holds no global route" $(FLOW_DIR)/logs/congestion_selftest.log
 	@echo "the congestion report rejects a design without a global route"
 
+# Failing setup endpoints by unit and slack band, the slack histogram and the Vt mix at a saved
+# stage (UNIT_STAGE: detail_place, cts, cts_repair, global_route or final), timed on the extraction
+# rules, on the stage's extracted wires where it has them
+.PHONY: unit-timing
+UNIT_STAGE ?= final
+unit-timing: $(FLOW_DIR)/$(UNIT_STAGE).odb scripts/unit_timing.tcl
+	UNIT_STAGE=$(UNIT_STAGE) FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) scripts/unit_timing.tcl \
+	  > $(FLOW_DIR)/logs/units_$(UNIT_STAGE).log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/units_$(UNIT_STAGE).log; exit 1; }
+	@cat $(FLOW_DIR)/reports/$(UNIT_STAGE)_units.txt
+
 # Own clock figures of the routed tree, and the check that a design without a tree fails them
 clock-report: $(FLOW_DIR)/final.odb
 	CLOCK_STAGE=final FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
@@ -196,9 +206,10 @@ doc-picture: $(FLOW_DIR)/final.png
 # recovery leaves as it is but for the masters. Release 1.1 follows: the ECO on that database, its
 # sign-off, the bench of the patched tree at the other sizes and the own checks on the ECO
 # database. Release 2.0 follows: the compact derivative from synthesis, its sign-off, benches and
-# own checks. Release 2.1 comes last: the metal-only ECO on release 2.0's database, the check that
-# the four final DEFs equal the recorded ones, its sign-off, benches and own checks. Every step
-# runs, and the target fails if any failed.
+# own checks. Release 2.1 follows: the metal-only ECO on release 2.0's database, the check that the
+# four final DEFs equal the recorded ones, its sign-off, benches and own checks. The 1.1 GHz speed
+# grade of release 3.0 comes last: its flow from synthesis, sign-off, benches and own checks.
+# Every step runs, and the target fails if any failed.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 
@@ -230,6 +241,11 @@ signoff: final clock-report
 	signoff run signoff/balas_req_compact_eco1_taps1.toml --only lock,design,bench || failed=1; \
 	signoff run signoff/balas_req_compact_eco1_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory compact-eco1-checks || failed=1; \
+	$(MAKE) --no-print-directory fast-final || failed=1; \
+	signoff run signoff/balas_req_fast.toml $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/balas_req_fast_taps1.toml --only lock,design,bench || failed=1; \
+	signoff run signoff/balas_req_fast_taps3.toml --only lock,design,bench || failed=1; \
+	$(MAKE) --no-print-directory fast-checks || failed=1; \
 	exit $$failed
 
 # Releases 1.0 and 1.1 rebuild with the final DEFs of run r09, release 2.0 with that of run r14
@@ -242,6 +258,7 @@ rebuild-check:
 include eco/eco1.mk
 include flow/compact/compact.mk
 include flow/compact_eco1/compact_eco1.mk
+include flow/fast/fast.mk
 
 # Feed points for the IR analysis, where the chip's M8 straps (21.6 um a net, VDD from 5.4 um)
 # cross the block's M7 supply pins. The output is committed and regenerated when the pins move.
