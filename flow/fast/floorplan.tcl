@@ -44,13 +44,131 @@ puts [format "Logic between the wings: %.1f to %.1f um" $west_edge $east_edge]
 add_spare_groups $points $spare_flops_on_chains
 record_spares
 
-# Guides for the echo taps: each tap's registers in the band under its own history copy, so that
-# its reads stay short and the four echoes run to the subtractor in the centre. A clock gate whose
-# registers all lie in the tap joins them, so that its subtree stays in the tap's zone. The guide
-# spreads a gate's registers along the band, up to 27 um from the gate, and an ICGx1 took 75 ps
-# into such a net at the slow corner (run r19), so these gates take the stronger echo_tap_gate
-# (run r20). The grade runs without the guides (echo_tap_guides 0).
+# Echo taps under their history copies (echo_tap_guides). Timing-driven placement alone put the
+# taps of copies 0 and 1 about 185 um east of their copies (run r18). Guides that held only a tap's
+# registers and clock gates left the logic between them free, which pulled them apart along the
+# band, so that gates drove nets up to 27 um long and the west and east zones' skews reached 79
+# and 72 ps (run r19). The guides therefore hold each tap's whole cone, and the few gates whose
+# registers span copies or taps are split first (run r20).
+
+# Index of the copy or tap that a cell belongs to, or "" for the rest
+proc echo_index {name} {
+  if {[regexp {^g_echo\\\[([0-9]+)\\\]\.} $name -> index]} {
+    return $index
+  }
+  return ""
+}
+
+# A clock gate whose registers lie in more than one history copy or echo tap gets a copy of its
+# own for each of them, on the same clock, enable and test enable, so that no gated net spans the
+# wings. The first copy or tap keeps the gate unless registers outside the copies share it.
+proc split_echo_gates {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    set by_index [dict create]
+    set others 0
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set index [echo_index [[$iterm getInst] getName]]
+      if {$index eq ""} {
+        incr others
+        continue
+      }
+      dict lappend by_index $index $iterm
+    }
+    if {[dict size $by_index] + ($others > 0) < 2} continue
+    set keep [expr {$others ? "" : [lindex [dict keys $by_index] 0]}]
+    dict for {index iterms} $by_index {
+      if {$index eq $keep} continue
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_e$index"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gclk getName]_e$index"]
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr added
+    }
+  }
+  return $added
+}
+
+# A tap's cone: its registers, every cell whose loads all lie in the cone (its multiplies and
+# sums), and the clock gates whose registers all lie in it
+proc tap_cone {tap} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[string first $tap. [$inst getName]] == 0} {
+      dict set members [$inst getName] 1
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name [dict keys $members] {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set inst [$driver getInst]
+          set master [$inst getMaster]
+          if {[dict exists $members [$inst getName]] || [$master isBlock] || [$master isSequential]} {
+            continue
+          }
+          set inside 1
+          foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {[llength [[$output getNet] getBTerms]]} {
+              set inside 0
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {$load ne $output && ![dict exists $members [[$load getInst] getName]]} {
+                set inside 0
+              }
+            }
+          }
+          if {$inside} {
+            dict set members [$inst getName] 1
+            set changed 1
+          }
+        }
+      }
+    }
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set loads 0
+    set outside 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      if {![dict exists $members [[$iterm getInst] getName]]} {
+        incr outside
+      }
+    }
+    if {$loads && !$outside} {
+      dict set members [$inst getName] 1
+      lappend gates $inst
+    }
+  }
+  return [list [dict keys $members] $gates]
+}
+
+# Each cone in a guide over the band under its copy's two banks. A guided gate's registers still
+# spread along the band, and an ICGx1 took 75 ps into such a net at the slow corner (run r19), so
+# the gates take the stronger echo_tap_gate.
 if {$echo_tap_guides} {
+  puts "Clock gates split by copy and tap: [split_echo_gates]"
   set strong [$db findMaster $echo_tap_gate]
   foreach path $copy_paths {
     lassign [dict get $copies $path] bank_a bank_b
@@ -58,32 +176,14 @@ if {$echo_tap_guides} {
     set region [odb::dbRegion_create $block [regsub -all {[^A-Za-z0-9]+} $tap _]guide]
     odb::dbBox_create $region [[$bank_a getBBox] xMin] [dbu $core_bottom] \
       [[$bank_b getBBox] xMax] [dbu $band_top]
-    set members 0
-    foreach inst [$block getInsts] {
-      if {[string first $tap. [$inst getName]] == 0} {
-        $region addInst $inst
-        incr members
-      }
+    lassign [tap_cone $tap] members gates
+    foreach name $members {
+      $region addInst [$block findInst $name]
     }
-    set gates 0
-    foreach inst [$block getInsts] {
-      if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
-      set loads 0
-      set outside 0
-      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        incr loads
-        if {[string first $tap. [[$iterm getInst] getName]] != 0} {
-          incr outside
-        }
-      }
-      if {$loads && !$outside} {
-        $region addInst $inst
-        $inst swapMaster $strong
-        incr gates
-      }
+    foreach gate $gates {
+      $gate swapMaster $strong
     }
-    puts [format "Guide for %s: %d registers, %d clock gates" $tap $members $gates]
+    puts "Guide for $tap: [llength $members] cells, [llength $gates] clock gates"
   }
 }
 

@@ -46,8 +46,7 @@ set clock_spare 2.0
 set sram_tree_lead 41.4
 set sram_clock_tolerance 11.6
 
-# Placement guides that hold each echo tap's registers and clock gates under its own history copy,
-# with stronger gates (runs r19 and r20). They are off: they cost cells, SLVT and clock skew for
-# no slack (specification, Release 3.0).
-set echo_tap_guides 0
+# Each echo tap's cone in a guide under its own history copy, its clock gates the stronger
+# echo_tap_gate, and clock gates split by copy and tap (runs r19, r20 and r23)
+set echo_tap_guides 1
 set echo_tap_gate ICGx3_ASAP7_75t_R
