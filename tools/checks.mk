@@ -42,12 +42,14 @@ endef
 .PHONY: scan-flush xprop xprop-netlist vt-mix leakage checks
 
 # Scan shift through every chain. The shift runs even when the trace finds a fault, so that both
-# verdicts are seen.
+# verdicts are seen. SCAN_CHAIN_ARGS=--chained-spares holds every spare flop on a chain, as the
+# speed grade stitches them, in place of keeping them off.
+SCAN_CHAIN_ARGS ?=
 scan-flush: $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)
 	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
 	@rm -f $(CHECK_DIR)/scan_chains.args; \
-	python3 tests/scan/scan_chains.py --netlist $(NETLIST) --record $(SCAN_RECORD) \
+	python3 tests/scan/scan_chains.py --netlist $(NETLIST) --record $(SCAN_RECORD) $(SCAN_CHAIN_ARGS) \
 	  --plusargs $(CHECK_DIR)/scan_chains.args; \
 	trace=$$?; \
 	test -f $(CHECK_DIR)/scan_chains.args || exit 1; \
