@@ -56,7 +56,7 @@ fast-checks: fast-final fast-clock-report
 	$(MAKE) --no-print-directory reset-random RESET_DESIGN=$(FAST_DIR)/design.json RESET_DIR=$(FAST_DIR)/reset \
 	  || failed=1; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(FAST_FLOW)/final.v SCAN_RECORD=$(FAST_FLOW)/reports/scan_chains.txt \
-	  CHECK_DIR=$(FAST_DIR)/checks || failed=1; \
+	  SCAN_CHAIN_ARGS=--chained-spares CHECK_DIR=$(FAST_DIR)/checks || failed=1; \
 	$(MAKE) --no-print-directory xprop XPROP_RTL="$(FAST_RTL)" CHECK_DIR=$(FAST_DIR)/checks || failed=1; \
 	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(FAST_FLOW)/final.v CHECK_DIR=$(FAST_DIR)/checks || failed=1; \
 	$(MAKE) --no-print-directory vt-mix DEF=$(FAST_FLOW)/final.def CHECK_DIR=$(FAST_DIR)/checks || failed=1; \

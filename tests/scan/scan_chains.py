@@ -210,6 +210,8 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--record", help="the stitch report: chain N: LENGTH flops, from FIRST to LAST")
     parser.add_argument("--spares", default="spare_*", help="names of spare flops, which no chain may hold")
+    parser.add_argument("--chained-spares", action="store_true",
+                        help="every spare flop must be on a chain instead, as in the speed grade")
     parser.add_argument("--plusargs", help="file for the simulation's +length_N and +invert_N")
     options = parser.parse_args()
 
@@ -251,10 +253,15 @@ def main():
                 print(f"chain {result['chain']}: ends {flops[0]} .. {flops[-1]}, the stitch report has {first} .. {last}")
                 failed = True
 
-    # Spare flops are kept off the chains for metal-only fixes
+    # Spare flops are kept off the chains for metal-only fixes, unless the design chains them
     spares = {name for name in scan_flops if fnmatch.fnmatchcase(name.lstrip("\\"), options.spares)}
     chained_spares = sorted(spares & on_chains.keys())
     missing = scan_flops - spares - on_chains.keys()
+    if options.chained_spares:
+        missing = scan_flops - on_chains.keys()
+        if len(chained_spares) != len(spares):
+            print(f"{len(spares) - len(chained_spares)} spare flops are on no chain")
+        chained_spares = []
     repeated = [name for name, chains in on_chains.items() if len(chains) > 1]
     print(f"scan flops: {len(scan_flops)} in the netlist, {len(spares)} of them spares, {len(on_chains)} on the chains")
     if chained_spares:
