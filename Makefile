@@ -137,6 +137,11 @@ congestion-selftest: $(FLOW_DIR)/detail_place.odb flow/congestion.tcl
 	@grep -q "holds no global route" $(FLOW_DIR)/logs/congestion_selftest.log
 	@echo "the congestion report rejects a design without a global route"
 
+# The routed netlist before Vt recovery, whose leakage the recovered one is compared with
+$(FLOW_DIR)/routed.v: $(FLOW_DIR)/detail_route.odb flow/write_netlist.tcl
+	NETLIST_STAGE=detail_route NETLIST_OUT=$@ FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_RUN) flow/write_netlist.tcl \
+	  > $(FLOW_DIR)/logs/routed_netlist.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/routed_netlist.log; exit 1; }
+
 # Failing setup endpoints by unit and slack band, the slack histogram and the Vt mix at a saved
 # stage (UNIT_STAGE: detail_place, cts, cts_repair, global_route or final), timed on the extraction
 # rules, on the stage's extracted wires where it has them

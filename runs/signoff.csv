@@ -55,3 +55,17 @@ balas_req_compact-eco1,setup_slack_ns,0.006257
 balas_req_compact-eco1,synth_cells,50848
 balas_req_compact-eco1,timed_endpoints,41647
 balas_req_compact-eco1,wire_length_um,364835
+balas_req_fast,bench_error_to_tap_cycles,8
+balas_req_fast,bench_symbols_per_cycle,1
+balas_req_fast,cell_area_um2,9436.92
+balas_req_fast,core_area_um2,25338.8
+balas_req_fast,die_area_um2,26265.2
+balas_req_fast,excepted_endpoints,0
+balas_req_fast,exceptions,2
+balas_req_fast,hold_slack_ns,0.008732
+balas_req_fast,period_ns,0.909
+balas_req_fast,power_mw,68.177
+balas_req_fast,setup_slack_ns,0.00676
+balas_req_fast,synth_cells,53012
+balas_req_fast,timed_endpoints,41811
+balas_req_fast,wire_length_um,404439

@@ -57,6 +57,7 @@ proc bin_of {slack} {
 
 set counts [dict create]
 set worst [dict create]
+set unit_worst [dict create]
 set histogram [dict create]
 set total 0
 set endpoints 0
@@ -64,9 +65,12 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
   set slack [expr {[get_property $path slack]}]
   dict incr histogram [bin_of $slack]
   incr endpoints
-  if {$slack >= 0} continue
   set pin [get_full_name [get_property $path endpoint]]
   set unit [unit_of $pin]
+  if {![dict exists $unit_worst $unit] || $slack < [lindex [dict get $unit_worst $unit] 0]} {
+    dict set unit_worst $unit [list $slack $pin]
+  }
+  if {$slack >= 0} continue
   dict incr counts "$unit [band_of $slack]"
   if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
     dict set worst $unit $slack
@@ -88,6 +92,12 @@ puts $report ""
 puts $report "Setup slack at SS over $endpoints endpoints:"
 foreach label [concat [list "< [lindex $edges 0]"] [lmap low [lrange $edges 0 end-1] high [lrange $edges 1 end] { string cat "$low to $high" }] [list ">= [lindex $edges end]"]] {
   puts $report [format "  %-14s %7d" $label [expr {[dict exists $histogram $label] ? [dict get $histogram $label] : 0}]]
+}
+puts $report ""
+puts $report "Worst setup endpoint of each unit at SS:"
+foreach unit [lsort -dictionary [dict keys $unit_worst]] {
+  lassign [dict get $unit_worst $unit] slack pin
+  puts $report [format "  %-32s %8.1f ps  %s" $unit $slack $pin]
 }
 puts $report ""
 puts $report "Vt mix of the standard cells:"

@@ -45,7 +45,8 @@ fast-signoff-function: $(FAST_DIR)/tree.done
 	signoff run signoff/balas_req_fast_taps1.toml --only lock,design,bench -j 8
 	signoff run signoff/balas_req_fast_taps3.toml --only lock,design,bench -j 8
 
-# The project's own checks on the grade's final database. Every step runs, and the target fails
+# The project's own checks on the grade's final database, with the leakage of the routed netlist
+# before Vt recovery beside that of the final one. Every step runs, and the target fails
 # if any failed.
 fast-checks: fast-final fast-clock-report
 	@failed=0; \
@@ -61,6 +62,9 @@ fast-checks: fast-final fast-clock-report
 	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(FAST_FLOW)/final.v CHECK_DIR=$(FAST_DIR)/checks || failed=1; \
 	$(MAKE) --no-print-directory vt-mix DEF=$(FAST_FLOW)/final.def CHECK_DIR=$(FAST_DIR)/checks || failed=1; \
 	$(MAKE) --no-print-directory leakage NETLIST=$(FAST_FLOW)/final.v CHECK_DIR=$(FAST_DIR)/checks || failed=1; \
+	$(FAST_MAKE) $(FAST_FLOW)/routed.v || failed=1; \
+	$(MAKE) --no-print-directory leakage NETLIST=$(FAST_FLOW)/routed.v CHECK_DIR=$(FAST_DIR)/checks/before_recovery \
+	  || failed=1; \
 	exit $$failed
 
 # The README's pictures of the grade: the routed layout and the global-route congestion map
