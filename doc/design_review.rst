@@ -477,3 +477,87 @@ carries the fixes.
      - The test clears bit 3 with a write of 0x0008 between the cut-off and
        the refused start, then reads 0x0001.
      - ``cut_off_flag`` at every size
+
+Release 3.0, the 1.1 GHz speed grade of release 2.1's function, was read
+against the requirements and the plan in the same way. The specification
+(Release 3.0: the 1.1 GHz speed grade) carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R43
+     - The stopping rule for RTL fixes was judged at placement, where the
+       tree is ideal. Release 1.0's worst path (ring position register into a
+       west-wing clock gate enable) launches at 339 ps and captures at 223 ps.
+       At 909 ps it has about -84 ps after the tree but about +25 ps at
+       placement, so the first list of failing endpoints misses it, and copy
+       0's echo path (about -83 ps after the tree, -25 ps placed) falls inside
+       the 5% band and is left to sizing and Vt.
+     - serious
+     - The rule is judged after a trial tree and its repair on propagated
+       clocks, with the SLVT share recorded there. Clock gate enable paths are
+       fixed in the RTL patch (a ring position register per wing) if they
+       fail there.
+     - the grade's first run (r18): failing endpoints by unit and slack band
+       at placement, after the trial tree and after its repair, with the Vt
+       mix at each; the same for the grade's floorplan in run r23. No enable
+       path fails after the repair, so no RTL patch was made.
+   * - R44
+     - "Mend a late launch at the tree" can't serve the gate enable paths. A
+       gate's clock leads its zone's register mean by about 80 ps, because it
+       sits ahead of its own subtree, and delaying it moves the whole subtree
+       about 84 ps behind the zone, a west skew of about 105 ps against 30 ps.
+       A 50 ps useful-skew offset on the update multiply's capture registers
+       breaks the zone bound the same way.
+     - moderate
+     - Gate enable paths go to the RTL patch. Each deliberate offset on
+       registers is listed with its value, and the clock report measures those
+       sinks apart against it. The grade needs neither.
+     - the clock report on the grade's routed database (no offsets listed)
+   * - R45
+     - The period is in three places: the functional SDC (``-period 1000``),
+       which the flow's common script set after the settings, the design
+       description that sets the bench's and the workload's clock, and the
+       settings. With only the settings changed the flow times at 1,000 ps
+       and the sdc check fails against 0.909 ns. With a 909 ps SDC and release
+       2.1's design description the power check's workload is 10% off the
+       SDC's period.
+     - moderate
+     - The grade has its own functional SDC at 909 ps, named by its settings
+       and read by synthesis, every stage and its sign-off mode, and its own
+       design descriptions at 0.909 ns for sizes 1 to 3. The shared scripts
+       that take the SDC from the settings are held by the byte-equal
+       rebuilds.
+     - the grade's sdc and power checks; the rebuild check of releases 1.0 to
+       2.1
+   * - R46
+     - With 2 ps to spare, the SRAM lead window is 37 to 63 ps. The tree's
+       fixed 50 ps target and 3 ps tolerance routed to 41.2 to 49.6 ps in
+       release 1.0 and to 64.3 ps in release 2.0, which is outside it.
+     - moderate
+     - The tree's SRAM aim and tolerance are the grade's own settings: the
+       aim is the lead less the mean shift that routing was measured to add
+       (41.4 ps, from 8.6 ps in run r18), and the tolerance (11.6 ps) keeps
+       the tree's stop at 53 ps, since half a delay step left the tap
+       store's pin at 37.0 ps after routing (run r21). The clock report
+       checks the routed leads with 2 ps to spare.
+     - the clock report on the grade's routed database: leads 41.6 to
+       49.9 ps (run r23)
+   * - R47
+     - Release 2.0's grid rule on release 1.0's core (355.48 um, nine columns
+       39.5 um apart) with release 1.0's wing fraction of 71% moves the column
+       at 257.8 um to the channel at 282.4 um, and a logic site near (250, 72)
+       um is about 39 um from both neighbouring groups against the 32 um
+       bound.
+     - moderate
+     - The upper columns are placed from the edges of the logic region that
+       the macro row leaves (98.0 and 259.7 um), as in release 2.0, and each
+       channel gets a group of its own.
+     - the floorplan check's reach test on the grade, in CI and in ``make
+       signoff``

@@ -943,3 +943,172 @@ exception to its rules that spare inputs are tied, outputs open and no spare
 is on a chain (R41), and it must fail on every used spare without that
 exception. The chains keep release 2.0's order, length (1,158 flops each) and
 polarity, because the flag is on none of them.
+
+Release 3.0: the 1.1 GHz speed grade
+------------------------------------
+
+The DSP's next product runs each instance at 1.1 GSym/s. Release 3.0 is
+release 2.1's function closed at 1.1 GHz (909 ps), laid out anew from
+synthesis in release 1.0's outline with release 1.0's pins, so that it takes
+release 1.0's place in the strip. Releases 1.0 to 2.1 stay as they are.
+
+**Function.** The RTL is release 2.1's patched tree (the frozen RTL with the
+patches of release 1.1 and then those of release 2.1), and the testbench, the
+model and the vectors are release 2.1's. The output latency (F + 4) and the
+8-cycle loop are part of the function. A change for speed would be a patch of
+the grade's own in ``eco/fast/``, applied after release 2.1's, each hunk with
+its reason from a timing report of the grade. It may move logic between
+registers without changing a cycle count, duplicate a loaded register, recode
+an adder, a comparator or a multiplier, or split a clock gate's enable, and it
+adds no stage to the loop or the output path. The cut-off flag is ordinary
+synthesized logic here, so its flop is on a chain.
+
+**Clock and constraints.** The period is set in three places, and the grade
+has its own copy of each (design review, R45): the functional constraints
+``constraints/func_fast.sdc`` (``-period 909``, otherwise release 1.0's), the
+design descriptions at 0.909 ns for sizes 1 to 3, which give the bench and the
+power check's workload their clock, and the flow settings
+``flow/fast/settings.tcl``, which name that SDC. The shift mode keeps its 10 ns
+constraints. The port budgets stay at 400 ps for inputs and 450 ps for
+outputs, counted from the mean clock arrival at the registers, so neither
+neighbour's interface path gets faster.
+
+**Closing at 909 ps.** The need for RTL changes is judged after a trial
+clock tree and its repair on propagated clocks, not at placement, because the
+placement stage times with an ideal tree (R43). The first run of release
+2.1's RTL through the grade's flow (run r18) placed with 493 failing
+endpoints, down to -109.4 ps, when timed on the extraction rules. Before its
+repair the trial tree left 717 failing endpoints, down to -159 ps in the
+short equalizer's filter multiply, with the clock gate enables of the history
+copies among them at up to -18.4 ps. The repair behind the tree closed every
+one of them (+4.8 ps at SS on estimated wires) with 19.4% of the cells in
+SLVT, so the stopping rule (within 5% of the period, SLVT under 35%) held on
+the first try and the grade needs no RTL patch: ``eco/fast/`` holds none.
+The floorplan that the grade keeps (run r23) starts closer: its trial tree
+misses by 108.2 ps before the repair and has +11.1 ps after it. No path into
+a clock gate enable fails after the repair, and no deliberate clock offset is
+used (R44).
+
+**Clock plan.** The clock figures are release 1.0's, each met with at least
+2 ps to spare at SS on the routed database, since none of them scales with
+the period. The SRAM clock pins lead the register mean by 50 +- 15 ps, which
+covers the macros' 50 ps input hold without delay chains. The lead costs the
+paths into the SRAMs 50 ps: the write and chip enables of the history banks
+are among the grade's tightest paths (+12.6 and +13.5 ps in the flow's timing
+of run r22), while the tap store's address and write data keep +184 and
++485 ps and the read paths gain the lead. A narrower window would push those
+enables over, and a lower lead would take hold buffers at every macro input.
+The skew among the registers of one zone stays at most 30 ps, since a wider
+skew comes straight off the worst register pairs, which have about 11 ps. The
+insertion delay stays at most 400 ps. It does not reach the port budgets,
+which count from the mean arrival, and it bounds the part of the clock paths
+that the 5% OCV derates. With 2 ps to spare the SRAM lead must lie between 37
+and 63 ps, the skew under 28 ps and the insertion under 398 ps.
+
+The tree's SRAM aim and tolerance are the grade's own settings (R46). Run r18
+built the tree to release 1.0's 50 ps lead within 3 ps where it could, and
+routing then moved each lead by 1.7 to 13.9 ps, 8.6 ps on average, so the
+grade's tree aims at 41.4 ps. The tree reaches the aim with delay buffers of
+17.6 to 25 ps in front of each pin's clock gate, adding one while the pin
+leads by more than the aim and the tolerance, so a pin ends up to one step
+under that bound. A tolerance of half a step (10 ps) put the tap store's pin
+at 37.0 ps after routing, short of the window with its spare (run r21), so
+the tolerance is 11.6 ps and the bound stays at release 1.0's 53 ps. Sizing
+the buffer at each pin as a finer step moved the pins by only 1 to 4 ps,
+since the gate ahead of it slows with a larger load (run r21), and is not
+used. On the grade's routed database the leads lie between 41.6 and 49.9 ps,
+1.3 to 8.0 ps above the tree's.
+
+**Spare cells.** The groups follow release 2.0's rules: 33 cells each (4 scan
+flops, 20 gates, 3 inverters, 3 buffers and their tie cells), RVT, inputs
+tied, on a grid of about 40 um, with every logic site within 32 um of a
+group's centre. The band under the macro row gets nine columns over the whole
+core. In the upper half the columns are placed from the edges of the logic
+region that the macro row leaves, between the wings' keep-outs at 98.0 and
+259.7 um, which gives four columns 40.4 um apart, and each channel between
+facing banks gets a group of its own. Release 1.0's zone fractions would have
+moved the column at 257.8 um into the channel at 282.4 um and left a site near
+(250, 72) um 39 um from any group (R47). The 17 groups hold 544 cells, 0.9%
+of the placed cells, and the farthest logic site lies 29.7 um from a group.
+Each spare flop is stitched into the chain of its band like any other flop,
+with D tied and SE from ``scan_en``, and hangs on an ungated leaf as a
+balanced sink, so the scan flush covers it and a later metal-only fix that
+uses it changes only its D and Q nets. The floorplan check holds every spare
+flop of the grade on a chain, and its self-test sees it fail on a spare flop
+taken off its chain and on a group moved out of reach.
+
+**Floorplan.** The outline, pins, macros and taps are release 1.0's. The
+history copies sit in the wings over the band, copies 0 and 1 in the west and
+2 and 3 in the east, and the tap store at the west end of the centre over the
+loop units. Timing-driven placement alone (run r18) put all four echo taps in
+the east half: the taps of copies 0 and 1 sat about 185 um east of their
+copies, so each of their samples crossed most of the strip. Each echo tap
+therefore goes into a placement guide over the band under its own copy's two
+banks, and the guide holds the tap's whole cone: its registers, every cell
+whose loads all lie in the tap (its multiplies and sums), and the clock gates
+whose registers all lie in it. The other ideas were judged at placement and
+after the trial tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - guides (run)
+     - placed (flow)
+     - trial tree, before and after repair
+     - clock report on the routed design
+     - cells, SLVT after recovery
+   * - none (r18, r22)
+     - -95.0 ps
+     - -159.0 ps, +4.8 ps
+     - met, lead 39.7 to 57.6 ps
+     - 62,200, 7.4%
+   * - registers and their gates (r19)
+     - -17.2 ps
+     - -73.6 ps, -8.8 ps
+     - zone skews 79 and 72 ps
+     - not kept
+   * - registers, gates ICGx3 (r20)
+     - -104.8 ps
+     - -190.8 ps, +3.8 ps
+     - zone skews 31 and 30 ps
+     - 65,426, 9.2%
+   * - whole cone, gates ICGx3 (r20)
+     - -84.8 ps
+     - -119.7 ps, +4.5 ps
+     - east skew 29.5 ps
+     - 62,719, 8.5%
+   * - whole cone, gates ICGx3 and split (r23)
+     - -84.6 ps
+     - -108.2 ps, +11.1 ps
+     - met, skew at most 22.9 ps
+     - 61,808, 8.2%
+
+Guides that held only a tap's registers left the logic between them free,
+which pulled the registers apart along the band: 96 clock gates drove nets
+with a register over 20 um away, and an ICGx1 took 75 ps into such a net at
+the slow corner. The gates in a guide are therefore ICGx3. The last skews came
+from 13 clock gates whose registers lay in more than one copy or tap, such as
+the one of every copy's even-bank data. The floorplan script gives each such
+gate a copy for each copy or tap, on the same clock, enable and test enable,
+so that no gated net spans the wings. The four echo sums then run from the
+band under each copy to the subtractor in the centre, and the loop around the
+short equalizer, the error and the tap update stays in the centre under the
+clock pin, where placement keeps it. The run records give the failing
+endpoints by unit at placement and after the trial tree, and the congestion
+by region.
+
+**Vt recovery.** The guards stay at 12 ps for setup and 15 ps for hold. They
+cover the difference between the flow's extraction and sign-off's, which lies
+in the wires and the cell models and does not scale with the period. At
+909 ps run r18 gave +10.9 ps of setup and +8.1 ps of hold after recovery in
+the flow and +12.1 ps and +7.9 ps at sign-off, and the grade's database
+(run r23) +11.4 ps and +9.1 ps in the flow and +6.8 ps and +8.7 ps at
+sign-off. The larger setup difference of r23 (4.6 ps) is still inside the
+guard. Recovery left SLVT at 8.2% and RVT at 66.0% of the cells (18.1% and
+47.3% before), and the standard cells' TT leakage at 0.0646 mW (0.1249 mW
+before).
+
+**Results.** Run r23 signed the grade off: setup +6.8 ps at SS, hold
++8.7 ps at FF in both modes, IR drop 1.39% on VDD and 1.24% on VSS, 68.2 mW
+on the workload, 61,808 standard cells placed from 53,021 at synthesis. Its
+comparison with release 1.0 at 1.0 GHz is in the run record.
