@@ -996,10 +996,11 @@ covers the macros' 50 ps input hold without delay chains. The lead costs the
 paths into the SRAMs 50 ps: the write and chip enables of the history banks
 are among the grade's tightest paths (+12.6 and +13.5 ps in the flow's timing
 of run r22), while the tap store's address and write data keep +184 and
-+485 ps and the read paths gain the lead. A narrower window would push those
-enables over, and a lower lead would take hold buffers at every macro input.
++485 ps and the read paths gain the lead. A larger lead would push those
+enables over, and a smaller one would take hold buffers at every macro input.
 The skew among the registers of one zone stays at most 30 ps, since a wider
-skew comes straight off the worst register pairs, which have about 11 ps. The
+skew comes straight off the worst register pairs, which have +6.8 ps at
+sign-off (run r23). The
 insertion delay stays at most 400 ps. It does not reach the port budgets,
 which count from the mean arrival, and it bounds the part of the clock paths
 that the 5% OCV derates. With 2 ps to spare the SRAM lead must lie between 37
@@ -1017,10 +1018,12 @@ the tolerance is 11.6 ps and the bound stays at release 1.0's 53 ps. Sizing
 the buffer at each pin as a finer step moved the pins by only 1 to 4 ps,
 since the gate ahead of it slows with a larger load (run r21), and is not
 used. On the grade's routed database the leads lie between 41.6 and 49.9 ps,
-1.3 to 8.0 ps above the tree's.
+0.6 to 8.0 ps above the tree's.
 
-**Spare cells.** The groups follow release 2.0's rules: 33 cells each (4 scan
-flops, 20 gates, 3 inverters, 3 buffers and their tie cells), RVT, inputs
+**Spare cells.** The groups follow release 2.0's rules: 4 scan flops, 16
+gates, 3 inverters and 3 buffers each with 6 tie cells, 32 cells in all (one
+tie fewer than release 2.0's groups, whose flops have their scan inputs and
+enables tied too), RVT, inputs
 tied, on a grid of about 40 um, with every logic site within 32 um of a
 group's centre. The band under the macro row gets nine columns over the whole
 core. In the upper half the columns are placed from the edges of the logic

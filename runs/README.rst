@@ -189,3 +189,73 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r11; 20 nets rerouted, no cell changed
      - r17_make_signoff_four_releases.rst
+   * - r18
+     - working tree on f035ef3
+     - release 3.0, first run at 909 ps: routed, GDS, whole sign-off (all but the record passed)
+     - -159.0 after the trial tree before repair; 0 routed (sign-off +12.1)
+     - -43,374 before repair; 0 routed
+     - +7.9
+     - 0
+     - 0 (deck and router)
+     - 9,531 standard cells routed
+     - r18_fast_first_run.rst
+   * - r19
+     - working tree on f035ef3
+     - release 3.0, echo-tap guides of registers and their gates: routed, clock report missed
+     - -73.6 before repair, -8.8 after
+     - -35.1 placed
+     - not signed off
+     - 0
+     - not signed off
+     - not kept
+     - r19_fast_register_guides.rst
+   * - r20
+     - working tree on 33b8637
+     - release 3.0, guides of whole tap cones and ICGx3 gates: routed, clock report missed
+     - -119.7 before repair (cones), +12.0 routed (flow)
+     - not kept
+     - +8.4 (flow)
+     - 0
+     - not signed off
+     - 9,511 standard cells (cones)
+     - r20_fast_cone_guides.rst
+   * - r21
+     - working tree on 33b8637
+     - release 3.0, SRAM aim's tolerance and pin-buffer sizes: routed, clock report missed at the tap store (37.0 ps)
+     - as r18
+     - as r18
+     - as r18
+     - 0
+     - not signed off
+     - as r18
+     - r21_fast_sram_lead.rst
+   * - r22
+     - 33b8637
+     - release 3.0 without guides, whole sign-off (PASS), not kept
+     - 0 (worst slack +12.1)
+     - 0
+     - +7.9
+     - 0
+     - 0 (deck and router)
+     - 9,531 standard cells
+     - r22_fast_no_guides_signoff.rst
+   * - r23
+     - 2ff46d1, recorded in 254c571
+     - release 3.0 with tap cones under their copies: whole sign-off with ``--record`` (PASS), every own check passed
+     - 0 (worst slack +6.8)
+     - 0
+     - +8.7
+     - 0
+     - 0 (deck and router)
+     - 9,437 standard cells routed (core 25,339)
+     - r23_fast_signoff.rst
+   * - r24
+     - 254c571 (database of r23)
+     - release run of the sign-off command on release 3.0's database (PASS)
+     - 0 (worst slack +6.8)
+     - 0
+     - +8.7
+     - 0
+     - 0 (deck and router)
+     - as r23
+     - r24_fast_release.rst
