@@ -1093,8 +1093,11 @@ the slow corner. The gates in a guide are therefore ICGx3. The last skews came
 from 13 clock gates whose registers lay in more than one copy or tap, such as
 the one of every copy's even-bank data. The floorplan script gives each such
 gate a copy for each copy or tap, on the same clock, enable and test enable,
-so that no gated net spans the wings. The four echo sums then run from the
-band under each copy to the subtractor in the centre, and the loop around the
+so that no gated net spans the wings. The four echoes then run from the
+band under each copy to the echo sum, which placement keeps just east of the
+centre (a guide that pulled it to the middle missed by 5.9 ps at sign-off on
+the ring position register into a clock gate enable, run r26), and the loop
+around the
 short equalizer, the error and the tap update stays in the centre under the
 clock pin, where placement keeps it. The run records give the failing
 endpoints by unit at placement and after the trial tree, and the congestion

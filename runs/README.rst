@@ -259,3 +259,23 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r23
      - r24_fast_release.rst
+   * - r25
+     - fe52446
+     - one whole ``make signoff`` from a clean checkout: all five releases signed off (PASS), the four older DEFs rebuilt byte for byte, release 3.0 equal to r23, every project check passing
+     - 0 (release 3.0's worst slack +6.8)
+     - 0
+     - +8.7 (release 3.0)
+     - 0
+     - 0 (deck and router)
+     - as r23
+     - r25_make_signoff_five_releases.rst
+   * - r26
+     - working tree on fe52446
+     - release 3.0 with a guide for the echo sum: routed, sign-off slack check only (FAIL), not kept
+     - -5.9 at sign-off (ring position register into a clock gate enable)
+     - -41.8 at sign-off
+     - +9.5
+     - 0
+     - not run
+     - not kept
+     - r26_fast_echo_sum_guide.rst

@@ -129,8 +129,8 @@ from copy 0's tap, now under its copy in the west band (median x = 22 um,
 against 208 um in r22), to the echo sum, which placement put east of the
 centre (median x = 248 um): copy 0's echo word crosses about 225 um in one
 cycle. The floorplan takes that for the taps' reads, which now stay under
-their copies; a guide that pulls the echo sum to the middle of the four taps
-is the next idea and was not run.
+their copies. A guide that pulled the echo sum to the middle of the four
+taps did worse (run r26).
 
 Congestion at global route by region (``make fast-congestion``; map in
 doc/images/congestion_fast.png):

@@ -13,25 +13,30 @@ saturated, made as a functional ECO on the routed database of release 1.0.
 Release 2.0 is release 1.1's function laid out anew in a strip 15% smaller,
 with spare cells for later metal-only fixes. Release 2.1 adds a STATUS flag
 for a burst that was cut off, made in metal only from release 2.0's spare
-cells.
+cells. Release 3.0 is release 2.1's function at 1.1 GHz (909 ps), laid out
+anew from synthesis in release 1.0's outline with release 1.0's pins, each
+echo tap under its own history copy, and spare cells on the scan chains.
 
-![Routed layout of release 2.0, whose cells release 2.1 keeps, runs r11 and r12](doc/images/layout_compact.png)
+![Routed layout of release 3.0, the 1.1 GHz speed grade, run r23](doc/images/layout_fast.png)
 
-One whole `make signoff` from a clean checkout of commit e783c4c (run r17,
-131 minutes) gave **SIGNOFF PASS** for all four releases: release 1.0
-(`balas_req`), the ECO of release 1.1 (`balas_req-eco1`), the compact
-derivative of release 2.0 (`balas_req_compact`) and its metal-only ECO of
-release 2.1 (`balas_req_compact-eco1`). It rebuilt the final DEFs of releases
-1.0 and 1.1 byte for byte as in run r09 and release 2.0's as in run r14, built
-release 2.1's database equal to runs r14 and r15, and every project check in
-that target passed on the four databases. The release run of the sign-off
-command passed on each database (runs r06, r10, r13 and r16; r16 ran on the
-database that r17 rebuilt). Later commits change only documents and run
-records.
+One whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit fe52446 (run r25, 91 minutes) gave **SIGNOFF PASS** for all five
+releases: release 1.0 (`balas_req`), the ECO of release 1.1
+(`balas_req-eco1`), the compact derivative of release 2.0
+(`balas_req_compact`), its metal-only ECO of release 2.1
+(`balas_req_compact-eco1`) and the 1.1 GHz speed grade of release 3.0
+(`balas_req_fast`). It rebuilt the final DEFs of releases 1.0 and 1.1 as in
+run r09, release 2.0's as in run r14 and release 2.1's as in run r17, byte for
+byte, built release 3.0's database equal to run r23's, and every project
+check in that target passed on the five databases. The release run of the
+sign-off command passed on each database (runs r06, r10, r13, r16 and r24).
+Later commits change only documents and run records.
 
 ## Targets and results
 
-Release 2.1's figures come from run r15, the `make signoff` from a clean
+Release 3.0's figures come from run r23, the whole sign-off of commit
+2ff46d1's database (recorded in 254c571), which run r25 rebuilt byte for
+byte. Release 2.1's figures come from run r15, the `make signoff` from a clean
 checkout of commit 9482865 completed on dff0650, which run r17's single
 `make signoff` of e783c4c gave again to every recorded digit, release 2.0's from run r12 on commit 55766f6,
 release 1.1's from run r09 on commit 93ace8f, and release 1.0's from run r05 on
@@ -40,24 +45,24 @@ bit, and release 2.0's with every sign-off figure of r12. Figures on paths
 through an SRAM, and power and IR, rest on the SRAMs' typical-only views and
 are estimates.
 
-| target | specification | release 2.1 (r15) | release 2.0 (r12) | release 1.1 (r09) | release 1.0 (r05) | check |
-|---|---|---|---|---|---|---|
-| setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +6.3 ps; new paths +146.9 ps | worst slack +6.3 ps | +7.2 ps | +7.2 ps | sign-off slack |
-| hold | met at SS and FF, 8 ps uncertainty | +9.1 ps at FF, +24.0 ps at SS; new paths +52.9 ps at FF | +9.1 ps at FF, +24.0 ps at SS | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
-| Vt mix | SLVT at most 35%, RVT at least 35% | release 2.0's, line by line | SLVT 4.7%, LVT 23.8%, RVT 71.5% (11.1%, 34.5%, 54.4% before recovery) | 5.7%, 24.8%, 69.4% | 5.7%, 24.9%, 69.4% (13.7%, 34.7%, 51.6% before) | own, vt-mix |
-| TT leakage | recorded | 1.2040 mW, release 2.0's | 1.2040 mW (standard cells 0.0438 mW); 1.2436 mW before recovery | 1.2095 mW (0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before | own, leakage |
-| static IR drop | at most 2% per rail | 0.96% on VDD, 0.73% on VSS | 0.96% (6.7 mV) on VDD, 0.73% on VSS | 0.69% (4.8 mV) | 0.69% | sign-off ir |
-| throughput | one symbol per cycle sustained | the same | `symbols_per_cycle` 1.0000 | the same | the same | bench, workload run |
-| adaptation latency | at most 10 cycles | the same | `error_to_tap_cycles` 8 | the same | the same | bench, latency run |
-| size | about 50,000 cells | 50,848 in the reference netlist, 58,503 placed, 8 spares used | 50,604 in the reference netlist, 58,503 standard cells placed (528 of them spares) | 50,917, 58,895 placed | 50,841, 58,791 placed | sign-off size, vt-mix |
-| outline | 5:1; die at most 22,325 um2 (2.0), 26,266 um2 (1.0 and 1.1) | release 2.0's | die 328.86 x 67.50 um (22,198 um2), 63.9% starting utilization | die 357.64 x 73.44 um (26,265 um2) | the same, 53.8% | sign-off goals, own floorplan check |
-| ECO | old cells kept in place, frozen outline, pins and clock tree | metal only: 0 cells added, removed, moved or resized, 20 nets rerouted (bound 24), M8 and M9 untouched | laid out anew | 106 cells added, 2 removed, 0 moved, 174 nets rerouted (bounds 118, 2, 0, 201) | no ECO | sign-off frozen, goals |
-| spare cells | about 1% of the cells, spread over the logic, off the chains, every pin timed | 8 used in group 7, 520 left; the flag is on no chain | 528 in 16 groups, every logic site within 29.8 um of a group (bound 32 um), none on a chain | none | none | own floorplan check, scan flush, sign-off timing |
-| DRC and router | no violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, routing |
-| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | release 2.0's tree and figures | 293.9 ps, 28.6 ps; SRAM lead 48.6 to 64.3 ps | 315.5 ps, 22.6 ps; 41.2 to 49.6 ps | the same | own, clock report |
-| global routing | no overflow | not measured | 18.1% of tracks, worst gcell 61.4%, none over 100% | not measured | 15.7%, 63.6% | own, congestion report |
-| power | recorded | 62.3 mW | 62.3 mW on the workload | 62.6 mW | 62.6 mW | sign-off power |
-| tests | bench bit-exact against the model | 12 runs at size 2, 9 each at sizes 1 and 3, cut_off_flag at every size; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20 in control logic) | the same | 12 runs, 7 and 7; 100%; 28 of 30 (20 of 20) | sign-off bench, coverage, mutants |
+| target | specification | release 3.0 (r23) | release 2.1 (r15) | release 2.0 (r12) | release 1.1 (r09) | release 1.0 (r05) | check |
+|---|---|---|---|---|---|---|---|
+| setup | 1.0 GHz, 1.1 GHz (909 ps) for 3.0, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +6.8 ps at 909 ps | +6.3 ps; new paths +146.9 ps | worst slack +6.3 ps | +7.2 ps | +7.2 ps | sign-off slack |
+| hold | met at SS and FF, 8 ps uncertainty | +8.7 ps at FF, +23.6 ps at SS, in func and shift | +9.1 ps at FF, +24.0 ps at SS; new paths +52.9 ps at FF | +9.1 ps at FF, +24.0 ps at SS | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
+| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 8.2%, LVT 25.8%, RVT 66.0% (18.1%, 34.7%, 47.3% before) | release 2.0's, line by line | SLVT 4.7%, LVT 23.8%, RVT 71.5% (11.1%, 34.5%, 54.4% before recovery) | 5.7%, 24.8%, 69.4% | 5.7%, 24.9%, 69.4% (13.7%, 34.7%, 51.6% before) | own, vt-mix |
+| TT leakage | recorded | 1.2248 mW (0.0646 mW); 1.2851 mW before | 1.2040 mW, release 2.0's | 1.2040 mW (standard cells 0.0438 mW); 1.2436 mW before recovery | 1.2095 mW (0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before | own, leakage |
+| static IR drop | at most 2% per rail | 1.39% (9.7 mV) on VDD, 1.24% on VSS | 0.96% on VDD, 0.73% on VSS | 0.96% (6.7 mV) on VDD, 0.73% on VSS | 0.69% (4.8 mV) | 0.69% | sign-off ir |
+| throughput | one symbol per cycle sustained | `symbols_per_cycle` 1.0000 | the same | `symbols_per_cycle` 1.0000 | the same | the same | bench, workload run |
+| adaptation latency | at most 10 cycles | `error_to_tap_cycles` 8 | the same | `error_to_tap_cycles` 8 | the same | the same | bench, latency run |
+| size | about 50,000 cells | 53,012 in the reference netlist, 61,808 placed (544 of them spares) | 50,848 in the reference netlist, 58,503 placed, 8 spares used | 50,604 in the reference netlist, 58,503 standard cells placed (528 of them spares) | 50,917, 58,895 placed | 50,841, 58,791 placed | sign-off size, vt-mix |
+| outline | 5:1; die at most 22,325 um2 (2.0), 26,266 um2 (1.0, 1.1 and 3.0) | release 1.0's die and pins, 54.8% starting utilization | release 2.0's | die 328.86 x 67.50 um (22,198 um2), 63.9% starting utilization | die 357.64 x 73.44 um (26,265 um2) | the same, 53.8% | sign-off goals, own floorplan check |
+| ECO | old cells kept in place, frozen outline, pins and clock tree | laid out anew | metal only: 0 cells added, removed, moved or resized, 20 nets rerouted (bound 24), M8 and M9 untouched | laid out anew | 106 cells added, 2 removed, 0 moved, 174 nets rerouted (bounds 118, 2, 0, 201) | no ECO | sign-off frozen, goals |
+| spare cells | about 1% of the cells, spread over the logic, off the chains (on them for 3.0), every pin timed | 544 in 17 groups, every logic site within 29.7 um, their 68 flops on the chains (the grade's rule) | 8 used in group 7, 520 left; the flag is on no chain | 528 in 16 groups, every logic site within 29.8 um of a group (bound 32 um), none on a chain | none | none | own floorplan check, scan flush, sign-off timing |
+| DRC and router | no violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, routing |
+| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | 277.8 ps (register mean 266.6 ps), 22.9 ps; SRAM lead 41.6 to 49.9 ps | release 2.0's tree and figures | 293.9 ps, 28.6 ps; SRAM lead 48.6 to 64.3 ps | 315.5 ps, 22.6 ps; 41.2 to 49.6 ps | the same | own, clock report |
+| global routing | no overflow | 16.6%, worst gcell 70.0%, none over 100% | not measured | 18.1% of tracks, worst gcell 61.4%, none over 100% | not measured | 15.7%, 63.6% | own, congestion report |
+| power | recorded | 68.2 mW at 909 ps | 62.3 mW | 62.3 mW on the workload | 62.6 mW | 62.6 mW | sign-off power |
+| tests | bench bit-exact against the model | release 2.1's bench on the grade's RTL: 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 9 each at sizes 1 and 3, cut_off_flag at every size; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20 in control logic) | the same | 12 runs, 7 and 7; 100%; 28 of 30 (20 of 20) | sign-off bench, coverage, mutants |
 
 ## What is closed and what is open
 
@@ -66,8 +71,8 @@ Closed:
 - The specification (doc/specification.rst), the interface with the register
   map and the outcome wherever requests meet (doc/interface.rst), the proof of
   the history bank schedule (doc/history_schedule.rst), the design review
-  table with rows R1 to R42 (doc/design_review.rst) and the integration notes
-  of the four releases (doc/integration.rst).
+  table with rows R1 to R47 (doc/design_review.rst) and the integration notes
+  of the five releases (doc/integration.rst).
 - Release 1.0: the design with the tail through the main taps (rows R17 and
   R18), the bit-exact reference model (model/) and its vectors (tests/cases/)
   at `TAPS_PER_ARM` 1, 2 and 3, the RTL (rtl/), the testbench (tb/), the reset
@@ -124,11 +129,33 @@ Closed:
   faults of the flag's RTL, among them a read without its select and a
   refused start that sets bit 3 (tests/cases/README.rst in the patched tree).
   Review rows R38 to R42 name their tests.
-- `make signoff` builds all four releases from a clean checkout, checks the
-  final DEFs of 1.0, 1.1 and 2.0 against runs r09 and r14 byte for byte, signs
-  off each, and runs the project's checks on each database, release 2.1's
-  floorplan check with its self-test, reset, scan flush, four-state runs,
-  clock report, Vt mix and leakage included. Run r17 passed every step.
+- Release 3.0, the 1.1 GHz speed grade (specification, Release 3.0): release
+  2.1's RTL unchanged, since the trial tree's repair closed every endpoint
+  with 19.4% SLVT on the first run (r18) and no RTL patch was needed, with its
+  own functional SDC at 909 ps, design descriptions at 0.909 ns for sizes 1
+  to 3, settings and floorplan script (flow/fast/) on release 1.0's stages.
+  Each echo tap's cone sits in a guide under its own history copy, with its
+  clock gates as ICGx3 and the 13 gates whose registers span copies or taps
+  split; the floorplan was chosen over four others by the timing by unit at
+  placement and after the trial tree and by the clock report (runs r18 to
+  r23). 544 spare cells in 17 groups on a grid from the logic region's edges
+  (R47), their 68 flops stitched into the chains and covered by the scan
+  flush. The SRAM tree's aim and tolerance are the grade's settings (R46).
+  Vt recovery with guards derived for 909 ps. The views come from
+  `make fast-views`, and `make fast-checks` runs the floorplan check and its
+  self-test, the random-start reset, the scan flush through all chains, the
+  four-state runs on RTL and netlist, the clock report, the Vt mix and the
+  leakage before and after recovery on the grade's database.
+- `make signoff` builds all five releases from a clean checkout, checks the
+  final DEFs of 1.0, 1.1, 2.0 and 2.1 against runs r09, r14 and r17 byte for
+  byte, signs off each, and runs the project's checks on each database,
+  release 1.1's random-start reset included. Run r25 passed every step.
+- Release 2.1's close-up draws the changed nets over the dimmed layout, with
+  the die outline, a legend, a scale bar and an inset of the whole die.
+- CI runs the grade's lock, design and bench checks at sizes 1, 2 and 3, its
+  coverage and mutants, its flow through placement with the constraint,
+  macro and supply checks, the floorplan check and its self-test, the
+  equivalence proof of its placed netlist and the early sign-off.
 - The ECO patch finder proves its cones with the team's equivalence tool,
   found on the path, and stops with a clear message without it
   (tools/README.rst, ECO cone proofs).
@@ -168,9 +195,6 @@ Open:
   the west zone's skew is 28.6 ps against 30 ps. The worst setup paths
   (+6.3 ps) run from copy 0's samples to its echo multiply with a launch clock
   43 ps later than the capture clock (runs/r11_compact_first_layout.rst).
-- `make signoff` runs the random-start reset on the RTL of releases 1.0, 2.0
-  and 2.1 but not on release 1.1's. Run by hand on run r17's checkout, it
-  passed all eight seeds there too.
 - Release 2.1's flag register is on no scan chain. The plan admits a join
   only at a link between two flops on the spare flop's own clock leaf, and
   group 7's leaf has none, so the flag and its seven gates are tested only
@@ -190,7 +214,57 @@ Open:
   are none of its kinds, and an entry that matches nothing fails, so the
   spares are covered by the project's floorplan check instead.
 
+- Release 3.0's worst setup path (+6.8 ps at sign-off) runs from copy 0's
+  echo tap, under its copy in the west band, to the echo sum, which placement
+  put east of the centre (median x = 248 um), about 225 um in one cycle. A
+  guide that pulled the echo sum to the middle of the four taps missed by
+  5.9 ps at sign-off, on the ring position register into a clock gate enable
+  (run r26), so the margin stays at +6.8 ps.
+- Sign-off reads release 3.0's setup 4.6 ps worse than the flow (+6.8 against
+  +11.4 ps), against 1.2 ps for the grade without guides (run r22); the Vt
+  recovery's 12 ps guard still covers it.
+- Release 3.0's static IR drop is 1.39% on VDD, twice release 1.0's, with its
+  worst point under copy 0's banks, where the tap's cone now sits densely; it
+  leaves the chip 0.61 points of the 2%.
+- The SRAM tree reaches its aim in delay steps of 17.6 to 25 ps, and routing
+  moves the leads by 1.7 to 13.9 ps, so no aim and tolerance hold every pin
+  in the 37 to 63 ps window by construction. The grade's routed leads are
+  41.6 to 49.9 ps; half a step of tolerance failed at the tap store (run r21),
+  and sizing the pin buffer as a finer step moved the pins by only 1 to 4 ps.
+- Release 3.0 has no RTL change, so no mutant of a grade's own change exists;
+  its mutants are release 2.1's RTL's (28 of 30, the two known survivors).
+- The power check's workload runs the clock at 910 ps, since the bench rounds
+  909 ps to its time step; the command accepted it against the 909 ps mode.
+- The speed grade's chains are longer (1,166 and 1,167 flops) and five of them
+  invert, unlike release 1.0's, so a chip test for release 1.0 needs the
+  grade's chain description (doc/integration.rst, Release 3.0).
+
 Nothing is in signoff/pending, and no limit misstates the requirements.
+
+## Release 3.0
+
+Release 3.0 is the speed grade's database that `make fast-final` builds from
+commit 2ff46d1 (run r23), which `make signoff` from a clean checkout of
+fe52446 (run r25) rebuilt byte for byte. `make fast-final` builds it alone,
+`make fast-views` its views, `make fast-checks` the project's own checks on
+it and `make fast-unit-timing UNIT_STAGE=...` the failing endpoints by unit
+and slack band at a stage.
+
+| step | verdict |
+|---|---|
+| first run of release 2.1's RTL at 909 ps, timing-driven placement alone (run r18) | 717 failing endpoints after the trial tree, down to -159 ps; all closed by its repair with 19.4% SLVT, so no RTL patch |
+| echo-tap guides of registers, then cones, ICGx3 and split gates (runs r19 to r21) | judged at placement, after the trial tree and by the clock report; the cone guides with split gates kept |
+| `signoff run signoff/balas_req_fast.toml --record` on the grade without guides (run r22) | SIGNOFF PASS, not kept |
+| `signoff run signoff/balas_req_fast.toml --record` on the grade's database (run r23) | SIGNOFF PASS, 28 checks passed, figures recorded; `make fast-checks` passed every step |
+| `signoff run signoff/balas_req_fast.toml --release` on the same database (run r24) | SIGNOFF PASS, nothing open, lock compared, every figure equal to the record |
+| `make fast-views` from the same database | views built, views check and its self-test passed |
+| one `make signoff` from a clean checkout of fe52446 (run r25) | SIGNOFF PASS for all five releases, the four older DEFs equal, release 3.0's database equal to r23's, every project check in the target passed |
+
+The release 3.0 column of the targets table is that of this database. Its
+congestion map at global route is below; the comparison with release 1.0 at
+1.0 GHz is in runs/r23_fast_signoff.rst.
+
+![Global-route congestion of release 3.0 by gcell, run r23](doc/images/congestion_fast.png)
 
 ## Release 2.1
 
@@ -270,7 +344,7 @@ steps it runs), and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|---|
-| `.ci/run` | the test command: model self-check, vectors, the bench's self-test, history unit bench, random-start reset runs, the sign-off function checks (lock, design, bench, coverage, mutants) and the bench at sizes 1 and 3, the patched tree of release 1.1 and its bench at sizes 1, 2 and 3, the flow through placement, the floorplan check, scan flush, four-state runs, Vt mix, equivalence and early sign-off, the congestion report's self-test, for release 2.0 the bench at sizes 1, 2 and 3, the flow through placement with its floorplan check and the check's self-test, equivalence and early sign-off, and for release 2.1 the patched tree, its bench at sizes 1, 2 and 3 and the faults that its case must catch |
+| `.ci/run` | the test command: model self-check, vectors, the bench's self-test, history unit bench, random-start reset runs, the sign-off function checks (lock, design, bench, coverage, mutants) and the bench at sizes 1 and 3, the patched tree of release 1.1 and its bench at sizes 1, 2 and 3, the flow through placement, the floorplan check, scan flush, four-state runs, Vt mix, equivalence and early sign-off, the congestion report's self-test, for release 2.0 the bench at sizes 1, 2 and 3, the flow through placement with its floorplan check and the check's self-test, equivalence and early sign-off, for release 2.1 the patched tree, its bench at sizes 1, 2 and 3 and the faults that its case must catch, and for release 3.0 its tree, the lock, design and bench checks at sizes 1, 2 and 3 with coverage and mutants, the flow through placement, the floorplan check and its self-test, equivalence and early sign-off |
 | `make place` | synthesis, floorplan, grid, scan, placement and repair into build/flow/ |
 | `make final` | clock tree, routing, Vt recovery, fill, the final database, DEF, netlist, parasitics and GDS |
 | `make views` | the hand-off views into build/views/ |
@@ -280,7 +354,10 @@ steps it runs), and the `signoff` command, which is the project's sign-off.
 | `make compact-views`, `make compact-checks` | release 2.0's hand-off views into build/compact/views/, and the project's own checks on its database |
 | `make compact-eco1` | release 2.1: the patched tree, its synthesis and probe, the spare-cell patch and the metal-only ECO stages on release 2.0's final database, into build/compact_eco1/ |
 | `make compact-eco1-views`, `make compact-eco1-checks`, `make compact-eco1-case-faults` | release 2.1's hand-off views, the project's own checks on its database, and the faults that its case must catch |
-| `make signoff` | everything from a clean checkout to GDS: release 1.0's whole sign-off and own checks, then the ECO, its whole sign-off and the own checks on its database, release 2.0's flow, the check that the three final DEFs equal runs r09's and r14's, release 2.0's whole sign-off and own checks, and release 2.1's metal-only ECO, whole sign-off and own checks |
+| `make fast-final` | release 3.0, the 1.1 GHz speed grade: release 2.1's patched tree at 909 ps from synthesis to GDS with the grade's settings and floorplan, into build/fast/ (any target above works with the prefix `fast-`, such as `fast-place` or `fast-views`) |
+| `make fast-checks`, `make fast-signoff-function`, `make fast-doc-pictures` | release 3.0's own checks on its database, its bench at sizes 1 to 3 with coverage and mutants, and its layout picture and congestion map |
+| `make unit-timing UNIT_STAGE=stage` | failing setup endpoints by unit and slack band, the slack histogram, each unit's worst endpoint and the Vt mix at a saved stage |
+| `make signoff` | everything from a clean checkout to GDS: release 1.0's whole sign-off and own checks, then the ECO, its whole sign-off and the own checks on its database, release 2.0's flow, whole sign-off and own checks, release 2.1's metal-only ECO, the check that the four final DEFs equal runs r09's, r14's and r17's, release 2.1's whole sign-off and own checks, and release 3.0's flow, whole sign-off, benches and own checks |
 | `make restamp` | after a fresh checkout beside an older build folder, dates committed files by their commits, so that only changed stages run again |
 | `make bench`, `make bench-sizes` | every bench run on the RTL, at size 2 or at every size |
 | `make reset-random` | minimum resets from random two-state starts, bit-exact against the model |
