@@ -542,7 +542,7 @@ against the requirements and the plan in the same way. The specification
        release 1.0 and to 64.3 ps in release 2.0, which is outside it.
      - moderate
      - The tree's SRAM aim and tolerance are the grade's own settings: the
-       aim is the lead less the mean shift that routing was measured to add
+       aim is the SRAM lead less the mean shift that routing was measured to add
        (41.4 ps, from 8.6 ps in run r18), and the tolerance (11.6 ps) keeps
        the tree's stop at 53 ps, since half a delay step left the tap
        store's pin at 37.0 ps after routing (run r21). The clock report

@@ -992,11 +992,11 @@ used (R44).
 **Clock plan.** The clock figures are release 1.0's, each met with at least
 2 ps to spare at SS on the routed database, since none of them scales with
 the period. The SRAM clock pins lead the register mean by 50 +- 15 ps, which
-covers the macros' 50 ps input hold without delay chains. The lead costs the
+covers the macros' 50 ps input hold without delay chains. The SRAM lead costs the
 paths into the SRAMs 50 ps: the write and chip enables of the history banks
 are among the grade's tightest paths (+12.6 and +13.5 ps in the flow's timing
 of run r22), while the tap store's address and write data keep +184 and
-+485 ps and the read paths gain the lead. A larger lead would push those
++485 ps and the read paths gain as much. A larger lead would push those
 enables over, and a smaller one would take hold buffers at every macro input.
 The skew among the registers of one zone stays at most 30 ps, since a wider
 skew comes straight off the worst register pairs, which have +6.8 ps at

@@ -46,7 +46,7 @@ away (none in r18), and an ICGx1 into such a net took 75 ps at the slow
 corner. The tree could not balance those branches against the rest of the
 zone.
 
-The low SRAM leads were not the buffers' fault. At the tree the lead fell
+The low SRAM leads were not the buffers' fault. At the tree the SRAM lead fell
 below its aim of 41.4 ps on six of nine pins although BUFx12f buffers had
 replaced the BUFx8s: the tree adds a delay buffer of about 20 ps whenever a
 pin leads by more than the aim and a 3 ps tolerance, so it leaves a pin up to

@@ -1,7 +1,7 @@
 r21: the speed grade, the SRAM lead's tolerance and a finer step
 =================================================================
 
-R46 asks the tree to aim at the lead less the shift that routing adds. The
+R46 asks the tree to aim at the SRAM lead less the shift that routing adds. The
 tree adds a delay buffer in front of a pin's SRAM clock gate while the pin
 leads the register mean by more than the aim and the tolerance, and one such
 buffer is a step of 17.6 to 25 ps. With release 1.0's 3 ps tolerance and the
