@@ -108,7 +108,7 @@ set sram_clock_lead 50.0
 
 # The tree's estimates put the SRAM branches up to 11 ps later than extraction finds them after
 # routing (run r04), so the SRAM lead is met to within 3 ps at the tree, well inside the 15 ps of the
-# clock report. The tree aims at the lead itself.
+# clock report. The tree aims at the SRAM lead itself.
 set sram_clock_tolerance 3.0
 set sram_tree_lead $sram_clock_lead
 

@@ -325,9 +325,10 @@ The release 1.1 column of the targets table is that of this database.
 ## Release 1.0
 
 Release 1.0 is the recovered database of commit f7661e0 (runs r05 and r06).
-Its design and flow inputs are those of f7661e0 but for one comment in the
-flow settings, and every later commit keeps them, so `make` still builds it
-(run r09 rebuilt its DEF bit for bit) and `make signoff` still signs it off.
+Its design is that of f7661e0, and its flow inputs differ only by comments
+and by settings that later releases added with release 1.0's values, so
+`make` still builds it: `make rebuild-check` holds its final DEF to run r09's
+byte for byte (runs r17 and r25), and `make signoff` still signs it off.
 
 | step | verdict |
 |---|---|---|
