@@ -30,7 +30,10 @@ run r09, release 2.0's as in run r14 and release 2.1's as in run r17, byte for
 byte, built release 3.0's database equal to run r23's, and every project
 check in that target passed on the five databases. The release run of the
 sign-off command passed on each database (runs r06, r10, r13, r16 and r24).
-Later commits change only documents and run records.
+Later commits change only documents, run records and one comment in the flow
+settings; after that comment, a build of commit 9dd7dc5 from a clean checkout
+gave the same five final DEFs again (the four in the rebuild check and
+release 3.0's equal to r23's).
 
 ## Targets and results
 
