@@ -92,9 +92,9 @@ are the command's.
    * - workload power at TT
      - 62.6 mW
      - 68.2 mW
-   * - clock: register mean at SS, zone skews, SRAM leads
-     - insertion at most 315.5 ps, 20.8 / 18.7 / 22.6 ps, 41.2 to 49.6 ps
-     - 266.6 ps, 21.0 / 16.9 / 22.9 ps, 41.6 to 49.9 ps
+   * - clock at SS: latest register, register mean, zone skews, SRAM leads
+     - 315.5 ps, 301.8 ps, 20.8 / 18.7 / 22.6 ps, 41.2 to 49.6 ps
+     - 277.8 ps, 266.6 ps, 21.0 / 16.9 / 22.9 ps, 41.6 to 49.9 ps
    * - wire length
      - 378,888 um
      - 404,439 um
