@@ -67,7 +67,54 @@ dict for {zone driver} $zone_drivers {
   create_clock -name clock_$zone -period $period [get_pins [$driver getName]/Y]
 }
 set_cts_config -skip_nets [list clk $trunk_net]
+
+# Clock gates as leaves (clock_leaf_gate_fanout above 0): a gate whose few registers lie close
+# together drives them itself, in place of a leaf buffer of its own behind it.
+if {$clock_leaf_gate_fanout > 0} {
+  set leaf_gates {}
+  foreach iterm [concat {*}[dict values $zone_sinks]] {
+    set gate [$iterm getInst]
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    set loads [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      $load getInst
+    }]
+    if {[llength $loads] == 0 || [llength $loads] > $clock_leaf_gate_fanout} continue
+    set xs [lmap load $loads { [$load getBBox] xMin }]
+    set ys [lmap load $loads { [$load getBBox] yMin }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[microns $span] > $clock_leaf_gate_span} continue
+    lappend leaf_gates [$gate getName]
+
+    # The gate moves to the middle of its registers, where detailed placement finds it a site
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    $gate setLocation $x $y
+  }
+  set_cts_config -leaf_gates [get_cells $leaf_gates]
+  puts "Clock gates as leaves: [llength $leaf_gates]"
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# Each leaf gate takes the smallest size whose edge at its registers is within
+# clock_leaf_gate_slew at the slow corner. The tree is then built again, so that it balances the
+# gates at their new sizes.
+if {$clock_leaf_gate_fanout > 0} {
+  estimate_parasitics -placement
+  set sizes [dict create]
+  foreach name $leaf_gates {
+    set gate [$block findInst $name]
+    foreach size $clock_leaf_gate_sizes {
+      $gate swapMaster [[ord::get_db] findMaster $size]
+      if {[get_property [get_pins -of_objects [get_cells $name] -filter "direction==output"] slew_max] \
+          <= $clock_leaf_gate_slew} break
+    }
+    dict incr sizes [[$gate getMaster] getName]
+  }
+  puts "Leaf gate sizes: $sizes"
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+}
 foreach zone [dict keys $zone_drivers] {
   delete_clock [get_clocks clock_$zone]
 }

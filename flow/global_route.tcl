@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage cts_repair
+open_stage $route_from_stage
 
 # Global routing stops on overflow, and the record counts congested gcells
 file delete $report_dir/congestion.rpt

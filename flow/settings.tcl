@@ -79,8 +79,10 @@ set scan_dont_use {SDF*}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chains 8
 
-# Placement and repair
+# Placement and repair. Above 0, place_area_per_power prices the registers' clock pins in
+# placement, so that a clock gate's registers are placed together.
 set place_density 0.62
+set place_area_per_power 0
 set setup_margin 0
 set max_utilization 80
 
@@ -94,6 +96,14 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_zone_tolerance 10.0
 set clock_zone_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+
+# Clock gates that drive their registers without a tree behind them: at most this many registers
+# within this half-perimeter (um); 0 builds a tree behind every gate
+set clock_leaf_gate_fanout 0
+set clock_leaf_gate_span 20.0
+set clock_leaf_gate_slew 60.0
+set clock_leaf_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+  ICGx5_ASAP7_75t_R}
 
 # M6 and M7 allow only the widths of their width table (0.032 um, then 0.16 um), and the router
 # draws a wider rule there at the least width, so the trunk's rule doubles the width on M4 and M5
@@ -121,6 +131,12 @@ set clock_spare 0.0
 # Repair behind the tree, with margins for the wires still to come
 set tree_setup_margin 10
 set tree_hold_margin 5
+
+# Sizing recovery behind the tree: the stage that routing starts from (cts_repair, or
+# size_recovery with its own guards in ps)
+set route_from_stage cts_repair
+set size_setup_guard 15.0
+set size_hold_guard 5.0
 
 # Global route
 set route_setup_margin 5

@@ -7,7 +7,7 @@ set activity $::env(POWER_ACTIVITY)
 set scope $::env(POWER_SCOPE)
 file mkdir $out_dir
 
-set stages {detail_place cts cts_repair global_route detail_route vt_recovery final}
+set stages {detail_place cts cts_repair size_recovery global_route detail_route vt_recovery final}
 if {$stage ni $stages} {
   error "no power estimate at stage $stage (one of: $stages)"
 }
