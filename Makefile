@@ -91,8 +91,17 @@ $(FLOW_DIR)/cts_repair.odb: flow/cts_repair.tcl $(FLOW_DIR)/cts.odb
 	$(call run_stage,cts_repair,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) flow/cts_repair.tcl)
 	@cat $(FLOW_DIR)/reports/cts_timing.txt $(FLOW_DIR)/reports/cts_repair_timing.txt
 
+# Sizing recovery behind the repaired tree, where the settings name it as the stage ahead of
+# routing
+ROUTE_FROM := $(shell printf 'source $(FLOW_SETTINGS)\nputs $$route_from_stage\n' | tclsh)
+
+$(FLOW_DIR)/size_recovery.odb: flow/size_recovery.tcl $(FLOW_DIR)/cts_repair.odb
+	$(call run_stage,size_recovery,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) flow/size_recovery.tcl)
+	@cat $(FLOW_DIR)/reports/size_recovery_before_timing.txt $(FLOW_DIR)/reports/size_recovery_timing.txt \
+	  $(FLOW_DIR)/reports/size_recovery.txt
+
 # Routing, on the fixed thread count of tools/flow.mk
-$(FLOW_DIR)/global_route.odb: flow/global_route.tcl $(FLOW_DIR)/cts_repair.odb
+$(FLOW_DIR)/global_route.odb: flow/global_route.tcl $(FLOW_DIR)/$(ROUTE_FROM).odb
 	$(call run_stage,global_route,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_ROUTE_RUN) flow/global_route.tcl)
 	@cat $(FLOW_DIR)/reports/global_route_overflow.txt $(FLOW_DIR)/reports/global_route_timing.txt
 
@@ -212,9 +221,9 @@ doc-picture: $(FLOW_DIR)/final.png
 # sign-off, the bench of the patched tree at the other sizes and the own checks on the ECO
 # database. Release 2.0 follows: the compact derivative from synthesis, its sign-off, benches and
 # own checks. Release 2.1 follows: the metal-only ECO on release 2.0's database, its sign-off,
-# benches and own checks. The 1.1 GHz speed grade of release 3.0 comes last: its flow from
+# benches and own checks. The 1.1 GHz speed grade of release 3.0 follows: its flow from
 # synthesis, the check that the five final DEFs equal the recorded ones, its sign-off, benches and
-# own checks.
+# own checks. The low-power build of release 4.0 comes last, from synthesis to its own checks.
 # Every step runs, and the target fails if any failed.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
@@ -252,6 +261,11 @@ signoff: final clock-report
 	signoff run signoff/balas_req_fast_taps1.toml --only lock,design,bench || failed=1; \
 	signoff run signoff/balas_req_fast_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory fast-checks || failed=1; \
+	$(MAKE) --no-print-directory lp-final || failed=1; \
+	signoff run signoff/balas_req_lp.toml $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/balas_req_lp_taps1.toml --only lock,design,bench || failed=1; \
+	signoff run signoff/balas_req_lp_taps3.toml --only lock,design,bench || failed=1; \
+	$(MAKE) --no-print-directory lp-checks || failed=1; \
 	exit $$failed
 
 # Releases 1.0 and 1.1 rebuild with the final DEFs of run r09, release 2.0 with that of run r14,
@@ -266,6 +280,7 @@ include eco/eco1.mk
 include flow/compact/compact.mk
 include flow/compact_eco1/compact_eco1.mk
 include flow/fast/fast.mk
+include flow/lp/lp.mk
 
 # Feed points for the IR analysis, where the chip's M8 straps (21.6 um a net, VDD from 5.4 um)
 # cross the block's M7 supply pins. The output is committed and regenerated when the pins move.
