@@ -561,3 +561,68 @@ against the requirements and the plan in the same way. The specification
        channel gets a group of its own.
      - the floorplan check's reach test on the grade, in CI and in ``make
        signoff``
+
+Release 4.0, the low-power build of release 2.1's function at 1.0 GHz, was
+read against the requirements and the plan in the same way. The specification
+(Release 4.0: the low-power build) carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R48
+     - A target of 10% of the block's own 41.6 mW ignores that about
+       12.6 mW of it is fixed by the workload. Its 320 bursts make 41,280
+       history accesses and 2,560 tap store accesses at 2 x 1.345 pJ each
+       (11.4 mW over 10,348 cycles), the nine macros leak 1.16 mW, and every
+       steady-state read is used. The 4.2 mW cut would then have to come from
+       the clock, the registers and the logic alone, 14.4% of their 28.8 mW.
+       Skipping the masked reads saves about 0.1 mW and lands on release
+       1.0's worst path.
+     - serious
+     - The target is 10% of the power that can move (clock, registers and
+       logic), so ``power_mw`` at most 59.7 mW. Masked-read skipping is not
+       a measure.
+     - the measurement run with the power by group and unit (run r28), and
+       the sign-off's power goal on the build's database
+   * - R49
+     - The sign-off's workload runs without cell delays and counts no
+       glitches, so an operand that does not change already toggles nothing
+       there. Holding the echo gain or the rotation operands gains nothing at
+       sign-off, while a flow estimate that propagates activity through the
+       logic would credit it.
+     - moderate
+     - Held operands are not a measure. The flow's estimate takes its
+       activity from a zero-delay gate-level simulation of the workload on
+       the same netlist, and is correlated with the sign-off's figure on
+       release 1.0's database first.
+     - the correlation run on release 1.0's database (run r27)
+   * - R50
+     - Sizing recovery after Vt recovery cannot be judged at placement or
+       after the trial tree. A resize changes the cell width (BUFx4 0.378 um
+       against BUFx2 0.27 um) and a removed buffer changes nets, so either
+       needs legalization and routing after detailed routing. The 12 ps guard
+       was set on footprint-equal swaps, where flow and sign-off differed by
+       4.8 ps (r05) and 4.6 ps (r23).
+     - moderate
+     - Downsizing and buffer removal run as a stage of their own after the
+       post-tree repair and before routing, with their own guards, and are
+       judged after routing and at sign-off. Vt recovery stays
+       footprint-equal on the routed database.
+     - slack and power before and after the sizing stage (run r31), and the
+       flow-to-sign-off gap at each sign-off of the build
+   * - R51
+     - ``make rebuild-check`` held the final DEFs of releases 1.0 to 2.1
+       only. Release 3.0's sum was in the records as a prefix, so a shared
+       clock tree change for this build could alter release 3.0's DEF and
+       still pass.
+     - moderate
+     - Release 3.0's whole final-DEF sum of run r23 (rebuilt in r25) joined
+       the rebuild check before any shared script changed, and the check runs
+       once release 3.0 is built.
+     - ``make rebuild-check`` with five sums in ``make signoff``

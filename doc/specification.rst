@@ -1118,3 +1118,189 @@ before).
 +8.7 ps at FF in both modes, IR drop 1.39% on VDD and 1.24% on VSS, 68.2 mW
 on the workload, 61,808 standard cells placed from 53,021 at synthesis. Its
 comparison with release 1.0 at 1.0 GHz is in the run record.
+
+Release 4.0: the low-power build
+--------------------------------
+
+The DSP carries 16 instances at 1.0 GSym/s, so every milliwatt of the block
+counts 16 times in the chip's budget. Release 4.0 is release 2.1's function at
+1.0 GHz, laid out anew from synthesis in release 1.0's outline with release
+1.0's pins, so that it drops into release 1.0's place, with the power that the
+design can move cut by a tenth. Releases 1.0 to 3.0 stay as they are.
+
+**Function.** The RTL is release 2.1's patched tree, and the testbench, the
+model and the vectors are release 2.1's. A change for power would be a patch
+of the build's own in ``eco/lp/``, applied after release 2.1's, that narrows,
+splits or merges a clock gate's enable without changing a cycle count, the
+output latency (F + 4) or the 8-cycle loop. The build needs none, so
+``eco/lp/`` holds no patch. Held operands and skipped masked reads are not
+measures (R48, R49). The cut-off flag is ordinary synthesized logic, and its
+flop is on a chain.
+
+**Where the power goes.** Release 1.0 drew 62.6 mW on the workload (run
+r05). The sign-off adds 21.0 mW of fixed estimates for the macros (2.5 mW
+per history macro and 1.0 mW for the tap store) to the macros' own power,
+and the workload fixes the macros' accesses (11.6 mW) and leakage (1.2 mW),
+since every steady-state read is used. What can move is the clock network
+(9.8 mW), the registers (8.2 mW) and the logic (10.8 mW), 28.8 mW in all. The
+target takes 10% of that off: clock, registers and logic at most 25.9 mW, so a
+workload power (``power_mw``) of at most 59.7 mW. The flow's estimate of each
+stage runs the workload on that stage's own netlist without cell delays, as
+the sign-off does, and prices it at TT. On release 1.0's database it read
+62.90 mW against the sign-off's 62.60 mW, 1.1% high on clock, registers and
+logic, all of it from the flow's extraction (run r27).
+
+Release 2.1's RTL through release 1.0's stages in release 1.0's outline, with
+the spare grid of release 3.0, drew 62.21 mW (run r28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+   * - clock buffers
+     - 2,877
+     - 8.211
+   * - clock gates
+     - 1,584
+     - 1.564
+   * - registers (spare flops included)
+     - 9,333
+     - 8.169
+   * - repair buffers
+     - 2,961
+     - 2.576
+   * - hold buffers
+     - 1,825
+     - 0.244
+   * - port buffers
+     - 103
+     - 0.079
+   * - other logic
+     - 39,570
+     - 7.560
+   * - macro accesses, leakage and estimates
+     - 9
+     - 33.803
+
+The clock, register and logic power was 28.40 mW, so the build had to save
+2.5 mW (8.8%). The sign-off's table holds whole instances, so it cannot part
+a register's clock-pin power from its data power. The flow's estimate can,
+and about half of the registers' power goes with the clock edges alone
+(run r27). By unit, the echo taps (7.88 mW with their clocks), the short
+equalizer (5.55 mW) and the tap update (4.79 mW) lead.
+
+**Measures and their expected saving.** Each gate of the RTL drives at most
+eight registers (1,584 gates for 9,265 registers), and the tree builder
+buffered every gated net again: 2,515 buffers sat directly behind a gate and
+drew 4.24 mW, 3.09 mW of it their own internal power. A gate that drives its
+few registers itself saves most of that internal power, less what the gates
+and registers lose to slower edges, so about 2.5 to 3 mW was expected.
+Sizing recovery could at most take a part of the repair buffers' 2.58 mW and
+of the logic that synthesis sized for speed, since every cell below the x1
+sizes is barred for pin access. We expected a few tenths of a milliwatt.
+Hold buffers drew only 0.24 mW. The echo-tap guides of release 3.0 cut its
+tree from 2,876 to 2,258 buffers, but with the gates as leaves only the
+upper tree is left to shorten. Each measure was judged by the flow's
+estimate at placement, after the trial tree and after routing, and at
+sign-off, and kept only where it gained on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure (run)
+     - estimate after the tree, final
+     - sign-off power, setup
+     - kept
+   * - none (r28)
+     - 62.74, 62.49 mW
+     - 62.21 mW, +10.9 ps
+     - the measurement
+   * - gates as leaves, sized after the tree (r29)
+     - 59.47, 59.06 mW
+     - 58.77 mW, +3.1 ps
+     - no: zone skews 35.5 and 38.9 ps
+   * - gates as leaves, tree built again (r29)
+     - 60.23, 59.78 mW
+     - 59.50 mW, +3.2 ps
+     - yes
+   * - registers drawn together by clock power in placement (r30)
+     - 62.71 mW
+     - not routed
+     - no: 342 more clock buffers
+   * - sizing recovery before routing (r31)
+     - 59.77 mW at final
+     - 59.48 mW, +8.5 ps
+     - no: 0.01 mW
+   * - echo-tap guides (r32)
+     - 59.92, 59.62 mW
+     - 59.34 mW, +7.3 ps
+     - no: zone skew 33.3 ps
+   * - Vt recovery guard of 16 ps (r32)
+     - 59.78 mW at final
+     - 59.52 mW, +10.6 ps
+     - yes
+
+**Clock tree.** The tree has a trunk, a tree for each zone and the SRAM
+branches of release 1.0. A clock gate whose registers lie within 20 um
+(half-perimeter) is a leaf of its zone's tree and drives them itself
+(``clock_leaf_gate_fanout`` 8 and ``clock_leaf_gate_span`` 20 in the
+settings). Before the tree is built, each such gate moves to the middle of
+its registers. Once built, each takes the smallest size from ICGx1 to ICGx5
+whose edge at its registers is at most 60 ps at SS, which keeps the
+sign-off's 60 ps limit at TT with room, since SS edges are about 1.3 times
+TT's. The tree is then built again around the sized gates, so that it
+balances their delays. Sizing them without building again left zone skews of
+35.5 and 38.9 ps (run r29). Of the 1,575 gates of registers, 1,500 are leaves
+(1,171 ICGx1 and 329 ICGx2), and the other 75 keep a tree behind them, because
+their registers spread further. The nine SRAM gates keep their own branch.
+The tree has 449 buffers against 2,843, and the
+registers' clock edges are at most 39.6 ps at TT at sign-off.
+
+**Clock plan.** The figures are release 1.0's, each re-derived for this
+tree and met with at least 2 ps to spare at SS on the routed database. The
+insertion delay stays under 400 ps. The gates now drive their registers
+without a buffer behind them (30 to 45 ps at SS), the zone trees above them
+have 4 to 5 levels against 5 to 6, and the latest register arrives at
+302.9 ps. The skew among the
+registers of one zone stays under 30 ps. It is now set by the gates' sizes
+and loads rather than by leaf clusters, and it comes straight off the
+worst register pairs, which have +10.6 ps of setup and +9.1 ps of hold at
+sign-off. The routed skews are 27.7, 24.5 and 21.4 ps. The SRAM clock pins
+lead the register mean by 50 +- 15 ps, as in release 1.0, since the SRAM
+gates stay off the register tree. The routed leads are 45.5 to 61.7 ps.
+
+**Sizing recovery.** A stage after the post-tree repair and before routing
+(``flow/size_recovery.tcl``, ``route_from_stage`` in the settings) steps each
+logic cell down one size at a time while the setup slack through it stays
+over a guard of 15 ps, removes repair buffers where the slack at their
+driver and the design's hold slack stay over the guards, and repairs what
+fell under the tree's margins. The guard covers the flow-to-sign-off gap
+(up to 9.0 ps on this build) and the wires that the smaller cells move, with
+room (R50). On the tree of the build it stepped 4,160 cells down, removed 376
+of about 1,150 repair buffers and took 57.7 um2 off, but the sign-off's
+power moved by only 0.011 mW: the logic lost 0.094 mW and the registers,
+whose data pins now see slower edges, gained 0.086 mW (run r31). The stage
+took 10 minutes, so the build leaves it out. The repair command's own power
+recovery, tried first, resized 2,023 cells up and down alike and saved no
+area.
+
+**Vt recovery.** Recovery stays footprint-equal on the routed database,
+with the 15 ps hold guard and a setup guard of 16 ps. With 12 ps, as in
+release 1.0, the worst path at sign-off ran from history copy 0 in the west
+wing to its echo tap in the centre with +3.2 ps, where the flow had
++12.2 ps. Sign-off reads 9.0 ps less on that path's long wires, against 4.8
+ps in release 1.0 (run r29). With 16 ps the build keeps +10.6 ps at sign-off
+for 0.022 mW (run r32).
+
+**Spare cells.** The groups, grid and chains are release 3.0's: 17 groups of
+32 cells (4 scan flops, 16 gates, 3 inverters, 3 buffers and 6 ties), RVT,
+inputs tied, with every logic site within 32 um of a group's centre. Each
+spare flop is on its band's chain with D tied, on an ungated leaf.
+
+**Results.** The routed build draws 59.52 mW on the workload, 0.18 mW
+under the target: clock 7.23 mW, registers 8.14 mW and logic 10.35 mW, 25.7
+mW together against release 1.0's 28.8 mW (run r33). Setup has +10.6 ps at
+SS and hold +9.1 ps at FF. The run records give the figures by group and
+unit against release 1.0.
