@@ -69,3 +69,17 @@ balas_req_fast,setup_slack_ns,0.00676
 balas_req_fast,synth_cells,53012
 balas_req_fast,timed_endpoints,41811
 balas_req_fast,wire_length_um,404439
+balas_req_lp,bench_error_to_tap_cycles,8
+balas_req_lp,bench_symbols_per_cycle,1
+balas_req_lp,cell_area_um2,8810.59
+balas_req_lp,core_area_um2,25338.8
+balas_req_lp,die_area_um2,26265.2
+balas_req_lp,excepted_endpoints,0
+balas_req_lp,exceptions,2
+balas_req_lp,hold_slack_ns,0.00908
+balas_req_lp,period_ns,1
+balas_req_lp,power_mw,59.5168
+balas_req_lp,setup_slack_ns,0.010568
+balas_req_lp,synth_cells,50848
+balas_req_lp,timed_endpoints,41785
+balas_req_lp,wire_length_um,379160
