@@ -279,3 +279,93 @@ SRAM, whose views are typical only.
      - not run
      - not kept
      - r26_fast_echo_sum_guide.rst
+   * - r27
+     - working tree on 5787078 (database of r25)
+     - the flow's power estimate on release 1.0's database against the sign-off: 62.90 against 62.60 mW
+     - not timed
+     - not timed
+     - not timed
+     - as r25
+     - not run
+     - as r25
+     - r27_power_correlation.rst
+   * - r28
+     - working tree on 08bb73c
+     - release 4.0 measured before any change: routed, sign-off power, parasitics, slack and clocks (PASS), 62.21 mW
+     - 0 (worst slack +10.9)
+     - 0
+     - +5.2
+     - 0
+     - not run
+     - 9,177 um2 of standard cells routed (core 25,339)
+     - r28_lp_measurement.rst
+   * - r29
+     - working tree on 08bb73c
+     - release 4.0 with clock gates as leaves, three forms: routed and signed off for power, slack and clocks; the tree built again kept (59.50 mW)
+     - 0 (worst slack +3.2)
+     - 0
+     - +9.1
+     - 0
+     - 0 (deck and router, whole sign-off)
+     - 8,811 um2 of standard cells routed
+     - r29_lp_leaf_gates.rst
+   * - r30
+     - working tree on 08bb73c
+     - release 4.0 placed with clock power priced, to the trial tree; not kept
+     - 0 at placement (worst slack +9.2)
+     - 0
+     - -5.4 at placement, ideal clock
+     - not routed
+     - not run
+     - not kept
+     - r30_lp_placement_clock_power.rst
+   * - r31
+     - working tree on 08bb73c
+     - release 4.0 with sizing recovery before routing: routed, sign-off power, slack and clocks (PASS), 59.48 mW; not kept
+     - 0 (worst slack +8.5)
+     - 0
+     - +9.3
+     - 0
+     - not run
+     - 8,801 um2 of standard cells routed
+     - r31_lp_sizing_recovery.rst
+   * - r32
+     - working tree on 08bb73c
+     - release 4.0: echo-tap guides, wider leaf reach and a 16 ps Vt guard, eight forms routed and signed off for power, slack and clocks; the guard kept (59.52 mW)
+     - 0 (worst slack +10.6 for the kept form; -1.1 for guides with a 40 um reach)
+     - 0
+     - +9.1
+     - 0
+     - not run
+     - 8,811 um2 of standard cells routed
+     - r32_lp_guides_span_guard.rst
+   * - r33
+     - 88001b6
+     - release 4.0: whole sign-off, every check passed but ``record`` (no row yet); every own check passed
+     - 0 (worst slack +10.6)
+     - 0
+     - +9.1
+     - 0
+     - 0 (deck and router)
+     - 8,811 um2 of standard cells routed (core 25,339)
+     - r33_lp_signoff.rst
+   * - r34
+     - 88001b6
+     - one whole ``make signoff`` from a clean checkout: all six releases signed off (PASS), the five older DEFs rebuilt byte for byte, release 4.0 equal to r33, every project check passing
+     - 0 (release 4.0's worst slack +10.6)
+     - 0
+     - +9.1 (release 4.0)
+     - 0
+     - 0 (deck and router)
+     - as r33
+     - r34_make_signoff_six_releases.rst
+   * - r35
+     - c65d327 (database of r33)
+     - release run of the sign-off command on release 4.0's database (PASS)
+     - 0 (worst slack +10.6)
+     - 0
+     - +9.1
+     - 0
+     - 0 (deck and router)
+     - as r33
+     - r35_lp_release.rst

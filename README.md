@@ -16,28 +16,30 @@ for a burst that was cut off, made in metal only from release 2.0's spare
 cells. Release 3.0 is release 2.1's function at 1.1 GHz (909 ps), laid out
 anew from synthesis in release 1.0's outline with release 1.0's pins, each
 echo tap under its own history copy, and spare cells on the scan chains.
+Release 4.0 is release 2.1's function at 1.0 GHz in release 1.0's outline,
+laid out anew for power: most clock gates drive their registers without a
+buffer behind them, which takes the workload power from 62.2 to 59.5 mW.
 
-![Routed layout of release 3.0, the 1.1 GHz speed grade, run r23](doc/images/layout_fast.png)
+![Routed layout of release 4.0, the low-power build, run r33](doc/images/layout_lp.png)
 
 One whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit fe52446 (run r25, 91 minutes) gave **SIGNOFF PASS** for all five
+commit 88001b6 (run r34, 122 minutes) gave **SIGNOFF PASS** for all six
 releases: release 1.0 (`balas_req`), the ECO of release 1.1
 (`balas_req-eco1`), the compact derivative of release 2.0
 (`balas_req_compact`), its metal-only ECO of release 2.1
-(`balas_req_compact-eco1`) and the 1.1 GHz speed grade of release 3.0
-(`balas_req_fast`). It rebuilt the final DEFs of releases 1.0 and 1.1 as in
-run r09, release 2.0's as in run r14 and release 2.1's as in run r17, byte for
-byte, built release 3.0's database equal to run r23's, and every project
-check in that target passed on the five databases. The release run of the
-sign-off command passed on each database (runs r06, r10, r13, r16 and r24).
-Later commits change only documents, run records and one comment in the flow
-settings; after that comment, a build of commit 9dd7dc5 from a clean checkout
-gave the same five final DEFs again (the four in the rebuild check and
-release 3.0's equal to r23's).
+(`balas_req_compact-eco1`), the 1.1 GHz speed grade of release 3.0
+(`balas_req_fast`) and the low-power build of release 4.0 (`balas_req_lp`).
+It rebuilt the final DEFs of releases 1.0 and 1.1 as in run r09, release
+2.0's as in run r14, release 2.1's as in run r17 and release 3.0's as in run
+r23, byte for byte, built release 4.0's database equal to run r33's, and every
+project check in that target passed on the six databases. The release run of
+the sign-off command passed on each database (runs r06, r10, r13, r16, r24
+and r35). Later commits change only documents and run records.
 
 ## Targets and results
 
-Release 3.0's figures come from run r23, the whole sign-off of commit
+Release 4.0's figures come from run r33, the whole sign-off of commit
+88001b6's database, which run r34 rebuilt byte for byte. Release 3.0's figures come from run r23, the whole sign-off of commit
 2ff46d1's database (recorded in 254c571), which run r25 rebuilt byte for
 byte. Release 2.1's figures come from run r15, the `make signoff` from a clean
 checkout of commit 9482865 completed on dff0650, which run r17's single
@@ -48,24 +50,24 @@ bit, and release 2.0's with every sign-off figure of r12. Figures on paths
 through an SRAM, and power and IR, rest on the SRAMs' typical-only views and
 are estimates.
 
-| target | specification | release 3.0 (r23) | release 2.1 (r15) | release 2.0 (r12) | release 1.1 (r09) | release 1.0 (r05) | check |
-|---|---|---|---|---|---|---|---|
-| setup | 1.0 GHz, 1.1 GHz (909 ps) for 3.0, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +6.8 ps at 909 ps | +6.3 ps; new paths +146.9 ps | worst slack +6.3 ps | +7.2 ps | +7.2 ps | sign-off slack |
-| hold | met at SS and FF, 8 ps uncertainty | +8.7 ps at FF, +23.6 ps at SS, in func and shift | +9.1 ps at FF, +24.0 ps at SS; new paths +52.9 ps at FF | +9.1 ps at FF, +24.0 ps at SS | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
-| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 8.2%, LVT 25.8%, RVT 66.0% (18.1%, 34.7%, 47.3% before) | release 2.0's, line by line | SLVT 4.7%, LVT 23.8%, RVT 71.5% (11.1%, 34.5%, 54.4% before recovery) | 5.7%, 24.8%, 69.4% | 5.7%, 24.9%, 69.4% (13.7%, 34.7%, 51.6% before) | own, vt-mix |
-| TT leakage | recorded | 1.2248 mW (0.0646 mW); 1.2851 mW before | 1.2040 mW, release 2.0's | 1.2040 mW (standard cells 0.0438 mW); 1.2436 mW before recovery | 1.2095 mW (0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before | own, leakage |
-| static IR drop | at most 2% per rail | 1.39% (9.7 mV) on VDD, 1.24% on VSS | 0.96% on VDD, 0.73% on VSS | 0.96% (6.7 mV) on VDD, 0.73% on VSS | 0.69% (4.8 mV) | 0.69% | sign-off ir |
-| throughput | one symbol per cycle sustained | `symbols_per_cycle` 1.0000 | the same | `symbols_per_cycle` 1.0000 | the same | the same | bench, workload run |
-| adaptation latency | at most 10 cycles | `error_to_tap_cycles` 8 | the same | `error_to_tap_cycles` 8 | the same | the same | bench, latency run |
-| size | about 50,000 cells | 53,012 in the reference netlist, 61,808 placed (544 of them spares) | 50,848 in the reference netlist, 58,503 placed, 8 spares used | 50,604 in the reference netlist, 58,503 standard cells placed (528 of them spares) | 50,917, 58,895 placed | 50,841, 58,791 placed | sign-off size, vt-mix |
-| outline | 5:1; die at most 22,325 um2 (2.0), 26,266 um2 (1.0, 1.1 and 3.0) | release 1.0's die and pins, 54.8% starting utilization | release 2.0's | die 328.86 x 67.50 um (22,198 um2), 63.9% starting utilization | die 357.64 x 73.44 um (26,265 um2) | the same, 53.8% | sign-off goals, own floorplan check |
-| ECO | old cells kept in place, frozen outline, pins and clock tree | laid out anew | metal only: 0 cells added, removed, moved or resized, 20 nets rerouted (bound 24), M8 and M9 untouched | laid out anew | 106 cells added, 2 removed, 0 moved, 174 nets rerouted (bounds 118, 2, 0, 201) | no ECO | sign-off frozen, goals |
-| spare cells | about 1% of the cells, spread over the logic, off the chains (on them for 3.0), every pin timed | 544 in 17 groups, every logic site within 29.7 um, their 68 flops on the chains (the grade's rule) | 8 used in group 7, 520 left; the flag is on no chain | 528 in 16 groups, every logic site within 29.8 um of a group (bound 32 um), none on a chain | none | none | own floorplan check, scan flush, sign-off timing |
-| DRC and router | no violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, routing |
-| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | 277.8 ps (register mean 266.6 ps), 22.9 ps; SRAM lead 41.6 to 49.9 ps | release 2.0's tree and figures | 293.9 ps, 28.6 ps; SRAM lead 48.6 to 64.3 ps | 315.5 ps, 22.6 ps; 41.2 to 49.6 ps | the same | own, clock report |
-| global routing | no overflow | 16.6%, worst gcell 70.0%, none over 100% | not measured | 18.1% of tracks, worst gcell 61.4%, none over 100% | not measured | 15.7%, 63.6% | own, congestion report |
-| power | recorded | 68.2 mW at 909 ps | 62.3 mW | 62.3 mW on the workload | 62.6 mW | 62.6 mW | sign-off power |
-| tests | bench bit-exact against the model | release 2.1's bench on the grade's RTL: 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 9 each at sizes 1 and 3, cut_off_flag at every size; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20 in control logic) | the same | 12 runs, 7 and 7; 100%; 28 of 30 (20 of 20) | sign-off bench, coverage, mutants |
+| target | specification | release 4.0 (r33) | release 3.0 (r23) | release 2.1 (r15) | release 2.0 (r12) | release 1.1 (r09) | release 1.0 (r05) | check |
+|---|---|---|---|---|---|---|---|---|
+| setup | 1.0 GHz, 1.1 GHz (909 ps) for 3.0, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +10.6 ps | +6.8 ps at 909 ps | +6.3 ps; new paths +146.9 ps | worst slack +6.3 ps | +7.2 ps | +7.2 ps | sign-off slack |
+| hold | met at SS and FF, 8 ps uncertainty | +9.1 ps at FF, +18.7 ps at SS, in func and shift | +8.7 ps at FF, +23.6 ps at SS, in func and shift | +9.1 ps at FF, +24.0 ps at SS; new paths +52.9 ps at FF | +9.1 ps at FF, +24.0 ps at SS | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
+| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 5.8%, LVT 20.2%, RVT 74.0% (13.2%, 30.4%, 56.4% before) | SLVT 8.2%, LVT 25.8%, RVT 66.0% (18.1%, 34.7%, 47.3% before) | release 2.0's, line by line | SLVT 4.7%, LVT 23.8%, RVT 71.5% (11.1%, 34.5%, 54.4% before recovery) | 5.7%, 24.8%, 69.4% | 5.7%, 24.9%, 69.4% (13.7%, 34.7%, 51.6% before) | own, vt-mix |
+| TT leakage | recorded | 1.2024 mW (0.0422 mW); 1.2451 mW before | 1.2248 mW (0.0646 mW); 1.2851 mW before | 1.2040 mW, release 2.0's | 1.2040 mW (standard cells 0.0438 mW); 1.2436 mW before recovery | 1.2095 mW (0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before | own, leakage |
+| static IR drop | at most 2% per rail | 0.88% (6.2 mV) on VDD, 0.61% on VSS | 1.39% (9.7 mV) on VDD, 1.24% on VSS | 0.96% on VDD, 0.73% on VSS | 0.96% (6.7 mV) on VDD, 0.73% on VSS | 0.69% (4.8 mV) | 0.69% | sign-off ir |
+| throughput | one symbol per cycle sustained | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | the same | `symbols_per_cycle` 1.0000 | the same | the same | bench, workload run |
+| adaptation latency | at most 10 cycles | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | the same | `error_to_tap_cycles` 8 | the same | the same | bench, latency run |
+| size | about 50,000 cells | 50,848 in the reference netlist, 55,970 placed (544 of them spares) | 53,012 in the reference netlist, 61,808 placed (544 of them spares) | 50,848 in the reference netlist, 58,503 placed, 8 spares used | 50,604 in the reference netlist, 58,503 standard cells placed (528 of them spares) | 50,917, 58,895 placed | 50,841, 58,791 placed | sign-off size, vt-mix |
+| outline | 5:1; die at most 22,325 um2 (2.0), 26,266 um2 (1.0, 1.1, 3.0 and 4.0) | release 1.0's die and pins, 53.9% starting utilization | release 1.0's die and pins, 54.8% starting utilization | release 2.0's | die 328.86 x 67.50 um (22,198 um2), 63.9% starting utilization | die 357.64 x 73.44 um (26,265 um2) | the same, 53.8% | sign-off goals, own floorplan check |
+| ECO | old cells kept in place, frozen outline, pins and clock tree | laid out anew | laid out anew | metal only: 0 cells added, removed, moved or resized, 20 nets rerouted (bound 24), M8 and M9 untouched | laid out anew | 106 cells added, 2 removed, 0 moved, 174 nets rerouted (bounds 118, 2, 0, 201) | no ECO | sign-off frozen, goals |
+| spare cells | about 1% of the cells, spread over the logic, off the chains (on them for 3.0), every pin timed | release 3.0's: 544 in 17 groups, every logic site within 29.7 um, 68 flops on the chains | 544 in 17 groups, every logic site within 29.7 um, their 68 flops on the chains (the grade's rule) | 8 used in group 7, 520 left; the flag is on no chain | 528 in 16 groups, every logic site within 29.8 um of a group (bound 32 um), none on a chain | none | none | own floorplan check, scan flush, sign-off timing |
+| DRC and router | no violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, routing |
+| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | 302.9 ps (register mean 284.5 ps), 27.7 ps; SRAM lead 45.5 to 61.7 ps; 1,500 gates as leaves, 484 clock buffers | 277.8 ps (register mean 266.6 ps), 22.9 ps; SRAM lead 41.6 to 49.9 ps | release 2.0's tree and figures | 293.9 ps, 28.6 ps; SRAM lead 48.6 to 64.3 ps | 315.5 ps, 22.6 ps; 41.2 to 49.6 ps | the same | own, clock report |
+| global routing | no overflow | 15.5%, worst gcell 64.4%, none over 100% | 16.6%, worst gcell 70.0%, none over 100% | not measured | 18.1% of tracks, worst gcell 61.4%, none over 100% | not measured | 15.7%, 63.6% | own, congestion report |
+| power | recorded; at most 59.7 mW for 4.0 | 59.5 mW on the workload (goal at most 59.7 mW; 62.2 mW measured before the measures) | 68.2 mW at 909 ps | 62.3 mW | 62.3 mW on the workload | 62.6 mW | 62.6 mW | sign-off power |
+| tests | bench bit-exact against the model | release 2.1's bench on its RTL: 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | release 2.1's bench on the grade's RTL: 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 9 each at sizes 1 and 3, cut_off_flag at every size; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20 in control logic) | the same | 12 runs, 7 and 7; 100%; 28 of 30 (20 of 20) | sign-off bench, coverage, mutants |
 
 ## What is closed and what is open
 
@@ -74,8 +76,8 @@ Closed:
 - The specification (doc/specification.rst), the interface with the register
   map and the outcome wherever requests meet (doc/interface.rst), the proof of
   the history bank schedule (doc/history_schedule.rst), the design review
-  table with rows R1 to R47 (doc/design_review.rst) and the integration notes
-  of the five releases (doc/integration.rst).
+  table with rows R1 to R51 (doc/design_review.rst) and the integration notes
+  of the six releases (doc/integration.rst).
 - Release 1.0: the design with the tail through the main taps (rows R17 and
   R18), the bit-exact reference model (model/) and its vectors (tests/cases/)
   at `TAPS_PER_ARM` 1, 2 and 3, the RTL (rtl/), the testbench (tb/), the reset
@@ -149,16 +151,41 @@ Closed:
   self-test, the random-start reset, the scan flush through all chains, the
   four-state runs on RTL and netlist, the clock report, the Vt mix and the
   leakage before and after recovery on the grade's database.
-- `make signoff` builds all five releases from a clean checkout, checks the
-  final DEFs of 1.0, 1.1, 2.0 and 2.1 against runs r09, r14 and r17 byte for
-  byte, signs off each, and runs the project's checks on each database,
-  release 1.1's random-start reset included. Run r25 passed every step.
+- Release 4.0, the low-power build (specification, Release 4.0): release
+  2.1's RTL unchanged at 1.0 GHz in release 1.0's outline with release 3.0's
+  spare grid and chains, on release 1.0's stages with the build's settings
+  (flow/lp/). The power was measured first (run r28: 62.21 mW, 28.40 mW of it
+  clock, registers and logic) and summed by group and unit from the
+  sign-off's per-instance table. The flow's own estimate runs the workload on
+  each stage's netlist without cell delays and prices it at TT (`make
+  power-estimate`); it reads 1.1% high on release 1.0's database (run r27,
+  R49). Clock gates of up to eight registers within 20 um drive them without
+  a buffer behind them, moved to their registers and sized to a 60 ps edge,
+  with the tree built again around them (run r29), which cut the zone trees
+  from 2,843 to 449 buffers and the clock network from 9.78 to 7.23 mW. Vt
+  recovery keeps a 16 ps setup guard, since the sign-off reads up to 9.0 ps
+  less than the flow on the build's long west-to-centre paths (runs r29 and
+  r32). Placement priced by clock power, sizing recovery ahead of routing
+  (a stage of its own with its own guards, R50), the echo-tap guides and a
+  wider reach of a leaf gate were each judged at placement, after the trial
+  tree and after routing and are not kept (runs r30 to r32). `make lp-checks`
+  runs the floorplan check and its self-test, the random-start reset, the
+  scan flush through all chains with the spare flops, the four-state runs,
+  the clock report, the Vt mix and the leakage before and after recovery on
+  the build's database, and `make lp-views` writes its views.
+- `make signoff` builds all six releases from a clean checkout, checks the
+  final DEFs of 1.0, 1.1, 2.0, 2.1 and 3.0 against runs r09, r14, r17 and r23
+  byte for byte (release 3.0's whole sum joined the check before any shared
+  script changed, R51), signs off each, and runs the project's checks on each
+  database, release 1.1's random-start reset included. Run r34 passed every
+  step.
 - Release 2.1's close-up draws the changed nets over the dimmed layout, with
   the die outline, a legend, a scale bar and an inset of the whole die.
-- CI runs the grade's lock, design and bench checks at sizes 1, 2 and 3, its
-  coverage and mutants, its flow through placement with the constraint,
-  macro and supply checks, the floorplan check and its self-test, the
-  equivalence proof of its placed netlist and the early sign-off.
+- CI runs the lock, design and bench checks of releases 3.0 and 4.0 at sizes
+  1, 2 and 3, their coverage and mutants, their flows through placement with
+  the constraint, macro and supply checks, the floorplan check and its
+  self-test, the equivalence proof of the placed netlist and the early
+  sign-off.
 - The ECO patch finder proves its cones with the team's equivalence tool,
   found on the path, and stops with a clear message without it
   (tools/README.rst, ECO cone proofs).
@@ -242,9 +269,63 @@ Open:
   invert, unlike release 1.0's, so a chip test for release 1.0 needs the
   grade's chain description (doc/integration.rst, Release 3.0).
 
+- Release 4.0 meets its power goal by 0.18 mW (59.52 against 59.7 mW). The
+  forms of the tree that gave 0.8 mW more (a leaf gate reaching 40 um, with
+  or without the echo-tap guides) missed the clock plan's zone skew by up to
+  2.4 ps or the SRAM lead by 0.2 ps, and splitting the gates whose registers
+  spread, which could mend them, was not tried (run r32).
+- Release 4.0's enables are release 2.1's. The workload clocks 192 registers
+  of the short equalizer's main-tap pipeline on 99% of the cycles and 128 tap
+  registers of the tap update on 77%, while their values change on 0% and
+  1.5% of the cycles; narrowing those enables could save about 0.3 mW (run
+  r28) but was not done, so the build has no RTL patch and no mutant of its
+  own.
+- Sizing recovery ahead of routing gained 0.011 mW at sign-off and took 10
+  minutes, so the build routes without it; the stage stays selectable
+  (`route_from_stage`) with its run in runs/r31_lp_sizing_recovery.rst.
+- Sign-off reads release 4.0's setup up to 9.0 ps lower than the flow on
+  paths across the strip (runs r29 and r33), against 4.8 ps in release 1.0;
+  the 16 ps Vt guard covers it with +10.6 ps left.
+- `u_config_regs` draws 0.20 mW more than in release 1.0: its registers are
+  loaded rarely, and 406 of them sit behind ICGx2 gates whose clock inputs
+  load the tree on every cycle (run r33). The leaf gates are sized by their
+  edge alone, not by how often they open.
+- The flow's power estimate reads about 0.3 mW (1%) over the sign-off on
+  every routed database, all of it from its own extraction (run r27), so a
+  figure near the goal is judged by the sign-off alone.
+
 Nothing is in signoff/pending, and no limit misstates the requirements.
 
+## Release 4.0
+
+Release 4.0 is the low-power build's database that `make lp-final` builds
+from commit 88001b6 (run r33), which `make signoff` from a clean checkout of
+88001b6 (run r34) rebuilt byte for byte (final DEF sha256 9d7a1207...).
+`make lp-final` builds it alone, `make lp-views` its views, `make lp-checks`
+the project's own checks on it and `make lp-power-estimate
+POWER_STAGE=stage` the flow's power estimate at a stage.
+
+| step | verdict |
+|---|---|
+| the flow's power estimate against the sign-off on release 1.0's database (run r27) | 62.90 against 62.60 mW, +1.1% on clock, registers and logic, from the flow's extraction |
+| release 2.1's RTL through release 1.0's stages with the spare grid, power by group and unit (run r28) | 62.21 mW; clock 9.78, registers 8.17, logic 10.46 mW; 2.5 mW to save |
+| clock gates as leaves of the tree (run r29) | kept with the tree built again around the sized gates: 59.50 mW, clock plan met |
+| placement priced by clock power (run r30), sizing recovery before routing (run r31) | 0.03 and 0.011 mW; not kept |
+| echo-tap guides, wider reach of a leaf gate, Vt guard of 16 ps (run r32) | the guard kept (+10.6 ps at sign-off); the others missed the clock plan |
+| `signoff run signoff/balas_req_lp.toml` on the build's database (run r33) | every check passed but `record` (no row yet); `make lp-checks` passed every step |
+| one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 88001b6 (run r34) | SIGNOFF PASS for all six releases, the five older DEFs equal, release 4.0's database equal to r33's, every project check in the target passed |
+| `signoff run signoff/balas_req_lp.toml --release` on the same database (run r35) | SIGNOFF PASS, nothing open, lock compared, every figure equal to the record |
+| `make lp-views` from the same database | views built, views check and its self-test passed |
+
+The release 4.0 column of the targets table is that of this database. Its
+comparison with release 1.0, by group and unit, is in
+runs/r33_lp_signoff.rst, and its congestion map at global route is below.
+
+![Global-route congestion of release 4.0 by gcell, run r33](doc/images/congestion_lp.png)
+
 ## Release 3.0
+
+![Routed layout of release 3.0, the 1.1 GHz speed grade, run r23](doc/images/layout_fast.png)
 
 Release 3.0 is the speed grade's database that `make fast-final` builds from
 commit 2ff46d1 (run r23), which `make signoff` from a clean checkout of
@@ -348,7 +429,7 @@ steps it runs), and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|---|
-| `.ci/run` | the test command: model self-check, vectors, the bench's self-test, history unit bench, random-start reset runs, the sign-off function checks (lock, design, bench, coverage, mutants) and the bench at sizes 1 and 3, the patched tree of release 1.1 and its bench at sizes 1, 2 and 3, the flow through placement, the floorplan check, scan flush, four-state runs, Vt mix, equivalence and early sign-off, the congestion report's self-test, for release 2.0 the bench at sizes 1, 2 and 3, the flow through placement with its floorplan check and the check's self-test, equivalence and early sign-off, for release 2.1 the patched tree, its bench at sizes 1, 2 and 3 and the faults that its case must catch, and for release 3.0 its tree, the lock, design and bench checks at sizes 1, 2 and 3 with coverage and mutants, the flow through placement, the floorplan check and its self-test, equivalence and early sign-off |
+| `.ci/run` | the test command: model self-check, vectors, the bench's self-test, history unit bench, random-start reset runs, the sign-off function checks (lock, design, bench, coverage, mutants) and the bench at sizes 1 and 3, the patched tree of release 1.1 and its bench at sizes 1, 2 and 3, the flow through placement, the floorplan check, scan flush, four-state runs, Vt mix, equivalence and early sign-off, the congestion report's self-test, for release 2.0 the bench at sizes 1, 2 and 3, the flow through placement with its floorplan check and the check's self-test, equivalence and early sign-off, for release 2.1 the patched tree, its bench at sizes 1, 2 and 3 and the faults that its case must catch, and for releases 3.0 and 4.0 each its tree, the lock, design and bench checks at sizes 1, 2 and 3 with coverage and mutants, the flow through placement, the floorplan check and its self-test, equivalence and early sign-off |
 | `make place` | synthesis, floorplan, grid, scan, placement and repair into build/flow/ |
 | `make final` | clock tree, routing, Vt recovery, fill, the final database, DEF, netlist, parasitics and GDS |
 | `make views` | the hand-off views into build/views/ |
@@ -360,8 +441,11 @@ steps it runs), and the `signoff` command, which is the project's sign-off.
 | `make compact-eco1-views`, `make compact-eco1-checks`, `make compact-eco1-case-faults` | release 2.1's hand-off views, the project's own checks on its database, and the faults that its case must catch |
 | `make fast-final` | release 3.0, the 1.1 GHz speed grade: release 2.1's patched tree at 909 ps from synthesis to GDS with the grade's settings and floorplan, into build/fast/ (any target above works with the prefix `fast-`, such as `fast-place` or `fast-views`) |
 | `make fast-checks`, `make fast-signoff-function`, `make fast-doc-pictures` | release 3.0's own checks on its database, its bench at sizes 1 to 3 with coverage and mutants, and its layout picture and congestion map |
+| `make lp-final` | release 4.0, the low-power build: release 2.1's patched tree at 1.0 GHz from synthesis to GDS with the build's settings, into build/lp/ (any target above works with the prefix `lp-`, such as `lp-place` or `lp-views`) |
+| `make lp-checks`, `make lp-signoff-function`, `make lp-doc-pictures` | release 4.0's own checks on its database, its bench at sizes 1 to 3 with coverage and mutants, and its layout picture and congestion map |
+| `make power-estimate POWER_STAGE=stage` | the flow's workload power at a saved stage (the stage's netlist runs the workload without cell delays), by group and unit; `make power-signoff-breakdown` sums the sign-off's own table the same way |
 | `make unit-timing UNIT_STAGE=stage` | failing setup endpoints by unit and slack band, the slack histogram, each unit's worst endpoint and the Vt mix at a saved stage |
-| `make signoff` | everything from a clean checkout to GDS: release 1.0's whole sign-off and own checks, then the ECO, its whole sign-off and the own checks on its database, release 2.0's flow, whole sign-off and own checks, release 2.1's metal-only ECO, the check that the four final DEFs equal runs r09's, r14's and r17's, release 2.1's whole sign-off and own checks, and release 3.0's flow, whole sign-off, benches and own checks |
+| `make signoff` | everything from a clean checkout to GDS: release 1.0's whole sign-off and own checks, then the ECO, its whole sign-off and the own checks on its database, release 2.0's flow, whole sign-off and own checks, release 2.1's metal-only ECO, whole sign-off and own checks, release 3.0's flow, the check that the five final DEFs equal runs r09's, r14's, r17's and r23's, release 3.0's whole sign-off, benches and own checks, and release 4.0's flow, whole sign-off, benches and own checks |
 | `make restamp` | after a fresh checkout beside an older build folder, dates committed files by their commits, so that only changed stages run again |
 | `make bench`, `make bench-sizes` | every bench run on the RTL, at size 2 or at every size |
 | `make reset-random` | minimum resets from random two-state starts, bit-exact against the model |
