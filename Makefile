@@ -222,8 +222,9 @@ doc-picture: $(FLOW_DIR)/final.png
 # database. Release 2.0 follows: the compact derivative from synthesis, its sign-off, benches and
 # own checks. Release 2.1 follows: the metal-only ECO on release 2.0's database, its sign-off,
 # benches and own checks. The 1.1 GHz speed grade of release 3.0 follows: its flow from
-# synthesis, the check that the five final DEFs equal the recorded ones, its sign-off, benches and
-# own checks. The low-power build of release 4.0 comes last, from synthesis to its own checks.
+# synthesis, its sign-off, benches and own checks. The low-power build of release 4.0 follows: its
+# flow from synthesis, the check that the six final DEFs equal the recorded ones, its sign-off,
+# benches and own checks.
 # Every step runs, and the target fails if any failed.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
@@ -256,12 +257,12 @@ signoff: final clock-report
 	signoff run signoff/balas_req_compact_eco1_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory compact-eco1-checks || failed=1; \
 	$(MAKE) --no-print-directory fast-final || failed=1; \
-	$(MAKE) --no-print-directory rebuild-check || failed=1; \
 	signoff run signoff/balas_req_fast.toml $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/balas_req_fast_taps1.toml --only lock,design,bench || failed=1; \
 	signoff run signoff/balas_req_fast_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory fast-checks || failed=1; \
 	$(MAKE) --no-print-directory lp-final || failed=1; \
+	$(MAKE) --no-print-directory rebuild-check || failed=1; \
 	signoff run signoff/balas_req_lp.toml $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/balas_req_lp_taps1.toml --only lock,design,bench || failed=1; \
 	signoff run signoff/balas_req_lp_taps3.toml --only lock,design,bench || failed=1; \
@@ -269,9 +270,10 @@ signoff: final clock-report
 	exit $$failed
 
 # Releases 1.0 and 1.1 rebuild with the final DEFs of run r09, release 2.0 with that of run r14,
-# release 2.1 with that of run r17 and release 3.0 with that of run r23, byte for byte
+# release 2.1 with that of run r17, release 3.0 with that of run r23 and release 4.0 with that of
+# run r33, byte for byte
 REBUILD_SUMS := runs/r09_final_defs.sha256 runs/r14_compact_final_def.sha256 runs/r17_compact_eco1_final_def.sha256 \
-  runs/r23_fast_final_def.sha256
+  runs/r23_fast_final_def.sha256 runs/r33_lp_final_def.sha256
 .PHONY: rebuild-check
 rebuild-check:
 	@grep -hv '^#' $(REBUILD_SUMS) | sha256sum --check
