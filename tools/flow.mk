@@ -67,3 +67,17 @@ equivalence: $(FLOW_DIR)/detail_place.odb
 
 # The ECO patch finder proves its cut points, combinational cone pairs, with eqcheck
 CONE_PROVER := tools/eqcheck_cones.py
+
+# A derivative may time its routed design on wires that OpenROAD extracts from the routed DEF
+# (FLOW_EXTRACTION = open). laypnr's own extraction spreads the capacitance over the layers
+# otherwise than the sign-off does, and OpenROAD's, with the platform's via and wire values,
+# writes the sign-off's parasitics (run r36). Vt recovery and the final timing then read that file.
+FLOW_EXTRACTION ?= own
+ROUTED_SPEF = $(if $(filter open,$(FLOW_EXTRACTION)),$(FLOW_DIR)/routed.spef)
+ROUTED_SPEF_ENV = $(if $(ROUTED_SPEF),FLOW_ROUTED_SPEF=$(ROUTED_SPEF))
+
+$(FLOW_DIR)/routed.spef: $(FLOW_DIR)/detail_route.odb flow/write_def.tcl flow/extract.tcl
+	DEF_STAGE=detail_route DEF_OUT=$(FLOW_DIR)/routed.def FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_RUN) flow/write_def.tcl \
+	  > $(FLOW_DIR)/logs/routed_def.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/routed_def.log; exit 1; }
+	$(call run_stage,extract,EXTRACT_DEF=$(FLOW_DIR)/routed.def EXTRACT_SPEF=$@ FLOW_BUILD=$(FLOW_DIR) \
+	  openroad -threads $(ROUTE_THREADS) -exit flow/extract.tcl)
