@@ -380,3 +380,276 @@ macros start with random contents.
 
 With the bypass removed, the bench fails at delay 2 in the second case above.
 The three assertions run in every simulation built with assertions on.
+
+Ring of 256 symbols
+-------------------
+
+The long-reach derivative (release 5.0) keeps this schedule and doubles the
+ring. Each copy holds the last 256 symbols of every subcarrier, and delays run
+from 2 to 128, so ``sym_ring``, ``sym_fill`` and ``delay`` are 8 bits wide.
+Subcarrier ``s`` keeps position ``n`` in word ``128 s + (n mod 256) / 2`` of
+1,024, which is the word address ``{s, n[7:1]}``. Bit 0 still picks the even
+or odd bank, which we now call the logical bank. Each logical bank is two
+``fakeram_256x64`` macros, and the top bit of the word address (bit 2 of the
+subcarrier) picks one of them. Bits 8:1 are the address inside the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - logical bank
+     - subcarriers
+     - macro address
+   * - even low
+     - even (bit 1 of ``n`` is 0)
+     - 0 to 3
+     - ``{s[1:0], n[7:2]}``
+   * - odd low
+     - odd (bit 1 of ``n`` is 1)
+     - 0 to 3
+     - ``{s[1:0], n[7:2]}``
+   * - even high
+     - even
+     - 4 to 7
+     - ``{s[1:0], n[7:2]}``
+   * - odd high
+     - odd
+     - 4 to 7
+     - ``{s[1:0], n[7:2]}``
+
+Every macro has its own clock gate, enabled only by an access to that macro.
+The slot rules, the write rules and the bypass are those of the sections
+above, and they compare logical banks. A slot therefore makes at most one
+access per logical bank, and the word address sends that access to exactly
+one of the bank's two macros.
+
+Read data
+~~~~~~~~~
+
+A macro keeps the word of its last read on its output until its next read,
+so the macro of a bank that was not read still shows an old word. The bank's
+read data is selected between its two macros by the top bit of the read,
+registered with the read in S2 and carried to S3 beside the bank bit. The top
+bit at the macro pins can't be used, because in S3 the pins already carry the
+next slot's access. At a handover from subcarrier 3 to 4 at an odd delay, for
+example, symbol 31 of subcarrier 3 has its read data in S3 in the cycle in
+which subcarrier 4's first read is at the pins of the high macro, so a select
+taken from the pins would return the high macro's old word.
+
+Proof for 256 positions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The proof above uses a position only through its parity and bit 1, and a
+delay only through its parity and its value modulo 4. Positions are now taken
+modulo 256 instead of 128, and both are multiples of 4, so ``n - d`` modulo
+256 has the same parity and bit 1 as ``n - d`` itself. This also holds where
+a read wraps below position 0 of the ring. Position 257 is ring position 1,
+and at delay 3 it reads ring position 254, which has the same bit 1 as
+``1 - 3 = -2`` in two's complement. Delays of 65 to
+128 bring no new residue modulo 4, and delay 128 behaves as delay 64 does,
+with reads only at even ``n`` and pairs only at odd ``n``. So the slot table,
+the two facts about consecutive reads, and the sections on dropped pairs,
+waiting time, burst boundaries, odd delays, gaps and cut-off bursts hold
+unchanged for every delay from 2 to 128, every gap pattern and both burst
+orders. Every pair is still written at most three slots after the one that
+completed it, and the buffer still needs one entry.
+
+The bypass still serves only delay 2. Symbol ``m + 1`` reads positions
+``m + 1 - d`` and ``m + 2 - d``, and these are the waiting pair
+``(m - 1, m)`` modulo 256 only when ``d`` is 2 or 258, which is beyond the
+largest delay. The first read of a burst is of another subcarrier than any
+pair that can still be waiting, so it never hits, provided that the compare
+covers the whole 10-bit word address. Subcarrier bit 2 must be part of it.
+Without that bit, a pair of subcarrier 3 still waiting at a boundary would
+answer a read of subcarrier 7 at the same lower address, as happens when
+subcarrier 3 at delay 5 is followed at once by subcarrier 7 at position 64
+and delay 34, whose first read is of positions 30 and 31.
+
+Macros and the handover
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Since a slot makes at most one access per logical bank and that access goes
+to one macro, the two macros of a bank never both see an access in one cycle.
+With each gate enabled by its own macro's access, a macro sees a clock edge
+only in cycles with its own access, and the other macro of the bank sees
+none.
+
+At a burst boundary between subcarriers 3 and 4 the top bit changes, and the
+waiting pair and the new burst's read can sit in different macros of one
+bank. The write rule still compares logical banks only, so the pair waits
+exactly as it would between subcarriers 2 and 3, although the macros could
+take both accesses. This costs at most the one slot of waiting that the proof
+allows and keeps one schedule for every burst order, including 4 to 3 and 7
+to 0. Subcarrier 3 at delay 5 (positions 64 to 95) followed at once by
+subcarrier 4 at delay 2 (positions 32 to 63) shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - symbol
+     - read (bank, macro)
+     - pair completed (bank, macro)
+     - pair written (bank, macro)
+     - waiting after the slot
+   * - 31
+     - subcarrier 3, n = 95
+     - 90, 91 (odd, low)
+     - 94, 95 (odd, low)
+     - none
+     - subcarrier 3, 94, 95
+   * - 32
+     - subcarrier 4, n = 32
+     - 30, 31 (odd, high)
+     - none
+     - none
+     - subcarrier 3, 94, 95
+   * - 33
+     - subcarrier 4, n = 33
+     - none
+     - 32, 33 (even, high)
+     - subcarrier 3, 94, 95 (odd, low)
+     - subcarrier 4, 32, 33
+   * - 34
+     - subcarrier 4, n = 34
+     - 32, 33 (even, high), from the buffer
+     - none
+     - none
+     - subcarrier 4, 32, 33
+   * - 35
+     - subcarrier 4, n = 35
+     - none
+     - 34, 35 (odd, high)
+     - subcarrier 4, 32, 33 (even, high)
+     - subcarrier 4, 34, 35
+
+Fill and the ring's wrap
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stream_in`` gives each symbol its subcarrier's fill count ``sym_fill``,
+which is ``n`` until position 255 has been stored and then holds at 255. A
+sample is zero when ``sym_fill < d``. Before the wrap that is ``n < d``, so
+exactly the reads of positions below 0 are masked. At a delay of 128,
+positions 0 to 127 read zero and position 128 reads position 0, whatever the
+macros held before the last reset. After the wrap the count stays at 255,
+above every delay, and ``n - d`` is at least 128, so no read is masked and
+every read is of one of the last 128 positions, which the ring still holds.
+
+A burst cut off after an odd number of symbols gives its unpaired symbol
+back, and the position and the count go back by one. The position given back
+is even, while the wrap is taken when position 255 (odd) is stored, so a
+give-back never undoes a wrap and the count never falls from 255. Before the
+wrap the count goes back with the position and stays equal to ``n``. As in
+the section on cut-off bursts, the next burst's first symbol writes the
+given-back position again before any read can reach it. A give-back in the
+last burst before a wrap (position 254 given back, the next burst storing
+254 and 255) therefore masks and wraps as an uncut stream does.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's unit testbench takes the place of the one above in the
+derivative's patched tree and is run by ``tests/history/run.sh`` as before,
+which now finds the modules by file name in ``rtl`` and ``tb/models``. It keeps
+the reference ring (now 256 positions), the stimulus and the 128 back-to-back
+boundary cases, and covers all 127 delays from 2 to 128. Next to the ring it
+keeps a reference of the schedule, which applies the slot and write rules of
+this page and gives, for every cycle, the access that each of the four macros
+must see (read or write, address and written pair). A probe bound into every
+``fakeram_256x64`` reports each edge of its gated clock, and the bench
+matches the edge against that reference. An edge without an access, an
+access in the wrong macro, with a wrong address or data or missing, and both
+macros of a bank clocked in one cycle all fail the run, and the edges of each
+macro must equal its accesses. The bench finds the macros by their cell, so
+it does not depend on instance names, and it fails unless it finds exactly
+four.
+
+It adds the handover between subcarriers 3 and 4, back to back in both
+directions for every previous delay and delay modulo 4 (32 cases), and
+directed cases for the table above and for subcarrier 3 against subcarrier 7.
+After a reset with old contents in the macros, every subcarrier runs eight
+bursts at delay 128, and the bench fails unless all 1,024 positions below 128
+have read zero. A stretch without a reset then turns every ring at least four
+times, with odd cut-offs in the last burst before a turn. Scan shift at the
+end must clock every macro in every cycle without an access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - claim
+     - check in the derivative's unit testbench
+   * - one access per logical bank, never both macros of a bank
+     - edge-by-edge comparison (both macros of a bank, wrong macro), and the
+       assertion ``no_shared_bank``
+   * - no pair is dropped, and a pair waits at most three slots
+     - reference count of dropped pairs and longest wait, every sample bit
+       for bit, and the assertion ``no_dropped_pair``
+   * - the bypass serves only delay 2, never in consecutive slots
+     - reference count of buffer reads by delay, the assertion
+       ``bypass_spacing``, and the directed case of subcarrier 3 against 7
+   * - each gate is enabled only by its own macro's access
+     - edges without an access, and edges equal to accesses for each macro
+   * - read data selected by the registered top bit
+     - every sample bit for bit, with all 32 handover cases
+   * - fill masking across the wrap, with a cut-off's give-back
+     - every sample bit for bit, ring turns and odd cut-offs before a turn
+   * - positions 0 to 127 read zero at delay 128
+     - all 1,024 positions seen reading zero after a reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - result (default seed, derivative's RTL)
+     - value
+   * - delays passed
+     - 127 of 127
+   * - samples checked
+     - 881,111 (857,995 unmasked), 6,121 to 8,701 per delay
+   * - back-to-back boundary cases
+     - 128 of 128
+   * - handovers between subcarriers 3 and 4
+     - 32 of 32, among 9,482 back-to-back changes of the top bit
+   * - positions read as zero at delay 128
+     - 1,024 of 1,024
+   * - ring turns without a reset
+     - at least 4 per subcarrier, with 771 odd cut-offs before a turn
+   * - reads served from the buffer
+     - 281, all at delay 2
+   * - longest wait of a pair
+     - 2 slots
+   * - clock edges against accesses, per macro
+     - equal in all four (223,507 to 223,742), none without an access
+   * - scan shift
+     - 64 edges in 16 cycles, no access
+   * - run time
+     - about 1.4 s after a build of about 19 s
+
+The bench was run on mutated copies of the derivative's RTL, and each of the
+faults below failed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first check to fail
+   * - read data selected by the top bit of S2 or of the slot
+     - sample at a handover between subcarriers 3 and 4
+   * - a macro's gate enabled by its bank
+     - edge without an access
+   * - a macro selected by its bank
+     - access off the reference or in the wrong macro (and the assertion
+       ``select_own_read``)
+   * - read position or word address of 7 bits
+     - macro address
+   * - fill or delay compared in 7 bits
+     - sample at position 128 or at delay 128
+   * - bypass compare without subcarrier bit 2
+     - sample in the case of subcarrier 3 against 7
+   * - write rule by macro instead of logical bank
+     - access off the reference (and the assertion ``no_shared_bank``)
+   * - macro picked by position bit 7
+     - access in the wrong macro
+   * - bypass removed
+     - sample at delay 2
+   * - enables not held low in scan shift, or gate test enable tied low
+     - scan shift check
