@@ -111,13 +111,13 @@ $(FLOW_DIR)/detail_route.odb: flow/detail_route.tcl $(FLOW_DIR)/global_route.odb
 
 # Vt recovery on the routed design, timed on extracted wires. It reads the mix tables of the Vt
 # check, so that both count cells alike.
-$(FLOW_DIR)/vt_recovery.odb: flow/vt_recovery.tcl scripts/vt_mix.tcl $(FLOW_DIR)/detail_route.odb
-	$(call run_stage,vt_recovery,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_ROUTE_RUN) flow/vt_recovery.tcl)
+$(FLOW_DIR)/vt_recovery.odb: flow/vt_recovery.tcl scripts/vt_mix.tcl $(FLOW_DIR)/detail_route.odb $(ROUTED_SPEF)
+	$(call run_stage,vt_recovery,FLOW_BUILD=$(FLOW_DIR) $(ROUTED_SPEF_ENV) $(LAYOUT_ROUTE_RUN) flow/vt_recovery.tcl)
 	@sed -n '/^Vt mix after/,/^$$/p;/^Swaps kept/p;/^Before/,/^After/p' $(FLOW_DIR)/reports/vt_recovery.txt
 
 # Results for sign-off: database, DEF, netlist and parasitics, with timing on extracted wires
 $(FLOW_DIR)/final.odb: flow/final.tcl $(FLOW_DIR)/vt_recovery.odb
-	$(call run_stage,final,FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_ROUTE_RUN) flow/final.tcl)
+	$(call run_stage,final,FLOW_BUILD=$(FLOW_DIR) $(ROUTED_SPEF_ENV) $(LAYOUT_ROUTE_RUN) flow/final.tcl)
 	@cat $(FLOW_DIR)/reports/final_drc.txt $(FLOW_DIR)/reports/final_timing.txt
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
@@ -163,7 +163,7 @@ unit-timing: $(FLOW_DIR)/$(UNIT_STAGE).odb scripts/unit_timing.tcl
 
 # Own clock figures of the routed tree, and the check that a design without a tree fails them
 clock-report: $(FLOW_DIR)/final.odb
-	CLOCK_STAGE=final FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
+	CLOCK_STAGE=final FLOW_BUILD=$(FLOW_DIR) $(ROUTED_SPEF_ENV) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
 	  > $(FLOW_DIR)/logs/clock_report.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/clock_report.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/clock_final.txt
 
@@ -283,6 +283,7 @@ include flow/compact/compact.mk
 include flow/compact_eco1/compact_eco1.mk
 include flow/fast/fast.mk
 include flow/lp/lp.mk
+include flow/long/long.mk
 
 # Feed points for the IR analysis, where the chip's M8 straps (21.6 um a net, VDD from 5.4 um)
 # cross the block's M7 supply pins. The output is committed and regenerated when the pins move.

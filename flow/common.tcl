@@ -207,6 +207,14 @@ proc check_macros {} {
     foreach other $macros {
       lassign $other other_name ox0 oy0 ox1 oy1
       if {$other_name eq $name} continue
+
+      # Macros of a derivative that abuts them (copy_macros) may touch side to side, at equal heights
+      if {[info exists ::copy_macros]} {
+        if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+          error "macro $name overlaps $other_name"
+        }
+        if {($x1 == $ox0 || $ox1 == $x0) && $y0 == $oy0 && $y1 == $oy1} continue
+      }
       if {$x0 - $margin < $ox1 && $ox0 < $x1 + $margin && $y0 - $margin < $oy1 && $oy0 < $y1 + $margin} {
         error "macro $name reaches into the keep-out of $other_name"
       }
@@ -239,6 +247,12 @@ proc check_supplies {} {
 
 # Zone of an instance by its centre: west wing, centre or east wing
 proc zone_of {inst} {
+  if {[info exists ::clock_unit_zones]} {
+    set zone [unit_zone $inst]
+    if {$zone ne ""} {
+      return $zone
+    }
+  }
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set box [$inst getBBox]
@@ -249,6 +263,38 @@ proc zone_of {inst} {
     return east
   }
   return centre
+}
+
+# Zone of a cell by its unit (clock_unit_zones: name prefixes and their zone), else empty. A clock
+# gate takes the zone of most of its registers, since synthesis names gates by number only.
+proc unit_zone {inst} {
+  set name [$inst getName]
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set votes [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      dict incr votes [unit_zone [$iterm getInst]]
+    }
+    set best ""
+    set most 0
+    dict for {zone count} $votes {
+      if {$count > $most} {
+        set best $zone
+        set most $count
+      }
+    }
+    return $best
+  }
+  foreach {prefix zone} $::clock_unit_zones {
+    if {[string first $prefix $name] == 0} {
+      return $zone
+    }
+  }
+  return ""
 }
 
 # Clock gates in front of the SRAM clock pins

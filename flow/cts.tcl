@@ -35,6 +35,67 @@ proc pin_name {iterm} {
   string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }
 
+# Clock gates whose few registers lie apart (clock_leaf_gate_split) get a copy for each cluster of
+# them within the leaf span, on the same clock, enable and test enable, so that each can drive its
+# registers as a leaf. A gate that kept a tree behind it arrived up to 45 ps after the leaf gates
+# of its zone.
+if {$clock_leaf_gate_fanout > 0 && [info exists clock_leaf_gate_split] && $clock_leaf_gate_split} {
+  set span_limit [dbu $clock_leaf_gate_span]
+  set copies 0
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    if {[info exists clock_leaf_gates_in_guides] && !$clock_leaf_gates_in_guides && [$gate getRegion] ne "NULL"} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach load [$gated getITerms] {
+      if {[$load isOutputSignal]} continue
+      set box [[$load getInst] getBBox]
+      lappend loads [list [$box xMin] [$box yMin] $load]
+    }
+    if {[llength $loads] < 2 || [llength $loads] > $clock_leaf_gate_fanout} continue
+
+    # Clusters from west to east, each within the span
+    set clusters {}
+    set cluster {}
+    foreach entry [lsort -integer -index 0 $loads] {
+      set trial [concat $cluster [list $entry]]
+      set xs [lmap item $trial { lindex $item 0 }]
+      set ys [lmap item $trial { lindex $item 1 }]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {[llength $cluster] && $span > $span_limit} {
+        lappend clusters $cluster
+        set trial [list $entry]
+      }
+      set cluster $trial
+    }
+    lappend clusters $cluster
+
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_c$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_c$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach entry $cluster {
+        set load [lindex $entry 2]
+        $load disconnect
+        $load connect $net
+      }
+      $copy setLocation [lindex $cluster 0 0] [lindex $cluster 0 1]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "Clock gate copies for apart registers: $copies"
+}
+
 # Clock sinks by zone: clock gates and the few free-running registers
 set clock_net [[$block findBTerm clk] getNet]
 set zone_sinks [dict create west {} centre {} east {}]
@@ -75,6 +136,9 @@ if {$clock_leaf_gate_fanout > 0} {
   foreach iterm [concat {*}[dict values $zone_sinks]] {
     set gate [$iterm getInst]
     if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    if {[info exists clock_leaf_gates_in_guides] && !$clock_leaf_gates_in_guides && [$gate getRegion] ne "NULL"} {
+      continue
+    }
     set loads [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
       if {[$load isOutputSignal]} continue
       $load getInst
@@ -113,6 +177,43 @@ if {$clock_leaf_gate_fanout > 0} {
     dict incr sizes [[$gate getMaster] getName]
   }
   puts "Leaf gate sizes: $sizes"
+
+  # A gate that seldom opens pays for a larger size on every clock edge, and for a tree behind it
+  # only when it opens. Such a gate that needs more than the smallest size as a leaf keeps the
+  # smallest and gets a tree.
+  if {[info exists clock_leaf_gate_quiet] && [llength $clock_leaf_gate_quiet]} {
+    set smallest [lindex $clock_leaf_gate_sizes 0]
+    set quiet {}
+    foreach name $leaf_gates {
+      set gate [$block findInst $name]
+      if {[[$gate getMaster] getName] eq $smallest} continue
+      set quiet_loads 0
+      set loads 0
+      foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        incr loads
+        foreach prefix $clock_leaf_gate_quiet {
+          if {[string first $prefix [[$load getInst] getName]] == 0} {
+            incr quiet_loads
+            break
+          }
+        }
+      }
+      if {$loads && $quiet_loads == $loads} {
+        $gate swapMaster [[ord::get_db] findMaster $smallest]
+        lappend quiet $name
+      }
+    }
+    set busy {}
+    foreach name $leaf_gates {
+      if {$name ni $quiet} {
+        lappend busy $name
+      }
+    }
+    set leaf_gates $busy
+    set_cts_config -leaf_gates [get_cells $leaf_gates]
+    puts "Quiet gates given a tree: [llength $quiet]"
+  }
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 }
 foreach zone [dict keys $zone_drivers] {
@@ -130,6 +231,7 @@ dict for {zone driver} $zone_drivers {
   foreach gate $gates {
     [$gate findITerm CLK] connect $trunk
   }
+
   insert_buffer -load_pins [lmap gate $gates { string cat [$gate getName] /CLK }] \
     -buffer_cell $sram_branch_buffer -location [centre_of $gates] -buffer_name clock_sram_$zone -net_name clock_sram_$zone
 }

@@ -50,8 +50,12 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # Timing on extracted wires at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+if {[info exists ::env(FLOW_ROUTED_SPEF)]} {
+  file copy -force $::env(FLOW_ROUTED_SPEF) $build_dir/final.spef
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/final.spef
+}
 read_spef $build_dir/final.spef
 report_stage_timing final
 report_cell_usage -verbose > $report_dir/final_cells.txt

@@ -10,9 +10,14 @@ set db [ord::get_db]
 # The swaps keep every wire, so one extraction serves all passes. Extraction here leaves the
 # router's patches in place (the DEF before and after is the same), and the router's check in
 # the final stage would show any that went missing.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/vt_recovery.spef
-read_spef $build_dir/vt_recovery.spef
+# A derivative may read the wires as extracted from the routed DEF instead (FLOW_ROUTED_SPEF).
+if {[info exists ::env(FLOW_ROUTED_SPEF)]} {
+  read_spef $::env(FLOW_ROUTED_SPEF)
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/vt_recovery.spef
+  read_spef $build_dir/vt_recovery.spef
+}
 
 # Guard margins on the flow's own extracted slack, derived in the specification (Vt recovery).
 # An endpoint already under a guard before the swaps may lose at most the tolerance. Swapped
@@ -373,9 +378,13 @@ foreach factor $pass_factors {
 
 # Judgement on a fresh extraction. Any miss found there undoes the last step of the cells
 # concerned, as in the passes.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/vt_recovery.spef
-read_spef $build_dir/vt_recovery.spef
+if {[info exists ::env(FLOW_ROUTED_SPEF)]} {
+  read_spef $::env(FLOW_ROUTED_SPEF)
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/vt_recovery.spef
+  read_spef $build_dir/vt_recovery.spef
+}
 set batch $last_steps
 set undone [repair_misses]
 lappend pass_lines [format "after a fresh extraction: undone for setup %d, hold %d, limits %d" \

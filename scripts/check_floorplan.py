@@ -10,9 +10,14 @@ from collections import defaultdict
 
 # Largest step back towards the west between neighbours of a chain: legalization moves cells after stitching
 CHAIN_BACKSTEP_UM = 25.0
-# How far a macro may sit below the core's north edge: one track of its pins
-NORTH_EDGE_SLACK_UM = 0.05
+# How far a macro may sit inside the core's north or south edge: one track of its pins
+EDGE_SLACK_UM = 0.05
+# How far the south-edge tap store may sit above the core's edge: asked one track up, place_macro lifts
+# it up to half a track more to put its pins on the tracks
+SOUTH_EDGE_SLACK_UM = 0.08
 CHANNEL_TOLERANCE_UM = 0.5
+# Abutted macros meet to within one database unit
+ABUTMENT_TOLERANCE_UM = 0.001
 ASPECT_TOLERANCE = 0.05
 UTILIZATION_TOLERANCE = 0.01
 TURNED = {"W", "E", "FW", "FE"}
@@ -160,6 +165,372 @@ def layer_rank(name):
     return int(match.group(2)) + (0.5 if match.group(1) == "V" else 0)
 
 
+def copy_macros(settings):
+    value = settings.get("copy_macros", "2")
+    if value not in ("2", "4"):
+        raise Unreadable(f"copy_macros is {value!r}, not 2 or 4")
+    return int(value)
+
+
+def read_lef_pins(paths, masters):
+    """Signal and supply pin rectangles of the named macros, in the macro's own frame."""
+    pins = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Unreadable(str(error))
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            if name not in masters:
+                continue
+            found = {"signal": [], "supply": defaultdict(list)}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                use = re.search(r"\bUSE\s+(\w+)", pin_body)
+                rects, layer = [], None
+                for line in pin_body.splitlines():
+                    words = line.split()
+                    if words[:1] == ["LAYER"]:
+                        layer = words[1]
+                    elif words[:1] == ["RECT"]:
+                        rects.append((layer, tuple(float(value) for value in words[1:5])))
+                    elif words[:1] == ["POLYGON"]:
+                        raise Unreadable(f"{path}: pin {pin} of {name} has a polygon")
+                if not rects:
+                    raise Unreadable(f"{path}: pin {pin} of {name} has no rectangle")
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    found["supply"][pin] += rects
+                else:
+                    found["signal"] += rects
+            pins[name] = found
+    for name in masters:
+        if name not in pins or not pins[name]["signal"]:
+            raise Unreadable(f"no LEF pins for {name}")
+    return pins
+
+
+def oriented(rect, orient, width, height):
+    """A rectangle of a macro's own frame after placement with the given DEF orientation."""
+    turn = {"N": lambda x, y: (x, y), "FN": lambda x, y: (width - x, y), "S": lambda x, y: (width - x, height - y),
+            "FS": lambda x, y: (x, height - y), "W": lambda x, y: (height - y, x), "E": lambda x, y: (y, width - x),
+            "FW": lambda x, y: (y, x), "FE": lambda x, y: (height - y, width - x)}[orient]
+    (x1, y1), (x2, y2) = turn(rect[0], rect[1]), turn(rect[2], rect[3])
+    return min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
+
+
+def pin_edge(pins, master, orient, width, height):
+    """The one edge of the placed macro that all its signal pins touch, or None."""
+    placed_width, placed_height = (height, width) if orient in TURNED else (width, height)
+    edges = None
+    for _, rect in pins[master]["signal"]:
+        left, bottom, right, top = oriented(rect, orient, width, height)
+        touched = {edge for edge, touches in (("west", left <= 1e-6), ("east", right >= placed_width - 1e-6),
+                                              ("south", bottom <= 1e-6), ("north", top >= placed_height - 1e-6))
+                   if touches}
+        edges = touched if edges is None else edges & touched
+    return next(iter(edges)) if edges and len(edges) == 1 else None
+
+
+SPECIAL_ATTRIBUTES = {"USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "VOLTAGE", "FIXEDBUMP", "PROPERTY"}
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def read_special_wires(text, vias):
+    """Wires of the DEF's special nets, with layer, width, shape, points and their place in the text.
+
+    Anything in a net's routing other than a wire path with vias of known names or a plain
+    attribute (a RECT, POLYGON, VIA or SHIELD statement among them) makes the design unreadable,
+    so that no strap is overlooked."""
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    found = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.M | re.S)
+    if not units or not found:
+        raise Unreadable("DEF has no units or no SPECIALNETS section")
+    scale = float(units.group(1))
+    tokens = [(word.group(0), word.start()) for word in re.finditer(r"[();]|[^\s();]+", found.group(1))]
+    base = found.start(1)
+    tokens.append(("", len(found.group(1))))
+    wires = []
+    position = 0
+
+    def word(offset=0):
+        return tokens[min(position + offset, len(tokens) - 1)][0]
+
+    def number(text_value, net):
+        if not re.fullmatch(r"-?\d+", text_value):
+            raise Unreadable(f"special net {net}: {text_value!r} is not a coordinate")
+        return int(text_value) / scale
+
+    while word():
+        if word() != "-":
+            raise Unreadable(f"SPECIALNETS: expected a net, found {word()!r}")
+        net = word(1)
+        position += 2
+        while word() == "(":
+            while word() not in (")", ""):
+                position += 1
+            position += 1
+        chain = 0
+        while word() != ";":
+            if word() != "+":
+                raise Unreadable(f"special net {net}: can't read {word()!r}")
+            keyword = word(1)
+            if keyword in ("ROUTED", "FIXED", "COVER"):
+                chain += 1
+                start = base + tokens[position][1]
+                position += 2
+                while True:
+                    body = base + tokens[position][1]
+                    layer, width = word(), word(1)
+                    if not re.fullmatch(r"\d+", width):
+                        raise Unreadable(f"special net {net}: wire on {layer!r} has no width")
+                    position += 2
+                    shape = None
+                    while word() == "+" and word(1) in ("SHAPE", "STYLE", "MASK"):
+                        shape = word(2) if word(1) == "SHAPE" else shape
+                        position += 3
+                    if word() != "(":
+                        raise Unreadable(f"special net {net}: wire on {layer} has no points")
+                    points = []
+                    while word() not in ("NEW", "+", ";", ""):
+                        if word() == "(":
+                            if word(3) == ")":
+                                values = [word(1), word(2)]
+                                position += 4
+                            elif word(4) == ")":
+                                values = [word(1), word(2)]
+                                number(word(3), net)
+                                position += 5
+                            else:
+                                raise Unreadable(f"special net {net}: can't read a point of a wire on {layer}")
+                            previous = points[-1] if points else None
+                            if "*" in values and previous is None:
+                                raise Unreadable(f"special net {net}: wire on {layer} starts with '*'")
+                            points.append(tuple(previous[axis] if value == "*" else number(value, net)
+                                                for axis, value in enumerate(values)))
+                        elif word() == "MASK":
+                            position += 2
+                        elif word() in vias:
+                            position += 1
+                            if word() in ORIENTS:
+                                position += 1
+                            if word() == "DO":
+                                position += 7
+                        else:
+                            raise Unreadable(f"special net {net}: can't read {word()!r} in a wire on {layer}")
+                    wires.append({"net": net, "chain": chain, "keyword": keyword, "layer": layer,
+                                  "width": int(width) / scale, "shape": shape, "points": points, "start": start,
+                                  "body": body, "end": base + tokens[position][1]})
+                    if word() != "NEW":
+                        break
+                    start = base + tokens[position][1]
+                    position += 1
+            elif keyword in SPECIAL_ATTRIBUTES:
+                position += 2
+                while word() not in ("+", ";", ""):
+                    position += 1
+            else:
+                raise Unreadable(f"special net {net}: can't read + {keyword}")
+            if word() == "":
+                raise Unreadable(f"special net {net} has no closing ';'")
+        position += 1
+    return wires
+
+
+def segments(wires, net, layer):
+    """Straight pieces of a net's wires on one layer, as (x1, y1, x2, y2), fill left out."""
+    found = []
+    for wire in wires:
+        if wire["net"] != net or wire["layer"] != layer or wire["shape"] == "DRCFILL":
+            continue
+        for (x1, y1), (x2, y2) in zip(wire["points"], wire["points"][1:]):
+            found.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+    return found
+
+
+# Grid layers of flow/pdn.tcl: horizontal straps that cross the abutted edges, vertical ones over the macros
+STRAP_ACROSS_LAYER = "M6"
+STRAP_OVER_LAYER = "M5"
+PAIR_ORDER = (((0, 0), "FN"), ((1, 0), "N"), ((0, 1), "FN"), ((1, 1), "N"))
+
+
+def check_abutted(design, settings, sizes, box, core, copies, stores, expect):
+    """Copies of two facing pairs abutted along the north edge, pins towards the channels, straps
+    across the abutments, and the tap store on the south edge west of the outputs."""
+    core_left, core_bottom, core_right, core_top = core
+    components = design["components"]
+    pins = design["macro_pins"]
+    channel_width = float(settings["bank_channel"])
+    expect(len(copies) == 4 and all(len(names) == 4 for names in copies.values()),
+           f"expected 4 history copies of 4 macros, found {({path: len(names) for path, names in copies.items()})}")
+
+    # Copies by bank and half
+    labels = {name: "the tap store" for name in stores}
+    slots = {}
+    order = []
+    for index, path in enumerate(sorted(copies)):
+        found = {}
+        for name in copies[path]:
+            match = re.search(r"bank\[(\d+)\]\.half\[(\d+)\]", name.replace("\\", ""))
+            if not match:
+                expect(False, f"history macro {name} names no bank and half")
+                continue
+            key = (int(match.group(1)), int(match.group(2)))
+            expect(key not in found, f"copy {index} holds bank {key[0]} half {key[1]} twice")
+            found[key] = name
+            slots[name] = f"bank {key[0]} half {key[1]}"
+            labels[name] = f"copy {index} {slots[name]}"
+        names = [found.get(key) for key, _ in PAIR_ORDER]
+        for (bank, half), name in zip((key for key, _ in PAIR_ORDER), names):
+            expect(name is not None, f"copy {index} has no macro of bank {bank} half {half}")
+        order.append(names)
+    macros = [name for name in labels if components[name]["place"]]
+    complete = len(order) == 4 and all(name in macros for names in order for name in names)
+
+    # No two macros overlap
+    for first, name in enumerate(macros):
+        for other in macros[first + 1:]:
+            a, b = box(name), box(other)
+            width = min(a[2], b[2]) - max(a[0], b[0])
+            height = min(a[3], b[3]) - max(a[1], b[1])
+            expect(width <= 1e-6 or height <= 1e-6,
+                   f"{labels[name]} and {labels[other]} overlap by {width:.3f} x {height:.3f} um")
+
+    report = {}
+    if complete:
+        # Order, channels and abutments within a copy
+        abutments = []
+        for index, names in enumerate(order):
+            west_to_east = sorted(names, key=lambda name: box(name)[0])
+            expect(west_to_east == names, f"copy {index} runs {[slots[name] for name in west_to_east]} from "
+                   "west to east, not even and odd of half 0, then of half 1")
+            for name, (_, orient) in zip(names, PAIR_ORDER):
+                expect(components[name]["orient"] == orient,
+                       f"{labels[name]} is placed {components[name]['orient']}, not {orient}")
+            for half in (0, 1):
+                channel = box(names[2 * half + 1])[0] - box(names[2 * half])[2]
+                expect(abs(channel - channel_width) <= CHANNEL_TOLERANCE_UM,
+                       f"copy {index} half {half} has a channel of {channel:.3f} um between its banks")
+            abutments.append((names[1], names[2]))
+        for west, east in ((0, 1), (2, 3)):
+            abutments.append((order[west][3], order[east][0]))
+        for west, east in abutments:
+            gap = box(east)[0] - box(west)[2]
+            expect(abs(gap) <= ABUTMENT_TOLERANCE_UM,
+                   f"{labels[west]} and {labels[east]} are {gap:.3f} um apart, not abutted")
+
+        # Copies along the wings
+        centres = [(min(box(name)[0] for name in names) + max(box(name)[2] for name in names)) / 2 for names in order]
+        middle = (core_left + core_right) / 2
+        expect(centres == sorted(centres), "history copies are not in order from west to east")
+        expect(centres[1] < middle < centres[2], "copies 0 and 1 are not in the west wing, 2 and 3 in the east")
+        west_wing = [box(name) for names in order[:2] for name in names]
+        east_wing = [box(name) for names in order[2:] for name in names]
+        start = min(edges[0] for edges in west_wing)
+        end = max(edges[2] for edges in east_wing)
+        expect(abs(start - core_left) <= ABUTMENT_TOLERANCE_UM,
+               f"the west wing starts {start - core_left:.3f} um from the core's west edge")
+        expect(abs(core_right - end) <= ABUTMENT_TOLERANCE_UM,
+               f"the east wing ends {core_right - end:.3f} um from the core's east edge")
+
+        # Pins towards the pair's channel
+        for names in order:
+            for half in (0, 1):
+                even, odd = names[2 * half], names[2 * half + 1]
+                for name, partner in ((even, odd), (odd, even)):
+                    component = components[name]
+                    width, height = sizes[component["master"]]
+                    edge = pin_edge(pins, component["master"], component["orient"], width, height)
+                    own = box(name)
+                    beside = [other for other in macros if other != name
+                              and min(own[3], box(other)[3]) - max(own[1], box(other)[1]) > 1e-6]
+                    if edge == "east":
+                        found = [(box(other)[0] - own[2], other) for other in beside if box(other)[2] > own[2]]
+                    elif edge == "west":
+                        found = [(own[0] - box(other)[2], other) for other in beside if box(other)[0] < own[0]]
+                    else:
+                        expect(False, f"{labels[name]} ({component['orient']}) has its pins on "
+                               f"{'its ' + edge if edge else 'more than one'} edge")
+                        continue
+                    gap, nearest = min(found) if found else (None, None)
+                    if nearest == partner and abs(gap - channel_width) <= CHANNEL_TOLERANCE_UM:
+                        continue
+                    at_core_edge = own[0] - core_left if edge == "west" else core_right - own[2]
+                    if nearest is None:
+                        facing = f"the core's {edge} edge" if at_core_edge <= ABUTMENT_TOLERANCE_UM \
+                            else f"no macro to the {edge}"
+                    elif gap <= ABUTMENT_TOLERANCE_UM:
+                        facing = f"{labels[nearest]}, which it touches"
+                    else:
+                        facing = f"{labels[nearest]} {gap:.3f} um away"
+                    expect(False, f"{labels[name]} ({component['orient']}) has its pins on its {edge} edge, facing "
+                           f"{facing}, not its pair's channel")
+
+        # Straps across every abutment and over every history macro
+        wires = design["special_wires"]
+        fewest_across, fewest_over = {}, {}
+        for net in ("VDD", "VSS"):
+            across = segments(wires, net, STRAP_ACROSS_LAYER)
+            for west, east in abutments:
+                a, b = box(west), box(east)
+                low, high = max(a[1], b[1]), min(a[3], b[3])
+                x_low, x_high = min(a[2], b[0]), max(a[2], b[0])
+                count = sum(1 for x1, y1, x2, y2 in across if y1 == y2 and low <= y1 <= high
+                            and x1 < x_low - ABUTMENT_TOLERANCE_UM and x2 > x_high + ABUTMENT_TOLERANCE_UM)
+                expect(count, f"no {net} {STRAP_ACROSS_LAYER} strap runs across the abutment of {labels[west]} and "
+                       f"{labels[east]} at x = {b[0]:.3f} um")
+                fewest_across[net] = min(fewest_across.get(net, count), count)
+            over = segments(wires, net, STRAP_OVER_LAYER)
+            for name in (name for names in order for name in names):
+                component = components[name]
+                width, height = sizes[component["master"]]
+                x, y = component["place"]
+                supply = pins[component["master"]]["supply"].get(net)
+                if not supply:
+                    raise Unreadable(f"{component['master']} has no {net} pin in its LEF")
+                rails = [oriented(rect, component["orient"], width, height) for _, rect in supply]
+                rails = [(x + left, y + bottom, x + right, y + top) for left, bottom, right, top in rails]
+                own = box(name)
+                count = sum(1 for x1, y1, x2, y2 in over if x1 == x2 and own[0] < x1 < own[2]
+                            and any(rail[0] <= x1 <= rail[2] and y1 <= rail[3] and y2 >= rail[1] for rail in rails))
+                expect(count, f"no {net} {STRAP_OVER_LAYER} strap over {labels[name]} reaches its {net} pins")
+                fewest_over[net] = min(fewest_over.get(net, count), count)
+        report = {"abutments": len(abutments), "fewest_straps_across_an_abutment": fewest_across,
+                  "fewest_straps_over_a_history_macro": fewest_over}
+
+    # Tap store on the south edge, just west of the outputs
+    if len(stores) == 1 and components[stores[0]]["place"]:
+        component = components[stores[0]]
+        store = box(stores[0])
+        expect(store[1] - core_bottom <= SOUTH_EDGE_SLACK_UM,
+               f"tap store is not on the south edge (bottom {store[1] - core_bottom:.3f} um above the core's edge)")
+        outputs = [pin["place"][0] for name, pin in design["pins"].items() if name.startswith("out_") and pin["place"]]
+        expect(outputs and store[2] <= min(outputs), f"tap store reaches x = {store[2]:.3f} um, east of the westmost "
+               f"output pin at {min(outputs, default=0.0):.3f} um")
+        gap = float(settings.get("tap_store_gap", "0"))
+        expect(outputs and min(outputs) - store[2] <= gap + CHANNEL_TOLERANCE_UM,
+               f"tap store ends at x = {store[2]:.3f} um, more than {gap} um west of the westmost output pin")
+        width, height = sizes[component["master"]]
+        edge = pin_edge(pins, component["master"], component["orient"], width, height)
+        expect(component["orient"] == "FN" and edge == "east",
+               f"tap store pins do not face east ({component['orient']}, pins on its {edge or 'several'} edge)")
+    return report
+
+
+def history_copies(history):
+    """History macros by copy: the first level at which their instance paths part."""
+    copies = defaultdict(list)
+    level = 0
+    while history and len({tuple(name.split(".")[:level + 1]) for name in history}) == 1:
+        level += 1
+    for name in history:
+        copies[".".join(name.split(".")[:level + 1])].append(name)
+    return copies
+
+
+def known_vias(settings, text):
+    vias = set(re.findall(r"^VIA\s+(\S+)", open(settings["tech_lef"]).read(), re.M))
+    return vias | set(re.findall(r"^\s*-\s+(\S+)", section(text, "VIAS"), re.M))
+
+
 class Check:
     def __init__(self):
         self.misses = []
@@ -217,7 +588,7 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
     placed = placed_area / core_area
     expect(placed <= number("max_utilization") / 100, f"placed utilization {placed:.1%} over the limit")
 
-    # Macros: facing pairs along the north edge, tap store at the west end of the centre
+    # Macros: history copies along the north edge and the tap store
     def box(name):
         component = design["components"][name]
         width, height = sizes[component["master"]]
@@ -230,14 +601,11 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
                      if component["master"] == settings["history_master"])
     stores = [name for name, component in design["components"].items()
               if component["master"] == settings["tap_store_master"]]
-    copies = defaultdict(list)
-    level = 0
-    while history and len({tuple(name.split(".")[:level + 1]) for name in history}) == 1:
-        level += 1
-    for name in history:
-        copies[".".join(name.split(".")[:level + 1])].append(name)
-    expect(len(copies) == 4 and all(len(banks) == 2 for banks in copies.values()),
-           f"expected 4 history copies of 2 banks, found {dict(copies)}")
+    copies = history_copies(history)
+    plan = copy_macros(settings)
+    if plan == 2:
+        expect(len(copies) == 4 and all(len(banks) == 2 for banks in copies.values()),
+               f"expected 4 history copies of 2 banks, found {dict(copies)}")
     expect(len(stores) == 1, f"expected one tap store, found {len(stores)}")
     macros = history + stores
     for name in macros:
@@ -248,31 +616,37 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
         expect(component["orient"] not in TURNED, f"{name} is turned by 90 degrees ({component['orient']})")
         expect(left >= core_left - 1e-6 and right <= core_right + 1e-6 and bottom >= core_bottom - 1e-6
                and top <= core_top + 1e-6, f"{name} lies outside the core")
-        expect(core_top - top <= NORTH_EDGE_SLACK_UM, f"{name} is not on the north edge (top at {top:.3f} um)")
+        if plan == 2 or name in history:
+            expect(core_top - top <= EDGE_SLACK_UM, f"{name} is not on the north edge (top at {top:.3f} um)")
         halo = component["halo"]
         expect(halo is not None and min(halo) >= number("macro_halo") - 1e-6, f"{name} has no keep-out of "
                f"{settings['macro_halo']} um")
 
-    centres = []
-    for index, path in enumerate(sorted(copies)):
-        banks = sorted(copies[path])
-        if len(banks) != 2 or any(design["components"][bank]["place"] is None for bank in banks):
-            continue
-        bank_a, bank_b = banks
-        expect(design["components"][bank_a]["orient"] == "FN", f"copy {index} bank A {bank_a} is not mirrored (MY)")
-        expect(design["components"][bank_b]["orient"] == "N", f"copy {index} bank B {bank_b} is not R0")
-        channel = box(bank_b)[0] - box(bank_a)[2]
-        expect(abs(channel - number("bank_channel")) <= CHANNEL_TOLERANCE_UM,
-               f"copy {index} has a channel of {channel:.2f} um between its banks")
-        centres.append((box(bank_a)[0] + box(bank_b)[2]) / 2)
-    if len(centres) == 4 and len(stores) == 1 and design["components"][stores[0]]["place"]:
-        store = box(stores[0])
-        middle = (core_left + core_right) / 2
-        expect(centres == sorted(centres), "history copies are not in order from west to east")
-        expect(centres[1] < middle < centres[2], "copies 0 and 1 are not in the west wing, 2 and 3 in the east")
-        expect(centres[1] < store[0] and store[2] < centres[2] and (store[0] + store[2]) / 2 < middle,
-               "tap store is not at the west end of the centre")
-        expect(design["components"][stores[0]]["orient"] == "FN", "tap store pins do not face east")
+    abutted = {}
+    if plan == 4:
+        abutted = check_abutted(design, settings, sizes, box, (core_left, core_bottom, core_right, core_top), copies,
+                                stores, expect)
+    else:
+        centres = []
+        for index, path in enumerate(sorted(copies)):
+            banks = sorted(copies[path])
+            if len(banks) != 2 or any(design["components"][bank]["place"] is None for bank in banks):
+                continue
+            bank_a, bank_b = banks
+            expect(design["components"][bank_a]["orient"] == "FN", f"copy {index} bank A {bank_a} is not mirrored (MY)")
+            expect(design["components"][bank_b]["orient"] == "N", f"copy {index} bank B {bank_b} is not R0")
+            channel = box(bank_b)[0] - box(bank_a)[2]
+            expect(abs(channel - number("bank_channel")) <= CHANNEL_TOLERANCE_UM,
+                   f"copy {index} has a channel of {channel:.2f} um between its banks")
+            centres.append((box(bank_a)[0] + box(bank_b)[2]) / 2)
+        if len(centres) == 4 and len(stores) == 1 and design["components"][stores[0]]["place"]:
+            store = box(stores[0])
+            middle = (core_left + core_right) / 2
+            expect(centres == sorted(centres), "history copies are not in order from west to east")
+            expect(centres[1] < middle < centres[2], "copies 0 and 1 are not in the west wing, 2 and 3 in the east")
+            expect(centres[1] < store[0] and store[2] < centres[2] and (store[0] + store[2]) / 2 < middle,
+                   "tap store is not at the west end of the centre")
+            expect(design["components"][stores[0]]["orient"] == "FN", "tap store pins do not face east")
 
     # Keep-outs: no standard cell inside a macro's box and halo
     keepouts = [(box(name), design["components"][name]["halo"] or [0, 0, 0, 0]) for name in macros
@@ -419,6 +793,7 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
 
     report = {"core_um": [round(core_width, 3), round(core_height, 3)], "starting_utilization": round(synthesized, 4),
               "placed_utilization": round(placed, 4), "chains": [row[1] for row in sorted(chain_rows)]}
+    report.update(abutted)
     if used:
         report["used_spares"] = used
     if spare_worst is not None:
@@ -560,7 +935,12 @@ def run(args, text):
         outline = json.load(open(args.outline))
     except (OSError, ValueError) as error:
         raise Unreadable(f"{args.outline}: {error}")
-    return check(read_def(text), settings, outline, sizes, args.extra_flops, read_used(args.used_spares))
+    design = read_def(text)
+    if copy_macros(settings) == 4:
+        design["macro_pins"] = read_lef_pins(settings["macro_lefs"].split(),
+                                             {settings["history_master"], settings["tap_store_master"]})
+        design["special_wires"] = read_special_wires(text, known_vias(settings, text))
+    return check(design, settings, outline, sizes, args.extra_flops, read_used(args.used_spares))
 
 
 def read_used(path):
@@ -603,6 +983,90 @@ def spare_self_test(args, text):
         for miss in bad:
             print(f"  {miss}")
         results.append(any(word in miss for miss in bad))
+    return all(results)
+
+
+def abutment_self_test(args, text, base):
+    """Copies of an abutted design with two macros overlapping, a macro's pins turned to its
+    neighbour, the VDD straps across one abutment taken away and the tap store on the north edge
+    must each fail on that fault with a miss that the design itself does not have."""
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(settings["cell_lefs"].split() + settings["macro_lefs"].split())
+    design = read_def(text)
+    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    components = design["components"]
+    copies = history_copies(sorted(name for name, component in components.items()
+                                   if component["master"] == settings["history_master"]))
+    macros = {}
+    for name in copies[min(copies)] if copies else []:
+        match = re.search(r"bank\[(\d+)\]\.half\[(\d+)\]", name.replace("\\", ""))
+        if match:
+            macros[(int(match.group(1)), int(match.group(2)))] = name
+    stores = [name for name, component in components.items() if component["master"] == settings["tap_store_master"]]
+    if len(macros) != 4 or len(stores) != 1:
+        raise Unreadable("no complete first history copy and tap store to take apart")
+
+    def with_placement(copy, name, x=None, y=None, orient=None):
+        line = re.compile(rf"^(\s*-\s+{re.escape(name)}\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*)(-?\d+)\s+(-?\d+)"
+                          rf"(\s*\)\s+)(\S+)", re.M)
+        found = line.search(copy)
+        if not found:
+            raise Unreadable(f"no placement of {name} to move")
+        new_x = found.group(2) if x is None else str(x)
+        new_y = found.group(3) if y is None else str(y)
+        return (copy[:found.start(2)] + f"{new_x} {new_y}" + found.group(4) + (orient or found.group(5))
+                + copy[found.end(5):])
+
+    # Half 1's even macro 0.1 um into half 0's odd one
+    even_high = macros[(0, 1)]
+    x, _ = components[even_high]["place"]
+    overlapping = with_placement(text, even_high, x=round((x - 0.1) * scale))
+
+    # Half 0's odd macro mirrored, so that its pins face half 1's even macro
+    odd_low = macros[(1, 0)]
+    turned = with_placement(text, odd_low, orient={"N": "FN", "FN": "N"}.get(components[odd_low]["orient"], "FN"))
+
+    # VDD straps across the abutment of the two pairs taken away
+    edge = components[even_high]["place"][0]
+    _, low = components[odd_low]["place"]
+    high = low + sizes[components[odd_low]["master"]][1]
+    wires = read_special_wires(text, known_vias(settings, text))
+    crossing = {id(wire) for wire in wires if wire["net"] == "VDD" and wire["layer"] == STRAP_ACROSS_LAYER
+                and any(y1 == y2 and low <= y1 <= high and min(x1, x2) < edge < max(x1, x2)
+                        for (x1, y1), (x2, y2) in zip(wire["points"], wire["points"][1:]))}
+    if not crossing:
+        raise Unreadable("no VDD strap across the first abutment to take away")
+    unstrapped, cut = text, 0
+    chains = defaultdict(list)
+    for wire in wires:
+        chains[(wire["net"], wire["chain"])].append(wire)
+    for chain in sorted(chains.values(), key=lambda chain: -chain[0]["start"]):
+        if not any(id(wire) in crossing for wire in chain):
+            continue
+        kept = [wire for wire in chain if id(wire) not in crossing]
+        statements = [("+ " + wire["keyword"] if index == 0 else "NEW") + " " + text[wire["body"]:wire["end"]].rstrip()
+                      for index, wire in enumerate(kept)]
+        rebuilt = "\n      ".join(statements) + ("\n      " if statements else "")
+        unstrapped = unstrapped[:chain[0]["start"]] + rebuilt + unstrapped[chain[-1]["end"]:]
+        cut += len(chain) - len(kept)
+
+    # Tap store lifted to the north edge
+    store = stores[0]
+    north = max(components[name]["place"][1] + sizes[components[name]["master"]][1] for name in macros.values())
+    lifted = with_placement(text, store, y=round((north - sizes[components[store]["master"]][1]) * scale))
+
+    results = []
+    for label, copy, words in (("overlapping macros", overlapping, ("overlap",)),
+                               ("pins towards a neighbour", turned, ("has its pins on", "not its pair's channel")),
+                               (f"VDD {STRAP_ACROSS_LAYER} straps across one abutment taken away ({cut} wires)",
+                                unstrapped, (f"no VDD {STRAP_ACROSS_LAYER} strap runs across",)),
+                               ("tap store on the north edge", lifted, ("tap store is not on the south edge",))):
+        bad, _ = run(args, copy)
+        hits = [miss for miss in bad if all(word in miss for word in words) and miss not in base]
+        print(f"{label}: {len(bad)} misses, {'caught' if hits else 'NOT CAUGHT'}")
+        for miss in bad:
+            print(f"  {miss}")
+        results.append(bool(hits))
     return all(results)
 
 
@@ -687,7 +1151,9 @@ def main():
     parser.add_argument("--used-spares", help="file of spares that an ECO took for logic, one with its reason a line")
     parser.add_argument("--self-test", action="store_true",
                         help="the placed design must pass, and copies with a history bank turned by 90 degrees, a spare "
-                        "group moved or untied, or a chained spare flop taken off its chain fail")
+                        "group moved or untied, or a chained spare flop taken off its chain fail, and with abutted "
+                        "copies, two macros overlapping, a macro's pins towards its neighbour, the VDD straps across "
+                        "one abutment taken away or the tap store on the north edge")
     args = parser.parse_args()
     try:
         text = open(args.def_file).read()
@@ -703,6 +1169,8 @@ def main():
                 print(f"  {miss}")
             caught = not misses and any("turned" in miss for miss in bad)
             settings = read_settings(args.settings)
+            if copy_macros(settings) == 4:
+                caught = abutment_self_test(args, text, misses) and caught
             if "spare_group" in settings:
                 caught = spare_self_test(args, text) and caught
             if spares_on_chains(settings):

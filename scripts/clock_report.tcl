@@ -31,7 +31,9 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {$routed && [info exists ::env(FLOW_ROUTED_SPEF)]} {
+  read_spef $::env(FLOW_ROUTED_SPEF)
+} elseif {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $report_dir/clock_$stage.spef
   read_spef $report_dir/clock_$stage.spef
@@ -44,12 +46,16 @@ if {$routed} {
 # Registers by zone, and the macros' clock pins
 set registers {}
 set macro_pins {}
+set unit_registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macro_pins "[$inst getName]/clk"
   } elseif {[$master isSequential] && ![regexp {^ICG} [$master getName]]} {
     lappend registers [list "[$inst getName]/CLK" [zone_of $inst]]
+    if {[info exists clock_unit_zones] && [unit_zone $inst] ne ""} {
+      lappend unit_registers "[$inst getName]/CLK" [microns [[$inst getBBox] xMin]]
+    }
   }
 }
 
@@ -85,6 +91,15 @@ foreach scene {slow fast} {
     if {$scene eq "slow" && $skew > $clock_max_zone_skew - $clock_spare} {
       lappend misses [format "%s skew %.1f ps over %.0f ps less %.0f ps" $zone $skew $clock_max_zone_skew $clock_spare]
     }
+  }
+
+  # Registers zoned by their unit, such as the adaptation loop's, wherever they are placed
+  if {[llength $unit_registers]} {
+    set times [lmap {pin x} $unit_registers { clock_arrival $pin $scene }]
+    set xs [lmap {pin x} $unit_registers { set x }]
+    lappend lines [format "  zoned by unit: %d registers placed from %.1f to %.1f um, arrivals %.1f to %.1f ps, skew %.1f ps" \
+      [llength $times] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
   }
 
   # The SRAM clock pins lead the register mean on purpose
