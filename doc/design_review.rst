@@ -626,3 +626,71 @@ read against the requirements and the plan in the same way. The specification
        the rebuild check before any shared script changed, and the check runs
        once release 3.0 is built.
      - ``make rebuild-check`` with five sums in ``make signoff``
+
+Release 5.0, the long-reach derivative with echo delays of 2 to 128 symbols in
+sixteen history macros, was read against the requirements and the plan in the
+same way. The specification (Release 5.0: the long-reach derivative) carries
+the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R52
+     - The plan put each echo tap's cone under its copy in a guide, as
+       release 3.0 does, and took release 4.0's settings, whose leaf gates
+       run with the guides off. Release 1.0's outline with guides and leaf
+       gates left the west and east zone skews at 30.1 and 33.3 ps against
+       28 ps (run r32). The derivative's guides span about 91 um and its wing
+       zones about 182 um, so more guided gates reach past the 20 um leaf
+       span. Without guides, copy 0's tap moved about 185 um away from its
+       copy (run r18), and release 4.0's worst path would grow by 45 to
+       60 um.
+     - serious
+     - The wings keep release 3.0's tree: echo-tap guides with their gates
+       as ICGx3, split by copy and tap, each with a buffered subtree. Leaf
+       gates are used outside the guides only, and the zone skew is judged
+       after the trial tree.
+     - the clock report after the trial tree and on the routed database,
+       with 2 ps to spare
+   * - R53
+     - With 4 um between facing pairs, as every earlier floorplan has, the
+       centre is 33.8 um, not 58 um. Even with the pairs abutted, a tap store
+       at the west end of the centre leaves 37.0 um of free north edge for
+       41 input pins that span 38.4 um at 0.96 um, and on the south edge at
+       the same place it overlaps the 46 output pins by about 12 um.
+     - moderate
+     - The pairs of a copy and the copies of a wing abut on their pinless
+       sides, shown legal by the floorplan check. The tap store moves to the
+       south edge, west of the output pins, so the north centre holds only
+       the input pins, their registers and the write data to the wings.
+     - the floorplan check (abutment, pin sides, straps) with its
+       self-test, and placed timing of the input registers
+   * - R54
+     - The full-height centre shrinks from 141 um to about 37 um, and about
+       half of ``short_eq``, ``tap_update``, ``rde_error`` and
+       ``tail_error`` lands under copies 1 and 2. With zones cut at the
+       wings' keep-outs, loop pairs such as ``u_tap_update.tap_i`` into
+       ``u_short_eq.s7_product`` cross a zone edge and can see about 38 ps
+       of skew, which the clock plan bounds only inside a zone.
+     - moderate
+     - The registers of the adaptation loop form one zone wherever they are
+       placed: the centre zone takes every register of the loop's units and
+       the clock gates of most of them, so the zone bound holds for every
+       loop pair.
+     - the clock report (loop registers by zone), and the worst loop paths
+       after the trial tree and at sign-off
+   * - R55
+     - Release 4.0's settings keep the base SRAM aim of 50 ps with 3 ps
+       tolerance, which routed to leads as high as 61.7 ps against 63 ps in
+       release 4.0. Seventeen macro clock pins make an overrun more likely.
+     - moderate
+     - The derivative's SRAM lead has its own aim, corrected by the shift
+       that routing was measured to add, as release 3.0's (R46).
+     - the clock report's SRAM leads on the routed database, with 2 ps to
+       spare
