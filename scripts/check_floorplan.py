@@ -151,8 +151,9 @@ def fanout(design, net, loads, outputs, port_nets):
             found.append(("PIN", port_nets[current], inverted))
         for owner, pin in loads[current]:
             master = design["components"].get(owner, {}).get("master", "")
-            if pin == "A" and re.match(r"(BUF|HB|INV)", master):
-                stack.append((outputs.get((owner, "Y")), inverted != master.startswith("INV")))
+            # Repair may put the clock kit's inverters (CKINVDC) on such a net too
+            if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master):
+                stack.append((outputs.get((owner, "Y")), inverted != bool(re.match(r"(INV|CKINV)", master))))
             else:
                 found.append((owner, pin, inverted))
     return found
@@ -737,7 +738,7 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
                         result.misses.append(f"spare flop {owner} is on chain {chain}")
                     elif owner in scan_flops and pin == "SI":
                         found.append(owner)
-                    elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
+                    elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master):
                         stack.append(outputs.get((owner, "Y")))
             if len(found) != 1:
                 result.misses.append(f"chain {chain} forks or breaks after {len(flops)} flops")

@@ -221,17 +221,20 @@ set upper_y [expr {($band_top + $core_top) / 2}]
 
 set points {}
 set columns [expr {round($core_width / $spare_pitch)}]
-# A band point on the tap store moves up into the band above it
+# A band point on the tap store moves up into the band above it, and the rows beside the store's
+# west side get a group of their own
 set store_box [$tap_store getBBox]
+set store_west [expr {[microns [$store_box xMin]] - $macro_halo}]
 set store_top [expr {[microns [$store_box yMax]] + $macro_halo}]
 for {set column 0} {$column < $columns} {incr column} {
   set x [expr {$core_left + ($column + 0.5) * $core_width / $columns}]
   set y $band_y
-  if {$x > [microns [$store_box xMin]] - $macro_halo && $x < [microns [$store_box xMax]] + $macro_halo} {
+  if {$x > $store_west && $x < [microns [$store_box xMax]] + $macro_halo} {
     set y [expr {($store_top + $band_top) / 2}]
   }
   lappend points [list $x $y]
 }
+lappend points [list [expr {$store_west - $spare_pitch / 8}] [expr {($core_bottom + $store_top) / 2}]]
 set logic_width [expr {$east_edge - $west_edge}]
 set columns [expr {max(1, int(ceil($logic_width / $spare_pitch)))}]
 for {set column 0} {$column < $columns} {incr column} {
