@@ -224,7 +224,8 @@ doc-picture: $(FLOW_DIR)/final.png
 # benches and own checks. The 1.1 GHz speed grade of release 3.0 follows: its flow from
 # synthesis, its sign-off, benches and own checks. The low-power build of release 4.0 follows: its
 # flow from synthesis, the check that the six final DEFs equal the recorded ones, its sign-off,
-# benches and own checks.
+# benches and own checks. The long-reach derivative of release 5.0 comes last, from synthesis to
+# its history unit bench and own checks.
 # Every step runs, and the target fails if any failed.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
@@ -267,6 +268,12 @@ signoff: final clock-report
 	signoff run signoff/balas_req_lp_taps1.toml --only lock,design,bench || failed=1; \
 	signoff run signoff/balas_req_lp_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory lp-checks || failed=1; \
+	$(MAKE) --no-print-directory long-final || failed=1; \
+	signoff run signoff/balas_req_long.toml $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/balas_req_long_taps1.toml --only lock,design,bench || failed=1; \
+	signoff run signoff/balas_req_long_taps3.toml --only lock,design,bench || failed=1; \
+	$(MAKE) --no-print-directory long-history-bench || failed=1; \
+	$(MAKE) --no-print-directory long-checks || failed=1; \
 	exit $$failed
 
 # Releases 1.0 and 1.1 rebuild with the final DEFs of run r09, release 2.0 with that of run r14,

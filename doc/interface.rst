@@ -218,7 +218,8 @@ ignore writes.
      - rw
      - 8, 16, 24, 32
      - bits 6:0 echo delay in symbols. Bits 6:0 of a write, taken as
-       unsigned, are clipped to 2 to 64, and the clipped value is read back
+       unsigned, are clipped to 2 to 64, and the clipped value is read back.
+       Release 5.0 takes bits 7:0 and clips them to 2 to 128 (Long reach)
    * - 0x08
      - RADIUS1
      - rw
@@ -412,6 +413,36 @@ subcarrier 2 makes a read of STATUS offered as the next word return 0x0009. A
 write of 0x0008 and a read right behind it return 0x0001, and a start of
 subcarrier 5 within 32 cycles of the cut-off burst's start is refused and
 leaves the read at 0x0001. Every address other than STATUS reads as before.
+
+Long reach
+----------
+
+Release 5.0 keeps 256 symbols of history per subcarrier and takes echo delays
+of 2 to 128 symbols. Only the delay registers change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x04 to 0x07
+     - DELAY0 to DELAY3
+     - rw
+     - 8, 16, 24, 32
+     - bits 7:0 echo delay in symbols. Bits 7:0 of a write, taken as
+       unsigned, are clipped to 2 to 128, and the clipped value is read back
+
+A write whose bits 7:0 exceed 64 gives a longer delay than in the earlier
+releases, which took bits 6:0 and clipped them to 64. For example, a write of
+100 reads back 64 in release 2.1 and 100 in release 5.0, a write of 0x0081
+reads back 2 in release 2.1 (bits 6:0 are 1) and 128 in release 5.0, and a
+write of 0xFFFF reads back 64 and 128. A write of 64 or less means the same
+delay in every release. As before, an echo sample is zero while its subcarrier
+has stored fewer positions than the delay since reset, so
+at a delay of 128 the first 128 positions of a subcarrier see no echo.
 
 Reset
 -----
