@@ -1304,3 +1304,166 @@ under the target: clock 7.23 mW, registers 8.14 mW and logic 10.35 mW, 25.7
 mW together against release 1.0's 28.8 mW (run r33). Setup has +10.6 ps at
 SS and hold +9.1 ps at FF. The run records give the figures by group and
 unit against release 1.0.
+
+Release 5.0: the long-reach derivative
+--------------------------------------
+
+The DSP's metro product sees reflections from connectors and patch cords up
+to 128 symbols back, twice release 1.0's reach. Release 5.0 is release 2.1's
+function with echo delays of 2 to 128 symbols and a 256-symbol history ring
+per subcarrier, laid out anew from synthesis at 1.0 GHz in its own 5:1
+outline on release 4.0's flow. It is the first derivative with other
+memories: sixteen history macros instead of eight. Releases 1.0 to 4.0 stay
+as they are.
+
+**Function.** Only the delay range and the ring change. DELAY0 to DELAY3
+take bits 7:0 of a write, unsigned, clip them to 2 to 128 and read back the
+clipped value, with reset values 8, 16, 24 and 32. Each history copy keeps the
+last 256 symbols of every subcarrier, and a sample reads zero while its
+subcarrier has stored fewer positions than its delay, so at a delay of 128 the
+first 128 positions of a subcarrier see no echo. The fill count saturates at
+255, and a cut-off burst still gives back its unpaired symbol across the
+ring's wrap. The tail's rotation and round update, the alignment of each
+error to the sample that its echo used, the output latency (F + 4), the
+8-cycle loop, the rest of the register map, readback and STATUS bits 0 to 3
+are release 2.1's. The RTL, model and test changes are patches of the
+derivative's own in ``eco/long/``, applied after release 2.1's. The model
+takes the ring depth and the delay bound as parameters (128 and 64 for
+release 2.1, 256 and 128 here) and regenerates release 2.1's vectors byte
+for byte with release 2.1's. Release 2.1's cases that write no delay over 64
+run unchanged on the derivative's RTL. The registers case writes 65, 100,
+127, 0x0081 and all-ones and alternating patterns to the delays, which now
+mean other delays, so its outputs come from the derivative's model. The
+bench's own record of the registers follows the new clipping rule, which is
+the one change to the derivative's copy of the testbench.
+
+Five cases are new at every size: ``long_delays`` (delays across 2 to 128,
+65, 127 and 128 among them, all four taps at 128, delays changed between and
+inside bursts), ``long_fill`` (positions 0 to 127 reading zero at a delay of
+128, and cut-offs before the 128th position), ``long_wrap`` (every ring
+wrapping over three times, cut-offs across the wrap, subcarriers 3 and 4 in
+turn), ``long_reset`` (resets in mid-burst with full rings and long delays)
+and ``long_registers`` (writes of 0, 1, 64, 65, 128, 129 and 255 read back).
+The generator runs each case through nine faulty versions of the model and
+stops if a case misses a fault that it is meant to catch (tests/cases in the
+patched tree lists them).
+
+**Memories.** A copy holds 8 x 256 symbols, two to a 64-bit word, so 1,024
+words in four ``fakeram_256x64`` macros. Release 1.0's even and odd banks stay
+the logical banks, picked by word address bit 0, and each becomes two macros
+picked by the word address's top bit, which is subcarrier bit 2. The schedule
+keeps its rule: one read and one completed pair per two symbols, reads first,
+the waiting pair and its bypass. Each macro has its own select, write and
+address registers and its own clock gate, enabled only by an access to that
+macro, and a bank's read data is selected between its two macros by the top
+bit registered with the read (``s3_half``). The history schedule document
+proves the schedule again for the ring of 256 and delays of 2 to 128, and the
+history unit bench of the patched tree checks all 127 delays with every gap
+pattern and both burst orders, the handover between subcarriers 3 and 4 back
+to back in both directions, and every macro's clock edges against the
+accesses that the schedule gives it. The tap store stays one
+``fakeram7_128x64``, so the block has 17 macros. Synthesis gives 52,149
+cells, about 1,300 more than release 2.1's, most of them in the four copies'
+read selects and per-macro address registers.
+
+**Outline.** The settings derive the rows and sites from the die goal of
+37,300 um2 with release 1.0's margin of 1.08 um, as release 2.0's do: 315
+rows of 0.27 um and 7,875 sites of 0.054 um give a core of 425.25 x 85.05 um
+and a die of 427.41 x 87.21 um (37,274 um2). One row more would give a die of
+37,392 um2. Synthesis gives 7,764 um2 of standard cells by their LEF
+outlines, and with the macros' 11,597 um2 the starting utilization is 53.5%.
+The floorplan adds 704 spare cells and records 53.8%, and the floorplan check
+holds that to the settings' 54% within one point.
+
+**Floorplan.** Each copy is two facing pairs along the north edge, the low
+macros of its even and odd banks and then the high ones, each pair with its
+12 um channel. The even macro is mirrored, so that the pins of both face the
+channel, and the pairs of a copy and the copies of a wing abut on their
+pinless sides with no gap: a copy is 90.88 um wide and a wing 181.76 um.
+Copies 0 and 1 fill the west wing from the core's edge and 2 and 3 the east
+wing up to the other edge. The macros keep their 2 um keep-outs, which
+overlap across an abutment and block no row there. The grid's M6 straps run
+across every abutted edge and its M5 straps over every macro's M4 supply
+pins, so the macros of a wing share one grid. The floorplan check shows the
+abutment legal: no two macros overlap, neighbours touch exactly, each pin
+edge faces its pair's channel, and VDD and VSS M6 straps cross each of the
+six abutments (eight of each) and M5 straps reach every macro's pins (four of
+each). Its self-test fails on a macro moved 0.1 um into its neighbour, on a
+pair partner turned so that its pins face the neighbour, on the M6 straps
+taken off an abutment and on the tap store moved to the north edge.
+
+The tap store sits on the south edge, 4 um west of the westmost output pin,
+its pins facing east. The north centre between the wings' keep-outs is 57.7 um
+wide and holds the 41 input pins (38.4 um at 0.96 um), their registers and the
+write data to the wings. The band under the macros is 41.0 um high. Each echo
+tap's cone sits under its own copy in a guide (3,211 to 3,257 cells), as in
+release 3.0, with the gates whose registers span copies or taps split first.
+The rest of the centre's logic spreads along the band. Most of the tap
+sequencer's saved samples and part of the short equalizer land under copies 2
+and 3, and the adaptation loop's registers span 20 to 406 um.
+
+**Clock tree.** The wings keep release 3.0's tree: the guides' gates are
+ICGx3, each with a buffered subtree. Outside the guides a gate of at most
+eight registers within 20 um drives them itself, as in release 4.0, and a
+gate whose registers lie further apart is first copied once for each cluster
+of them within 20 um, on the same clock, enable and test enable (118 copies),
+so that no gate outside the guides keeps a tree of its own. Of 1,303 leaf
+gates, 1,020 are ICGx1 and 283 ICGx2. The configuration registers' gates open
+only on a write, so each of them stays ICGx1: release 4.0's ICGx2 leaves
+there drew 0.20 mW more on every clock edge. The registers of the adaptation
+loop (``u_short_eq``, ``u_rde_error``, ``u_tail_error``, ``u_tap_update``,
+``u_tap_sequencer``, ``u_tail_update`` and ``u_echo_gain``) form the centre
+zone wherever they are placed, and their gates go with them, so the zone
+bound holds for every loop pair (R54).
+
+**Clock plan.** The figures are release 1.0's, derived again for 17 macro
+clock pins and a loop zone that spans the strip, each to be met with at least
+2 ps to spare at SS on the routed database. The insertion delay stays under
+400 ps, since it does not reach the port budgets and bounds the part of the
+clock paths that the 5% OCV derates. The skew among the registers of one zone
+stays at most 30 ps, because a wider skew comes straight off the worst
+register pairs, which are loop pairs (+3.0 ps at sign-off). The SRAM clock
+pins lead the register mean by 50 +- 15 ps, which covers the macros' 50 ps
+input hold, so with the spare the lead must lie between 37 and 63 ps, the
+skew under 28 ps and the insertion under 398 ps. The tree aims the SRAM pins
+at release 3.0's 41.4 ps with 11.6 ps of tolerance. Routing moved the
+derivative's leads by -4.5 to +13.3 ps, +5.8 ps on average, from the tree's
+33.2 to 51.6 ps to 33.1 to 59.3 ps (R55).
+
+The routed tree misses the plan. The zone skews are 44.1, 37.2 and 38.0 ps
+against 28 ps, and one SRAM pin (copy 1's) leads by 33.1 ps against 37 ps.
+In each zone the latest registers sit behind buffered subtrees (the guides'
+gates, the ungated leaves of the echo taps and spare flops) and the earliest
+behind leaf gates, which the tree builder balances at their clock pins, so
+the leaf gates' registers arrive 20 to 40 ps before the subtrees'. The
+insertion is 335.1 ps. Timing at sign-off holds with the real skew. The runs
+that tried to mend the skew are in the run records (run r37).
+
+**Extraction and Vt recovery.** Sign-off read release 4.0's worst path
+across the strip 7.4 ps lower than the flow did. The whole gap is extraction:
+the flow's extractor gives short M2 and M3 nets 10 to 39% more capacitance and
+long M6 nets less coupling than the sign-off, and OpenROAD's extraction of
+the routed DEF with the platform's via and wire values writes the sign-off's
+parasitics exactly (run r36). The derivative's Vt recovery and final timing
+therefore read that extraction (``FLOW_EXTRACTION`` open), and the flow then
+read release 4.0's worst path 0.1 ps above the sign-off. The setup guard is
+that 0.1 ps and release 1.0's 2.5 ps for a layout other than the one
+measured, so 3 ps. The hold guard stays 15 ps.
+
+**Spare cells.** Release 3.0's groups and rules: 22 groups of 32 cells on a
+40 um grid, eleven in the band, two in the north centre, eight in the
+channels and one beside the tap store's west side (the band's point on the
+store moves above it), 704 cells, every logic site within 29.7 um of a group
+(bound 32 um). Each spare flop is on its band's chain with D tied, on an
+ungated leaf (88 flops, chains of 1,182 and 1,183 flops).
+
+**Results.** The derivative's database passes the sign-off with +3.0 ps of
+setup at SS on a loop path (the tap into the short equalizer's product) and
++8.2 ps of hold at FF in both modes, with the flow's timing and the
+sign-off's equal on both. The Vt mix after recovery is 5.1% SLVT and 76.5%
+RVT (16.3% and 58.4% before), TT leakage of the standard cells 0.1082 to
+0.0400 mW, and the static drop 1.37% on VDD and 1.39% on VSS with 41.0 mW of
+macro estimates. The global route uses 15.1% of the tracks with no gcell over
+76.5%. The workload draws 82.28 mW, of which the macros' estimates are
+41.0 mW, and clock, registers and logic 27.28 mW against release 4.0's
+25.71 mW (run r38). The clock plan is missed as stated above.
