@@ -178,9 +178,8 @@ if {$clock_leaf_gate_fanout > 0} {
   }
   puts "Leaf gate sizes: $sizes"
 
-  # A gate that seldom opens pays for a larger size on every clock edge, and for a tree behind it
-  # only when it opens. Such a gate that needs more than the smallest size as a leaf keeps the
-  # smallest and gets a tree.
+  # A gate that seldom opens pays for a larger size on every clock edge. Such a gate keeps the
+  # smallest size and stays a leaf, with a slower edge, since the list of leaf gates only grows.
   if {[info exists clock_leaf_gate_quiet] && [llength $clock_leaf_gate_quiet]} {
     set smallest [lindex $clock_leaf_gate_sizes 0]
     set quiet {}
@@ -212,7 +211,7 @@ if {$clock_leaf_gate_fanout > 0} {
     }
     set leaf_gates $busy
     set_cts_config -leaf_gates [get_cells $leaf_gates]
-    puts "Quiet gates given a tree: [llength $quiet]"
+    puts "Quiet leaf gates kept at the smallest size: [llength $quiet]"
   }
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 }
