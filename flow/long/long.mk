@@ -54,8 +54,9 @@ long-signoff-function: $(LONG_DIR)/tree.done
 # The project's own checks on the derivative's final database, with the leakage of the routed
 # netlist before Vt recovery beside that of the final one. Every step runs, and the target fails
 # if any failed.
-long-checks: long-final long-clock-report
+long-checks: long-final
 	@failed=0; \
+	$(LONG_MAKE) clock-report || failed=1; \
 	python3 scripts/check_floorplan.py --def $(LONG_FLOW)/final.def --settings flow/long/settings.tcl \
 	  --outline $(LONG_FLOW)/reports/floorplan.json || failed=1; \
 	python3 scripts/check_floorplan.py --self-test --def $(LONG_FLOW)/final.def --settings flow/long/settings.tcl \
