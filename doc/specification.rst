@@ -1424,8 +1424,8 @@ clock paths that the 5% OCV derates. The skew among the registers of one zone
 stays at most 30 ps, because a wider skew comes straight off the worst
 register pairs, which are loop pairs (+3.0 ps at sign-off). The SRAM clock
 pins lead the register mean by 50 +- 15 ps, which covers the macros' 50 ps
-input hold, so with the spare the lead must lie between 37 and 63 ps, the
-skew under 28 ps and the insertion under 398 ps. The tree aims the SRAM pins
+input hold. With 2 ps to spare each SRAM pin's offset must lie between 37
+and 63 ps, the skew under 28 ps and the insertion under 398 ps. The tree aims the SRAM pins
 at release 3.0's 41.4 ps with 11.6 ps of tolerance. Routing moved the
 derivative's leads by -4.5 to +13.3 ps, +5.8 ps on average, from the tree's
 33.2 to 51.6 ps to 33.1 to 59.3 ps (R55).
