@@ -19,8 +19,12 @@ echo tap under its own history copy, and spare cells on the scan chains.
 Release 4.0 is release 2.1's function at 1.0 GHz in release 1.0's outline,
 laid out anew for power: most clock gates drive their registers without a
 buffer behind them, which takes the workload power from 62.2 to 59.5 mW.
+Release 5.0, the long-reach derivative, is release 2.1's function with echo
+delays of 2 to 128 symbols and a 256-symbol history ring per subcarrier, in
+sixteen history macros, laid out anew at 1.0 GHz in its own 5:1 die of
+37,274 um2.
 
-![Routed layout of release 4.0, the low-power build, run r33](doc/images/layout_lp.png)
+![Routed layout of release 5.0, the long-reach derivative, run r38](doc/images/layout_long.png)
 
 One whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 commit 88001b6 (run r34, 122 minutes) gave **SIGNOFF PASS** for all six
@@ -34,11 +38,14 @@ It rebuilt the final DEFs of releases 1.0 and 1.1 as in run r09, release
 r23, byte for byte, built release 4.0's database equal to run r33's, and every
 project check in that target passed on the six databases. The release run of
 the sign-off command passed on each database (runs r06, r10, r13, r16, r24
-and r35). Later commits change only documents and run records.
+and r35). Release 5.0's whole sign-off of commit 3c9ab4c's database (run
+r38) passed every check but `record`, which needs the row of a `make signoff
+SIGNOFF_ARGS=--record` run of all seven releases.
 
 ## Targets and results
 
-Release 4.0's figures come from run r33, the whole sign-off of commit
+Release 5.0's figures come from run r38, the whole sign-off of commit
+3c9ab4c's database. Release 4.0's figures come from run r33, the whole sign-off of commit
 88001b6's database, which run r34 rebuilt byte for byte. Release 3.0's figures come from run r23, the whole sign-off of commit
 2ff46d1's database (recorded in 254c571), which run r25 rebuilt byte for
 byte. Release 2.1's figures come from run r15, the `make signoff` from a clean
@@ -50,24 +57,24 @@ bit, and release 2.0's with every sign-off figure of r12. Figures on paths
 through an SRAM, and power and IR, rest on the SRAMs' typical-only views and
 are estimates.
 
-| target | specification | release 4.0 (r33) | release 3.0 (r23) | release 2.1 (r15) | release 2.0 (r12) | release 1.1 (r09) | release 1.0 (r05) | check |
-|---|---|---|---|---|---|---|---|---|
-| setup | 1.0 GHz, 1.1 GHz (909 ps) for 3.0, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +10.6 ps | +6.8 ps at 909 ps | +6.3 ps; new paths +146.9 ps | worst slack +6.3 ps | +7.2 ps | +7.2 ps | sign-off slack |
-| hold | met at SS and FF, 8 ps uncertainty | +9.1 ps at FF, +18.7 ps at SS, in func and shift | +8.7 ps at FF, +23.6 ps at SS, in func and shift | +9.1 ps at FF, +24.0 ps at SS; new paths +52.9 ps at FF | +9.1 ps at FF, +24.0 ps at SS | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
-| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 5.8%, LVT 20.2%, RVT 74.0% (13.2%, 30.4%, 56.4% before) | SLVT 8.2%, LVT 25.8%, RVT 66.0% (18.1%, 34.7%, 47.3% before) | release 2.0's, line by line | SLVT 4.7%, LVT 23.8%, RVT 71.5% (11.1%, 34.5%, 54.4% before recovery) | 5.7%, 24.8%, 69.4% | 5.7%, 24.9%, 69.4% (13.7%, 34.7%, 51.6% before) | own, vt-mix |
-| TT leakage | recorded | 1.2024 mW (0.0422 mW); 1.2451 mW before | 1.2248 mW (0.0646 mW); 1.2851 mW before | 1.2040 mW, release 2.0's | 1.2040 mW (standard cells 0.0438 mW); 1.2436 mW before recovery | 1.2095 mW (0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before | own, leakage |
-| static IR drop | at most 2% per rail | 0.88% (6.2 mV) on VDD, 0.61% on VSS | 1.39% (9.7 mV) on VDD, 1.24% on VSS | 0.96% on VDD, 0.73% on VSS | 0.96% (6.7 mV) on VDD, 0.73% on VSS | 0.69% (4.8 mV) | 0.69% | sign-off ir |
-| throughput | one symbol per cycle sustained | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | the same | `symbols_per_cycle` 1.0000 | the same | the same | bench, workload run |
-| adaptation latency | at most 10 cycles | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | the same | `error_to_tap_cycles` 8 | the same | the same | bench, latency run |
-| size | about 50,000 cells | 50,848 in the reference netlist, 55,970 placed (544 of them spares) | 53,012 in the reference netlist, 61,808 placed (544 of them spares) | 50,848 in the reference netlist, 58,503 placed, 8 spares used | 50,604 in the reference netlist, 58,503 standard cells placed (528 of them spares) | 50,917, 58,895 placed | 50,841, 58,791 placed | sign-off size, vt-mix |
-| outline | 5:1; die at most 22,325 um2 (2.0), 26,266 um2 (1.0, 1.1, 3.0 and 4.0) | release 1.0's die and pins, 53.9% starting utilization | release 1.0's die and pins, 54.8% starting utilization | release 2.0's | die 328.86 x 67.50 um (22,198 um2), 63.9% starting utilization | die 357.64 x 73.44 um (26,265 um2) | the same, 53.8% | sign-off goals, own floorplan check |
-| ECO | old cells kept in place, frozen outline, pins and clock tree | laid out anew | laid out anew | metal only: 0 cells added, removed, moved or resized, 20 nets rerouted (bound 24), M8 and M9 untouched | laid out anew | 106 cells added, 2 removed, 0 moved, 174 nets rerouted (bounds 118, 2, 0, 201) | no ECO | sign-off frozen, goals |
-| spare cells | about 1% of the cells, spread over the logic, off the chains (on them for 3.0), every pin timed | release 3.0's: 544 in 17 groups, every logic site within 29.7 um, 68 flops on the chains | 544 in 17 groups, every logic site within 29.7 um, their 68 flops on the chains (the grade's rule) | 8 used in group 7, 520 left; the flag is on no chain | 528 in 16 groups, every logic site within 29.8 um of a group (bound 32 um), none on a chain | none | none | own floorplan check, scan flush, sign-off timing |
-| DRC and router | no violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, routing |
-| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | 302.9 ps (register mean 284.5 ps), 27.7 ps; SRAM lead 45.5 to 61.7 ps; 1,500 gates as leaves, 484 clock buffers | 277.8 ps (register mean 266.6 ps), 22.9 ps; SRAM lead 41.6 to 49.9 ps | release 2.0's tree and figures | 293.9 ps, 28.6 ps; SRAM lead 48.6 to 64.3 ps | 315.5 ps, 22.6 ps; 41.2 to 49.6 ps | the same | own, clock report |
-| global routing | no overflow | 15.5%, worst gcell 64.4%, none over 100% | 16.6%, worst gcell 70.0%, none over 100% | not measured | 18.1% of tracks, worst gcell 61.4%, none over 100% | not measured | 15.7%, 63.6% | own, congestion report |
-| power | recorded; at most 59.7 mW for 4.0 | 59.5 mW on the workload (goal at most 59.7 mW; 62.2 mW measured before the measures) | 68.2 mW at 909 ps | 62.3 mW | 62.3 mW on the workload | 62.6 mW | 62.6 mW | sign-off power |
-| tests | bench bit-exact against the model | release 2.1's bench on its RTL: 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | release 2.1's bench on the grade's RTL: 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 9 each at sizes 1 and 3, cut_off_flag at every size; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20 in control logic) | the same | 12 runs, 7 and 7; 100%; 28 of 30 (20 of 20) | sign-off bench, coverage, mutants |
+| target | specification | release 5.0 (r38) | release 4.0 (r33) | release 3.0 (r23) | release 2.1 (r15) | release 2.0 (r12) | release 1.1 (r09) | release 1.0 (r05) | check |
+|---|---|---|---|---|---|---|---|---|---|
+| setup | 1.0 GHz, 1.1 GHz (909 ps) for 3.0, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +3.0 ps on the adaptation loop | +10.6 ps | +6.8 ps at 909 ps | +6.3 ps; new paths +146.9 ps | worst slack +6.3 ps | +7.2 ps | +7.2 ps | sign-off slack |
+| hold | met at SS and FF, 8 ps uncertainty | +8.2 ps at FF, +26.3 ps at SS, in func and shift | +9.1 ps at FF, +18.7 ps at SS, in func and shift | +8.7 ps at FF, +23.6 ps at SS, in func and shift | +9.1 ps at FF, +24.0 ps at SS; new paths +52.9 ps at FF | +9.1 ps at FF, +24.0 ps at SS | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
+| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 5.1%, LVT 18.3%, RVT 76.5% (16.3%, 25.3%, 58.4% before) | SLVT 5.8%, LVT 20.2%, RVT 74.0% (13.2%, 30.4%, 56.4% before) | SLVT 8.2%, LVT 25.8%, RVT 66.0% (18.1%, 34.7%, 47.3% before) | release 2.0's, line by line | SLVT 4.7%, LVT 23.8%, RVT 71.5% (11.1%, 34.5%, 54.4% before recovery) | 5.7%, 24.8%, 69.4% | 5.7%, 24.9%, 69.4% (13.7%, 34.7%, 51.6% before) | own, vt-mix |
+| TT leakage | recorded | 2.2308 mW (0.0400 mW); 2.2991 mW before | 1.2024 mW (0.0422 mW); 1.2451 mW before | 1.2248 mW (0.0646 mW); 1.2851 mW before | 1.2040 mW, release 2.0's | 1.2040 mW (standard cells 0.0438 mW); 1.2436 mW before recovery | 1.2095 mW (0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before | own, leakage |
+| static IR drop | at most 2% per rail | 1.37% (9.6 mV) on VDD, 1.39% (9.7 mV) on VSS, with 41.0 mW of macro estimates | 0.88% (6.2 mV) on VDD, 0.61% on VSS | 1.39% (9.7 mV) on VDD, 1.24% on VSS | 0.96% on VDD, 0.73% on VSS | 0.96% (6.7 mV) on VDD, 0.73% on VSS | 0.69% (4.8 mV) | 0.69% | sign-off ir |
+| throughput | one symbol per cycle sustained | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | the same | `symbols_per_cycle` 1.0000 | the same | the same | bench, workload run |
+| adaptation latency | at most 10 cycles | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | the same | `error_to_tap_cycles` 8 | the same | the same | bench, latency run |
+| size | about 50,000 cells | 52,149 at synthesis (52,132 in the reference netlist), 60,712 placed (704 of them spares) | 50,848 in the reference netlist, 55,970 placed (544 of them spares) | 53,012 in the reference netlist, 61,808 placed (544 of them spares) | 50,848 in the reference netlist, 58,503 placed, 8 spares used | 50,604 in the reference netlist, 58,503 standard cells placed (528 of them spares) | 50,917, 58,895 placed | 50,841, 58,791 placed | sign-off size, vt-mix |
+| outline | 5:1; die at most 22,325 um2 (2.0), 26,266 um2 (1.0, 1.1, 3.0 and 4.0), 37,300 um2 (5.0) | die 427.41 x 87.21 um (37,274 um2), 53.5% starting utilization (53.8% with spares) | release 1.0's die and pins, 53.9% starting utilization | release 1.0's die and pins, 54.8% starting utilization | release 2.0's | die 328.86 x 67.50 um (22,198 um2), 63.9% starting utilization | die 357.64 x 73.44 um (26,265 um2) | the same, 53.8% | sign-off goals, own floorplan check |
+| ECO | old cells kept in place, frozen outline, pins and clock tree | laid out anew | laid out anew | laid out anew | metal only: 0 cells added, removed, moved or resized, 20 nets rerouted (bound 24), M8 and M9 untouched | laid out anew | 106 cells added, 2 removed, 0 moved, 174 nets rerouted (bounds 118, 2, 0, 201) | no ECO | sign-off frozen, goals |
+| spare cells | about 1% of the cells, spread over the logic, off the chains (on them for 3.0), every pin timed | 704 in 22 groups, every logic site within 29.7 um, 88 flops on the chains | release 3.0's: 544 in 17 groups, every logic site within 29.7 um, 68 flops on the chains | 544 in 17 groups, every logic site within 29.7 um, their 68 flops on the chains (the grade's rule) | 8 used in group 7, 520 left; the flag is on no chain | 528 in 16 groups, every logic site within 29.8 um of a group (bound 32 um), none on a chain | none | none | own floorplan check, scan flush, sign-off timing |
+| DRC and router | no violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, routing |
+| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | 335.1 ps (register mean 305.2 ps); zone skews 44.1 / 37.2 / 38.0 ps, SRAM lead 33.1 to 59.3 ps: the clock plan is missed | 302.9 ps (register mean 284.5 ps), 27.7 ps; SRAM lead 45.5 to 61.7 ps; 1,500 gates as leaves, 484 clock buffers | 277.8 ps (register mean 266.6 ps), 22.9 ps; SRAM lead 41.6 to 49.9 ps | release 2.0's tree and figures | 293.9 ps, 28.6 ps; SRAM lead 48.6 to 64.3 ps | 315.5 ps, 22.6 ps; 41.2 to 49.6 ps | the same | own, clock report |
+| global routing | no overflow | 15.1%, worst gcell 76.5%, none over 100% | 15.5%, worst gcell 64.4%, none over 100% | 16.6%, worst gcell 70.0%, none over 100% | not measured | 18.1% of tracks, worst gcell 61.4%, none over 100% | not measured | 15.7%, 63.6% | own, congestion report |
+| power | recorded; at most 59.7 mW for 4.0 | 82.3 mW on the workload (41.0 mW of it macro estimates); no goal | 59.5 mW on the workload (goal at most 59.7 mW; 62.2 mW measured before the measures) | 68.2 mW at 909 ps | 62.3 mW | 62.3 mW on the workload | 62.6 mW | 62.6 mW | sign-off power |
+| tests | bench bit-exact against the model | release 2.1's bench with the derivative's 5 cases: 12 runs at size 2, 10 each at sizes 1 and 3; coverage 100%; 27 of 30 mutants (20 of 20); history unit bench on all 127 delays | release 2.1's bench on its RTL: 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | release 2.1's bench on the grade's RTL: 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 9 each at sizes 1 and 3, cut_off_flag at every size; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20 in control logic) | the same | 12 runs, 7 and 7; 100%; 28 of 30 (20 of 20) | sign-off bench, coverage, mutants |
 
 ## What is closed and what is open
 
@@ -76,8 +83,8 @@ Closed:
 - The specification (doc/specification.rst), the interface with the register
   map and the outcome wherever requests meet (doc/interface.rst), the proof of
   the history bank schedule (doc/history_schedule.rst), the design review
-  table with rows R1 to R51 (doc/design_review.rst) and the integration notes
-  of the six releases (doc/integration.rst).
+  table with rows R1 to R55 (doc/design_review.rst) and the integration notes
+  of the seven releases (doc/integration.rst).
 - Release 1.0: the design with the tail through the main taps (rows R17 and
   R18), the bit-exact reference model (model/) and its vectors (tests/cases/)
   at `TAPS_PER_ARM` 1, 2 and 3, the RTL (rtl/), the testbench (tb/), the reset
@@ -173,6 +180,31 @@ Closed:
   scan flush through all chains with the spare flops, the four-state runs,
   the clock report, the Vt mix and the leakage before and after recovery on
   the build's database, and `make lp-views` writes its views.
+- Release 5.0, the long-reach derivative (specification, Release 5.0):
+  delays of 2 to 128 symbols and a 256-symbol ring, with each logical history
+  bank as two `fakeram_256x64` macros picked by the word address's top bit,
+  each behind its own clock gate, as the derivative's own RTL, model and test
+  patches (eco/long/) on release 2.1's tree. The model takes the ring depth
+  and the delay bound as parameters and regenerates release 2.1's vectors
+  byte for byte with release 2.1's; release 2.1's cases that write no delay
+  over 64 run unchanged, the registers case comes from the derivative's model,
+  and five new cases run at sizes 1 to 3, each shown by its generator to catch
+  the model faults that it is meant to. The history unit bench of the patched
+  tree covers all 127 delays with every gap pattern and both burst orders and
+  checks each macro's clock edges against its accesses (`make
+  long-history-bench`); the schedule proof has a section for the ring of 256.
+  The outline is derived from the die goal (37,274 um2 against 37,300 um2),
+  the sixteen macros abut in facing pairs and the floorplan check shows the
+  abutment legal with its self-test (R53). The loop's registers form one
+  clock zone (R54), gates outside the echo-tap guides are leaves and are
+  split by register cluster first, and the configuration registers' gates
+  stay ICGx1 (R52). The flow-to-sign-off gap of release 4.0's worst path is
+  all extraction (run r36), so the derivative's Vt recovery and final timing
+  read OpenROAD's extraction of the routed DEF, which gives the sign-off's
+  parasitics, and its setup guard is 3 ps: the sign-off reads +3.0 ps
+  against the flow's +3.0 ps (run r38). Review rows R52 to R55 name their
+  tests. `make long-views` writes its views, which the views check and its
+  self-test passed.
 - `make signoff` builds all six releases from a clean checkout, checks the
   final DEFs of 1.0, 1.1, 2.0, 2.1 and 3.0 against runs r09, r14, r17 and r23
   byte for byte (release 3.0's whole sum joined the check before any shared
@@ -181,11 +213,11 @@ Closed:
   step.
 - Release 2.1's close-up draws the changed nets over the dimmed layout, with
   the die outline, a legend, a scale bar and an inset of the whole die.
-- CI runs the lock, design and bench checks of releases 3.0 and 4.0 at sizes
+- CI runs the lock, design and bench checks of releases 3.0, 4.0 and 5.0 at sizes
   1, 2 and 3, their coverage and mutants, their flows through placement with
   the constraint, macro and supply checks, the floorplan check and its
   self-test, the equivalence proof of the placed netlist and the early
-  sign-off.
+  sign-off, and release 5.0's history unit bench.
 - The ECO patch finder proves its cones with the team's equivalence tool,
   found on the path, and stops with a clear message without it
   (tools/README.rst, ECO cone proofs).
@@ -294,9 +326,64 @@ Open:
   every routed database, all of it from its own extraction (run r27), so a
   figure near the goal is judged by the sign-off alone.
 
+- Release 5.0 misses its clock plan on the routed database: the zone skews
+  are 44.1, 37.2 and 38.0 ps against 28 ps (30 ps less 2 ps to spare), and
+  copy 1's bank 0, half 1 SRAM pin leads the register mean by 33.1 ps against
+  37 ps. The tree builder balances a leaf gate at its clock pin, so the
+  registers behind leaf gates arrive 20 to 40 ps before those behind the
+  guides' subtrees, the echo taps' ungated leaves and the spare flops. Delayed
+  early leaves, leaf gates in the centre only, no leaf gates and one SRAM
+  branch per copy were each run and made it no better or worse (run r37).
+  The sign-off passes with the real skew, and `make long-checks` fails on
+  the clock report alone.
+- Release 5.0's setup margin is +3.0 ps at sign-off, on the loop path from
+  the tap update into the short equalizer's product, which is Vt recovery's
+  3 ps guard. The guard rests on the 0.1 ps between the flow and the sign-off
+  once both read the same extraction (runs r36 and r38); hold, FF and TT
+  were not compared path by path.
+- Release 5.0's mutants: 27 of 30 at size 2. Survivor 19 is the derivative's
+  own (bit 5 of one macro's address stuck at 0), which folds positions 128 to
+  255 onto 0 to 127 and cannot show at the ports, since every read of
+  position p - 128 comes before the write of p; the history unit bench's
+  address check catches it. Survivor 20 (bit 46 of copy 3's bypass data
+  inverted) needs a case with DELAY3 at 2 and a bypass read of the waiting
+  pair's upper word, which the derivative does not have.
+- Release 5.0's configuration registers' leaf gates stay ICGx1 and leaves (the
+  layout tool's list of leaf gates only grows), so their registers see the
+  slowest clock edge of the block, 50.9 ps at TT against the 60 ps limit. The
+  repair and hold buffers grew by 2,154 and 1,077 cells against release 4.0,
+  whose causes were not traced.
+- Release 5.0's stream ports passed the sign-off's port budgets, but their
+  per-port slacks were not tabulated in the integration notes.
+
 Nothing is in signoff/pending, and no limit misstates the requirements.
 
+## Release 5.0
+
+Release 5.0 is the long-reach derivative's database that `make long-final`
+builds from commit 3c9ab4c (run r38, final DEF sha256 907d1142...).
+`make long-final` builds it alone, `make long-views` its views, `make
+long-checks` the project's own checks on it and `make long-history-bench`
+the history unit bench of its tree.
+
+| step | verdict |
+|---|---|
+| the flow-to-sign-off gap on release 4.0's worst path, stage by stage (run r36) | all 7.4 ps from extraction; OpenROAD's extraction of the routed DEF gives the sign-off's parasitics and no gap on the 20 worst endpoints |
+| the derivative's RTL, model and vectors, release 2.1's cases on its RTL, the history unit bench | release 2.1's cases pass unchanged but `registers`, whose outputs come from the derivative's model; bench, coverage 100%, mutants 27 of 30 |
+| the first layouts and the clock tree (run r37) | timing met on every kept form; the zone skews and one SRAM lead stay over the clock plan on every form tried |
+| `signoff run signoff/balas_req_long.toml` on the derivative's database (run r38) | every check passed but `record` (no row yet): setup +3.0 ps, hold +8.2 ps, IR 1.39%, 82.3 mW |
+| `make long-checks` on the same database | every step passed but the clock report (zone skews 44.1 / 37.2 / 38.0 ps, one SRAM pin at 33.1 ps) |
+| `make long-views` from the same database | views built, views check and its self-test passed |
+
+The release 5.0 column of the targets table is that of this database. Its
+comparison with release 4.0, by group and unit, is in
+runs/r38_long_signoff.rst, and its congestion map at global route is below.
+
+![Global-route congestion of release 5.0 by gcell, run r38](doc/images/congestion_long.png)
+
 ## Release 4.0
+
+![Routed layout of release 4.0, the low-power build, run r33](doc/images/layout_lp.png)
 
 Release 4.0 is the low-power build's database that `make lp-final` builds
 from commit 88001b6 (run r33), which `make signoff` from a clean checkout of
@@ -429,7 +516,7 @@ steps it runs), and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|---|
-| `.ci/run` | the test command: model self-check, vectors, the bench's self-test, history unit bench, random-start reset runs, the sign-off function checks (lock, design, bench, coverage, mutants) and the bench at sizes 1 and 3, the patched tree of release 1.1 and its bench at sizes 1, 2 and 3, the flow through placement, the floorplan check, scan flush, four-state runs, Vt mix, equivalence and early sign-off, the congestion report's self-test, for release 2.0 the bench at sizes 1, 2 and 3, the flow through placement with its floorplan check and the check's self-test, equivalence and early sign-off, for release 2.1 the patched tree, its bench at sizes 1, 2 and 3 and the faults that its case must catch, and for releases 3.0 and 4.0 each its tree, the lock, design and bench checks at sizes 1, 2 and 3 with coverage and mutants, the flow through placement, the floorplan check and its self-test, equivalence and early sign-off |
+| `.ci/run` | the test command: model self-check, vectors, the bench's self-test, history unit bench, random-start reset runs, the sign-off function checks (lock, design, bench, coverage, mutants) and the bench at sizes 1 and 3, the patched tree of release 1.1 and its bench at sizes 1, 2 and 3, the flow through placement, the floorplan check, scan flush, four-state runs, Vt mix, equivalence and early sign-off, the congestion report's self-test, for release 2.0 the bench at sizes 1, 2 and 3, the flow through placement with its floorplan check and the check's self-test, equivalence and early sign-off, for release 2.1 the patched tree, its bench at sizes 1, 2 and 3 and the faults that its case must catch, and for releases 3.0, 4.0 and 5.0 each its tree, the lock, design and bench checks at sizes 1, 2 and 3 with coverage and mutants, the flow through placement, the floorplan check and its self-test, equivalence and early sign-off, with release 5.0's history unit bench |
 | `make place` | synthesis, floorplan, grid, scan, placement and repair into build/flow/ |
 | `make final` | clock tree, routing, Vt recovery, fill, the final database, DEF, netlist, parasitics and GDS |
 | `make views` | the hand-off views into build/views/ |
@@ -443,9 +530,11 @@ steps it runs), and the `signoff` command, which is the project's sign-off.
 | `make fast-checks`, `make fast-signoff-function`, `make fast-doc-pictures` | release 3.0's own checks on its database, its bench at sizes 1 to 3 with coverage and mutants, and its layout picture and congestion map |
 | `make lp-final` | release 4.0, the low-power build: release 2.1's patched tree at 1.0 GHz from synthesis to GDS with the build's settings, into build/lp/ (any target above works with the prefix `lp-`, such as `lp-place` or `lp-views`) |
 | `make lp-checks`, `make lp-signoff-function`, `make lp-doc-pictures` | release 4.0's own checks on its database, its bench at sizes 1 to 3 with coverage and mutants, and its layout picture and congestion map |
+| `make long-final` | release 5.0, the long-reach derivative: release 2.1's tree with the patches in eco/long/ at 1.0 GHz from synthesis to GDS with the derivative's settings and floorplan, into build/long/ (any target above works with the prefix `long-`, such as `long-place` or `long-views`) |
+| `make long-checks`, `make long-signoff-function`, `make long-history-bench`, `make long-doc-pictures` | release 5.0's own checks on its database, its bench at sizes 1 to 3 with coverage and mutants, its history unit bench, and its layout picture and congestion map |
 | `make power-estimate POWER_STAGE=stage` | the flow's workload power at a saved stage (the stage's netlist runs the workload without cell delays), by group and unit; `make power-signoff-breakdown` sums the sign-off's own table the same way |
 | `make unit-timing UNIT_STAGE=stage` | failing setup endpoints by unit and slack band, the slack histogram, each unit's worst endpoint and the Vt mix at a saved stage |
-| `make signoff` | everything from a clean checkout to GDS: release 1.0's whole sign-off and own checks, then the ECO, its whole sign-off and the own checks on its database, release 2.0's flow, whole sign-off and own checks, release 2.1's metal-only ECO, whole sign-off and own checks, release 3.0's flow, the check that the five final DEFs equal runs r09's, r14's, r17's and r23's, release 3.0's whole sign-off, benches and own checks, and release 4.0's flow, whole sign-off, benches and own checks |
+| `make signoff` | everything from a clean checkout to GDS: release 1.0's whole sign-off and own checks, then the ECO, its whole sign-off and the own checks on its database, release 2.0's flow, whole sign-off and own checks, release 2.1's metal-only ECO, whole sign-off and own checks, release 3.0's flow, whole sign-off, benches and own checks, release 4.0's flow, the check that the six final DEFs equal runs r09's, r14's, r17's, r23's and r33's, release 4.0's whole sign-off, benches and own checks, and release 5.0's flow, whole sign-off, benches, history unit bench and own checks |
 | `make restamp` | after a fresh checkout beside an older build folder, dates committed files by their commits, so that only changed stages run again |
 | `make bench`, `make bench-sizes` | every bench run on the RTL, at size 2 or at every size |
 | `make reset-random` | minimum resets from random two-state starts, bit-exact against the model |
