@@ -69,6 +69,20 @@ balas_req_fast,setup_slack_ns,0.00676
 balas_req_fast,synth_cells,53012
 balas_req_fast,timed_endpoints,41811
 balas_req_fast,wire_length_um,404439
+balas_req_long,bench_error_to_tap_cycles,8
+balas_req_long,bench_symbols_per_cycle,1
+balas_req_long,cell_area_um2,9293.89
+balas_req_long,core_area_um2,36167.5
+balas_req_long,die_area_um2,37274.4
+balas_req_long,excepted_endpoints,0
+balas_req_long,exceptions,2
+balas_req_long,hold_slack_ns,0.00823
+balas_req_long,period_ns,1
+balas_req_long,power_mw,82.2752
+balas_req_long,setup_slack_ns,0.003005
+balas_req_long,synth_cells,52132
+balas_req_long,timed_endpoints,43745
+balas_req_long,wire_length_um,501353
 balas_req_lp,bench_error_to_tap_cycles,8
 balas_req_lp,bench_symbols_per_cycle,1
 balas_req_lp,cell_area_um2,8810.59
