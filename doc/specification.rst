@@ -1431,7 +1431,7 @@ derivative's leads by -4.5 to +13.3 ps, +5.8 ps on average, from the tree's
 33.2 to 51.6 ps to 33.1 to 59.3 ps (R55).
 
 The routed tree misses the plan. The zone skews are 44.1, 37.2 and 38.0 ps
-against 28 ps, and one SRAM pin (copy 1's) leads by 33.1 ps against 37 ps.
+against 28 ps, and two of copy 1's SRAM pins lead by 33.1 and 35.4 ps against 37 ps.
 In each zone the latest registers sit behind buffered subtrees (the guides'
 gates, the ungated leaves of the echo taps and spare flops) and the earliest
 behind leaf gates, which the tree builder balances at their clock pins, so

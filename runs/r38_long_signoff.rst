@@ -40,9 +40,9 @@ The project's checks on the database: the floorplan check passed (abutments,
 pin sides, straps, tap store, spares within 29.7 um, chains of 1,182 and
 1,183 flops with 88 spare flops) and its self-test caught every fault. The
 clock report missed its plan (specification, Release 5.0): zone skews 44.1,
-37.2 and 38.0 ps against 28 ps, and copy 1's bank 0, half 1 SRAM pin leading
-by 33.1 ps against 37 ps. ``make signoff`` runs the rest of ``make
-long-checks`` (run r39).
+37.2 and 38.0 ps against 28 ps, and copy 1's two half-1 SRAM pins leading
+by 33.1 and 35.4 ps against 37 ps. The other steps of ``make long-checks``
+passed on this database (run r39).
 
 Release 5.0 against release 4.0
 -------------------------------

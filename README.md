@@ -27,20 +27,24 @@ sixteen history macros, laid out anew at 1.0 GHz in its own 5:1 die of
 ![Routed layout of release 5.0, the long-reach derivative, run r38](doc/images/layout_long.png)
 
 One whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit 88001b6 (run r34, 122 minutes) gave **SIGNOFF PASS** for all six
+commit 3c9ab4c (run r39, 143 minutes) gave **SIGNOFF PASS** for all seven
 releases: release 1.0 (`balas_req`), the ECO of release 1.1
 (`balas_req-eco1`), the compact derivative of release 2.0
 (`balas_req_compact`), its metal-only ECO of release 2.1
 (`balas_req_compact-eco1`), the 1.1 GHz speed grade of release 3.0
-(`balas_req_fast`) and the low-power build of release 4.0 (`balas_req_lp`).
-It rebuilt the final DEFs of releases 1.0 and 1.1 as in run r09, release
-2.0's as in run r14, release 2.1's as in run r17 and release 3.0's as in run
-r23, byte for byte, built release 4.0's database equal to run r33's, and every
-project check in that target passed on the six databases. The release run of
-the sign-off command passed on each database (runs r06, r10, r13, r16, r24
-and r35). Release 5.0's whole sign-off of commit 3c9ab4c's database (run
-r38) passed every check but `record`, which needs the row of a `make signoff
-SIGNOFF_ARGS=--record` run of all seven releases.
+(`balas_req_fast`), the low-power build of release 4.0 (`balas_req_lp`) and
+the long-reach derivative of release 5.0 (`balas_req_long`). It rebuilt the
+final DEFs of releases 1.0 and 1.1 as in run r09, release 2.0's as in run
+r14, release 2.1's as in run r17, release 3.0's as in run r23 and release
+4.0's as in run r33, byte for byte, and built release 5.0's database equal to
+run r38's. Every project check passed on releases 1.0 to 4.0. On release 5.0
+the history unit bench passed and the clock report failed (the clock plan is
+missed, see Open), which ended the target with exit 2. The other own checks
+of release 5.0 passed on the same database (`make long-checks`, run r39).
+The release run of the sign-off command passed on each of releases 1.0 to
+4.0 (runs r06, r10, r13, r16, r24 and r35). Later commits change documents,
+run records, the comment and log line of the tree stage's quiet-gate rule
+and the order of release 5.0's own checks, none of which moves a database.
 
 ## Targets and results
 
@@ -205,12 +209,11 @@ Closed:
   against the flow's +3.0 ps (run r38). Review rows R52 to R55 name their
   tests. `make long-views` writes its views, which the views check and its
   self-test passed.
-- `make signoff` builds all six releases from a clean checkout, checks the
-  final DEFs of 1.0, 1.1, 2.0, 2.1 and 3.0 against runs r09, r14, r17 and r23
-  byte for byte (release 3.0's whole sum joined the check before any shared
-  script changed, R51), signs off each, and runs the project's checks on each
-  database, release 1.1's random-start reset included. Run r34 passed every
-  step.
+- `make signoff` builds all seven releases from a clean checkout, checks the
+  final DEFs of releases 1.0 to 4.0 against runs r09, r14, r17, r23 and r33
+  byte for byte (release 4.0's whole sum joined the check before any shared
+  script changed), signs off each, and runs the project's checks on each
+  database. Run r39 passed every step but release 5.0's clock report.
 - Release 2.1's close-up draws the changed nets over the dimmed layout, with
   the die outline, a legend, a scale bar and an inset of the whole die.
 - CI runs the lock, design and bench checks of releases 3.0, 4.0 and 5.0 at sizes
@@ -328,8 +331,8 @@ Open:
 
 - Release 5.0 misses its clock plan on the routed database: the zone skews
   are 44.1, 37.2 and 38.0 ps against 28 ps (30 ps less 2 ps to spare), and
-  copy 1's bank 0, half 1 SRAM pin leads the register mean by 33.1 ps against
-  37 ps. The tree builder balances a leaf gate at its clock pin, so the
+  two of copy 1's SRAM pins (bank 0 and bank 1, half 1) lead the register
+  mean by 33.1 and 35.4 ps against 37 ps. The tree builder balances a leaf gate at its clock pin, so the
   registers behind leaf gates arrive 20 to 40 ps before those behind the
   guides' subtrees, the echo taps' ungated leaves and the spare flops. Delayed
   early leaves, leaf gates in the centre only, no leaf gates and one SRAM
@@ -370,10 +373,11 @@ the history unit bench of its tree.
 |---|---|
 | the flow-to-sign-off gap on release 4.0's worst path, stage by stage (run r36) | all 7.4 ps from extraction; OpenROAD's extraction of the routed DEF gives the sign-off's parasitics and no gap on the 20 worst endpoints |
 | the derivative's RTL, model and vectors, release 2.1's cases on its RTL, the history unit bench | release 2.1's cases pass unchanged but `registers`, whose outputs come from the derivative's model; bench, coverage 100%, mutants 27 of 30 |
-| the first layouts and the clock tree (run r37) | timing met on every kept form; the zone skews and one SRAM lead stay over the clock plan on every form tried |
+| the first layouts and the clock tree (run r37) | timing met on every kept form; the zone skews and some SRAM leads stay over the clock plan on every form tried |
 | `signoff run signoff/balas_req_long.toml` on the derivative's database (run r38) | every check passed but `record` (no row yet): setup +3.0 ps, hold +8.2 ps, IR 1.39%, 82.3 mW |
-| `make long-checks` on the same database | every step passed but the clock report (zone skews 44.1 / 37.2 / 38.0 ps, one SRAM pin at 33.1 ps) |
+| `make long-checks` on the same database | every step passed but the clock report (zone skews 44.1 / 37.2 / 38.0 ps, two SRAM pins at 33.1 and 35.4 ps) |
 | `make long-views` from the same database | views built, views check and its self-test passed |
+| one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 3c9ab4c (run r39) | SIGNOFF PASS for all seven releases, the six older DEFs equal, release 5.0's database equal to r38's, its history unit bench passed, its clock report failed (exit 2) |
 
 The release 5.0 column of the targets table is that of this database. Its
 comparison with release 4.0, by group and unit, is in
