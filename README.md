@@ -41,8 +41,8 @@ run r38's. Every project check passed on releases 1.0 to 4.0. On release 5.0
 the history unit bench passed and the clock report failed (the clock plan is
 missed, see Open), which ended the target with exit 2. The other own checks
 of release 5.0 passed on the same database (`make long-checks`, run r39).
-The release run of the sign-off command passed on each of releases 1.0 to
-4.0 (runs r06, r10, r13, r16, r24 and r35). Later commits change documents,
+The release run of the sign-off command passed on each database (runs r06,
+r10, r13, r16, r24, r35 and r40). Later commits change documents,
 run records, the comment and log line of the tree stage's quiet-gate rule
 and the order of release 5.0's own checks, none of which moves a database.
 
@@ -378,6 +378,7 @@ the history unit bench of its tree.
 | `make long-checks` on the same database | every step passed but the clock report (zone skews 44.1 / 37.2 / 38.0 ps, two SRAM pins at 33.1 and 35.4 ps) |
 | `make long-views` from the same database | views built, views check and its self-test passed |
 | one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 3c9ab4c (run r39) | SIGNOFF PASS for all seven releases, the six older DEFs equal, release 5.0's database equal to r38's, its history unit bench passed, its clock report failed (exit 2) |
+| `signoff run signoff/balas_req_long.toml --release` on the same database (run r40) | SIGNOFF PASS, nothing open, lock compared, every figure equal to the record |
 
 The release 5.0 column of the targets table is that of this database. Its
 comparison with release 4.0, by group and unit, is in
