@@ -111,7 +111,7 @@ $(FLOW_DIR)/detail_route.odb: flow/detail_route.tcl $(FLOW_DIR)/global_route.odb
 
 # Vt recovery on the routed design, timed on extracted wires. It reads the mix tables of the Vt
 # check, so that both count cells alike.
-$(FLOW_DIR)/vt_recovery.odb: flow/vt_recovery.tcl scripts/vt_mix.tcl $(FLOW_DIR)/detail_route.odb $(ROUTED_SPEF)
+$(FLOW_DIR)/vt_recovery.odb: flow/vt_recovery.tcl flow/clock_balance.tcl scripts/vt_mix.tcl $(FLOW_DIR)/detail_route.odb $(ROUTED_SPEF)
 	$(call run_stage,vt_recovery,FLOW_BUILD=$(FLOW_DIR) $(ROUTED_SPEF_ENV) $(LAYOUT_ROUTE_RUN) flow/vt_recovery.tcl)
 	@sed -n '/^Vt mix after/,/^$$/p;/^Swaps kept/p;/^Before/,/^After/p' $(FLOW_DIR)/reports/vt_recovery.txt
 

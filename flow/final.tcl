@@ -57,6 +57,11 @@ if {[info exists ::env(FLOW_ROUTED_SPEF)]} {
   write_spef $build_dir/final.spef
 }
 read_spef $build_dir/final.spef
+# Behind a clock balance the port budgets count from the register nearest the mean clock arrival
+# on the extracted wires, as in Vt recovery and the sign-off
+if {[info exists clock_balance_skew]} {
+  read_constraints
+}
 report_stage_timing final
 report_cell_usage -verbose > $report_dir/final_cells.txt
 

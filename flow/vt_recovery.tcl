@@ -322,6 +322,12 @@ proc drivers_of {pin_name} {
   return $drivers
 }
 
+# A release whose settings give clock_balance_skew first evens out its clock tree on the same
+# wires (flow/clock_balance.tcl), and the floors below are taken on the balanced tree
+if {[info exists clock_balance_skew]} {
+  source flow/clock_balance.tcl
+}
+
 # Targets as they stand before the swaps
 set setup_floors [endpoint_slacks max $setup_guard]
 set hold_floors [endpoint_slacks min $hold_guard]
@@ -384,6 +390,12 @@ if {[info exists ::env(FLOW_ROUTED_SPEF)]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/vt_recovery.spef
   read_spef $build_dir/vt_recovery.spef
+}
+# Behind a clock balance the constraints are read again on the extracted wires, as the sign-off
+# reads them, so that the port budgets count from the register that it finds nearest the mean
+# clock arrival. Read at the opening of a stage, before the wires, they can take another one.
+if {[info exists clock_balance_skew]} {
+  read_constraints
 }
 set batch $last_steps
 set undone [repair_misses]

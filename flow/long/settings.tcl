@@ -81,4 +81,9 @@ set sram_clock_tolerance 11.6
 # another layout.
 set vt_setup_guard 3.0
 
-
+# Clock balance on the routed design (flow/clock_balance.tcl): threshold swaps of clock cells
+# bring each zone's skew under 26 ps on the extracted wires, 2 ps inside the clock plan's 28 ps,
+# and each SRAM clock pin's lead within 9 ps of 50 ps, 4 ps inside the plan's 37 to 63 ps. The
+# tree builder balances on its own estimates, which left the zones 37 to 44 ps wide (run r37).
+set clock_balance_skew 26.0
+set clock_balance_sram_band 9.0
