@@ -683,14 +683,18 @@ the fixes.
        placed: the centre zone takes every register of the loop's units and
        the clock gates of most of them, so the zone bound holds for every
        loop pair.
-     - the clock report (loop registers by zone), and the worst loop paths
-       after the trial tree and at sign-off
+     - the clock report (loop registers by zone: 26.0 ps after the clock
+       balance, run r41), and the worst loop paths after the trial tree and
+       at sign-off
    * - R55
      - Release 4.0's settings keep the base SRAM aim of 50 ps with 3 ps
        tolerance, which routed to leads as high as 61.7 ps against 63 ps in
        release 4.0. Seventeen macro clock pins make an overrun more likely.
      - moderate
      - The derivative's SRAM lead has its own aim, corrected by the shift
-       that routing was measured to add, as release 3.0's (R46).
+       that routing was measured to add, as release 3.0's (R46). The aim
+       alone left two pins at 33.1 and 35.4 ps (run r38), so the clock
+       balance on the routed design steps the buffers of each pin outside
+       50 +- 9 ps (specification, Release 5.0, Clock balance).
      - the clock report's SRAM leads on the routed database, with 2 ps to
-       spare
+       spare (41.1 to 56.5 ps, run r41)

@@ -559,7 +559,7 @@ arrivals by hundredths of a ps. The result is checked once more on a fresh
 extraction.
 
 The guards are needed because the flow judges the swaps on its own
-extraction, while sign-off extracts afresh. We compared the two slacks per
+extraction, while sign-off extracts afresh. The two slacks were compared per
 endpoint on run r03, where both timed the same routed database, over the
 20,079 endpoints of the functional mode.
 
@@ -1430,14 +1430,43 @@ at release 3.0's 41.4 ps with 11.6 ps of tolerance. Routing moved the
 derivative's leads by -4.5 to +13.3 ps, +5.8 ps on average, from the tree's
 33.2 to 51.6 ps to 33.1 to 59.3 ps (R55).
 
-The routed tree misses the plan. The zone skews are 44.1, 37.2 and 38.0 ps
-against 28 ps, and two of copy 1's SRAM pins lead by 33.1 and 35.4 ps against 37 ps.
-In each zone the latest registers sit behind buffered subtrees (the guides'
-gates, the ungated leaves of the echo taps and spare flops) and the earliest
-behind leaf gates, which the tree builder balances at their clock pins, so
-the leaf gates' registers arrive 20 to 40 ps before the subtrees'. The
-insertion is 335.1 ps. Timing at sign-off holds with the real skew. The runs
-that tried to mend the skew are in the run records (run r37).
+The tree builder balances each zone on its own estimates, to 18 to 29 ps by
+its own account, and on the extracted wires of the routed design the same
+trees spread to 44.1, 37.2 and 38.0 ps, with two of copy 1's SRAM pins
+leading by 33.1 and 35.4 ps (run r38). In each zone the latest registers sat
+behind buffered subtrees (the guides' gates, the ungated leaves of the echo
+taps and spare flops) and the earliest behind leaf gates. None of the tree
+forms tried at the tree stage mended this (run r37).
+
+**Clock balance.** The tree is therefore evened out on the routed design, at
+the start of Vt recovery and on the same extraction, before Vt recovery takes
+its floors (``flow/clock_balance.tcl``, named by ``clock_balance_skew`` in the
+derivative's settings). The balance swaps clock cells to another threshold
+flavour of the same footprint, so that no wire moves and one extraction serves
+it. In each zone it takes the 26 ps window that holds most registers (or,
+where no step is left, the window at either end), and votes for the cells
+above the registers outside it: a cell above late registers steps towards
+SLVT, one above early registers towards RVT. Each step is tried on the timer
+and kept only where none of its registers moves further out of its zone's
+window and its tail comes in; a step that takes a setup or hold endpoint under
+Vt recovery's guards, or further under them than it was, is undone and not
+tried again, and the constraints are read again after each round, since the
+port budgets count from the register nearest the mean clock arrival. The cells
+that clock a whole zone, the trunk and the SRAM branches stay. When the zones
+are within the window, each SRAM pin whose lead lies more than 9 ps from
+50 ps steps the buffers that clock that pin alone. The clock gates other than
+ICGx1 RVT are kept out of synthesis and repair; the balance lets a gate take
+its own size in another flavour, as the tree stage sizes gates against that
+list. The 26 ps window keeps 2 ps below the plan's 28 ps for the flops that
+Vt recovery swaps afterwards, and the 9 ps band keeps 4 ps inside the plan's
+37 to 63 ps.
+
+On release 5.0 the balance kept 61 steps in five rounds (43 towards SLVT,
+18 towards RVT, four of them on SRAM pins' own buffers) and undid none. The
+routed database meets the plan: zone skews 25.4, 26.0 and 23.8 ps, SRAM leads
+41.1 to 56.5 ps, insertion 321.9 ps, register mean 305.0 ps (run r41). The
+plan's targets are at SS; at FF the west zone spreads to 36.1 ps, which the
+hold check at FF covers.
 
 **Extraction and Vt recovery.** Sign-off read release 4.0's worst path
 across the strip 7.4 ps lower than the flow did. The whole gap is extraction:
@@ -1457,13 +1486,17 @@ store moves above it), 704 cells, every logic site within 29.7 um of a group
 (bound 32 um). Each spare flop is on its band's chain with D tied, on an
 ungated leaf (88 flops, chains of 1,182 and 1,183 flops).
 
-**Results.** The derivative's database passes the sign-off with +3.0 ps of
+**Results.** The derivative's database passes the sign-off with +3.1 ps of
 setup at SS on a loop path (the tap into the short equalizer's product) and
-+8.2 ps of hold at FF in both modes, with the flow's timing and the
-sign-off's equal on both. The Vt mix after recovery is 5.1% SLVT and 76.5%
-RVT (16.3% and 58.4% before), TT leakage of the standard cells 0.1082 to
-0.0400 mW, and the static drop 1.37% on VDD and 1.39% on VSS with 41.0 mW of
-macro estimates. The global route uses 15.1% of the tracks with no gcell over
-76.5%. The workload draws 82.28 mW, of which the macros' estimates are
-41.0 mW, and clock, registers and logic 27.28 mW against release 4.0's
-25.71 mW (run r38). The clock plan is missed as stated above.
++6.7 ps of hold at FF in both modes (the short equalizer's sample line into a
+scan input), with the flow's timing and the sign-off's equal on both. The Vt
+mix after recovery is 5.1% SLVT and 76.6% RVT (16.3% and 58.4% before), TT
+leakage of the standard cells 0.1082 to 0.0403 mW, and the static drop 1.37%
+on VDD and 1.39% on VSS with 41.0 mW of macro estimates. The global route
+uses 15.1% of the tracks with no gcell over 76.5%. The workload draws
+82.30 mW, of which the macros' estimates are 41.0 mW, and clock, registers
+and logic 27.30 mW against release 4.0's 25.71 mW. The clock plan is met as
+stated above (run r41). Before the clock balance the same routed design gave
++3.0 ps of setup and +8.2 ps of hold (run r38); the hold path of run r41 sat
+at +5.9 ps in the flow before the balance, which keeps it there, where Vt
+recovery's own swaps had lifted run r38's.

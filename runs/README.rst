@@ -369,3 +369,63 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r33
      - r35_lp_release.rst
+   * - r36
+     - 88001b6 (database of r34)
+     - release 4.0's worst setup path timed stage by stage on both extractions: the 7.4 ps gap is all extraction
+     - 0 (worst slack +10.6 at sign-off, +18.0 in the flow)
+     - 0
+     - as r33
+     - 0
+     - as r33
+     - as r33
+     - r36_lp_path_gap.rst
+   * - r37
+     - a1b4684 to 3c9ab4c
+     - release 5.0: first layouts and tree forms, each to the routed database
+     - 0 on the two kept forms (worst slack +3.0)
+     - 0
+     - +7.9 and +8.2 in the flow on the kept forms
+     - 0
+     - 0 (router)
+     - 60,712 cells placed (core 36,168)
+     - r37_long_first_layouts.rst
+   * - r38
+     - 3c9ab4c
+     - release 5.0: whole sign-off, every check passed but ``record`` (no row yet); the clock report missed the plan
+     - 0 (worst slack +3.0)
+     - 0
+     - +8.2
+     - 0
+     - 0 (deck and router)
+     - 9,294 um2 of standard cells routed (core 36,168)
+     - r38_long_signoff.rst
+   * - r39
+     - 3c9ab4c
+     - one whole ``make signoff`` from a clean checkout: all seven releases signed off (PASS), the six older DEFs equal; exit 2 on release 5.0's clock report
+     - 0 (release 5.0's worst slack +3.0)
+     - 0
+     - +8.2 (release 5.0)
+     - 0
+     - 0 (deck and router)
+     - as r38
+     - r39_make_signoff_seven_releases.rst
+   * - r40
+     - fdddcfe (database of r38)
+     - release run of the sign-off command on release 5.0's database (PASS)
+     - 0 (worst slack +3.0)
+     - 0
+     - +8.2
+     - 0
+     - 0 (deck and router)
+     - as r38
+     - r40_long_release.rst
+   * - r41
+     - 2104b85
+     - release 5.0: clock balance on the routed design, whole sign-off (PASS, record included) and every own check passed, the clock report included
+     - 0 (worst slack +3.1)
+     - 0
+     - +6.7
+     - 0
+     - 0 (deck and router)
+     - 9,294 um2 of standard cells routed (core 36,168)
+     - r41_long_clock_balance.rst

@@ -3,7 +3,7 @@ r27: the flow's power estimate against the sign-off on release 1.0
 
 Release 4.0 judges each power measure by the flow's own estimate at
 placement, after the trial tree and after routing, so the estimate must take
-its activity the way the sign-off does (design review R49). We ran it on
+its activity the way the sign-off does (design review R49). It ran on
 release 1.0's database from the clean ``make signoff`` of commit fe52446
 (run r25), read in place, and compared it with that run's sign-off figure of
 62.60 mW. The scripts are those of the working tree of this run.
@@ -79,7 +79,7 @@ The gap comes from the wires. The flow's extraction (the stage's
 ``final.spef``) holds 64.50 pF of net capacitance, and the sign-off's own
 typical extraction 58.70 pF, which is 9.9% less. Switching power accounts for
 +0.295 of the +0.300 mW, and internal power, which follows the activity and
-the slews, differs by only 0.005 mW. As a diagnosis we ran the same estimate
+the slews, differs by only 0.005 mW. As a diagnosis the same estimate ran
 once more with the sign-off's typical parasitics read from its output
 folder. The groups then came to 9.821, 8.201 and 10.774 mW for clock,
 sequential and combinational, within 0.002 mW of the sign-off's, and the
@@ -94,10 +94,10 @@ A second run from random start values (seed 1) moved no group by more than
 The remaining -0.014 mW is in the macros. Their internal power agrees
 (11.606 against 11.600 mW), but the switching on their read-data nets is
 24.7 uW against 45.1 uW. The sign-off prices the macros from views of its
-own, which we did not compare with the kit's. The fixed estimates are the
+own, which were not compared with the kit's. The fixed estimates are the
 same 21.0 mW in both.
 
-We keep the estimate as it is. It reads high by about 1% on the power that
+The estimate stays as it is. It reads high by about 1% on the power that
 release 4.0 can move, and the same extraction drives every routed stage, so a
 change between two routed runs is judged on equal terms.
 

@@ -6,7 +6,7 @@ sha256 9d7a1207..., the database of run r33), the sign-off's worst setup path
 at SS in the functional mode runs from history copy 0 in the west wing to its
 echo tap, ``g_echo[0].u_history_copy.sample[0]$_DFFE_PP_/QN`` to
 ``g_echo[0].u_echo_tap.echo[29]$_DFFE_PP_/D``. The sign-off reads +10.6 ps
-on it and the flow's own extracted timing +18.0 ps. We timed that one path
+on it and the flow's own extracted timing +18.0 ps. That one path was timed
 again in OpenROAD (``openroad``) on the routed DEF with the flow's SS Liberty
 and the macros' typical view, ``constraints/func.sdc`` and propagated clocks,
 once on the flow's SPEF and once on the sign-off's ``parasitics/SS.spef``.
@@ -204,7 +204,7 @@ Fix
 ---
 
 No setting of the flow's own extraction moves these nets towards the
-sign-off's values. On the same database we extracted again with
+sign-off's values. The same database was extracted again with
 ``-cc_model`` 2 and 10, ``-context_depth`` 1 and 5, ``-coupling_threshold``
 0.01 and 0.1 with ``-max_res`` 50, ``-exact`` and ``-lef_res``, and with the
 layout tool's three older extraction engines. The defaults equal
@@ -222,7 +222,7 @@ resistors, 745,640 couplings). Without ``setRC.tcl`` it gives the sign-off's
 capacitance with no via resistance (4,831 against 5,410 ohm on the trunk), and
 the path then reads +17.92 ps, the flow's figure by coincidence.
 
-We propose for release 5.0: the final stage writes the DEF after detailed
+The proposal for release 5.0: the final stage writes the DEF after detailed
 routing, extracts it in ``openroad`` as above, and reads that SPEF with
 ``read_spef`` for Vt recovery and the final report, in place
 of the layout tool's extraction. Vt recovery swaps cells of equal footprint,
