@@ -161,6 +161,17 @@ unit-timing: $(FLOW_DIR)/$(UNIT_STAGE).odb scripts/unit_timing.tcl
 	  > $(FLOW_DIR)/logs/units_$(UNIT_STAGE).log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/units_$(UNIT_STAGE).log; exit 1; }
 	@cat $(FLOW_DIR)/reports/$(UNIT_STAGE)_units.txt
 
+# The flow's slack against the sign-off's, endpoint by endpoint, from a finished sign-off of the
+# same database (SLACK_SIGNOFF_DIR, its output folder)
+SLACK_SIGNOFF_DIR ?= build/signoff/balas_req
+.PHONY: slack-compare
+slack-compare: $(FLOW_DIR)/final.odb
+	SLACK_STAGE=final SLACK_OUT=$(FLOW_DIR)/reports/endpoint_slacks.tsv FLOW_BUILD=$(FLOW_DIR) $(ROUTED_SPEF_ENV) \
+	  $(LAYOUT_TREE_RUN) scripts/endpoint_slacks.tcl > $(FLOW_DIR)/logs/endpoint_slacks.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/endpoint_slacks.log; exit 1; }
+	python3 scripts/slack_compare.py --flow $(FLOW_DIR)/reports/endpoint_slacks.tsv --signoff $(SLACK_SIGNOFF_DIR) \
+	  > $(FLOW_DIR)/reports/slack_compare.txt; status=$$?; cat $(FLOW_DIR)/reports/slack_compare.txt; exit $$status
+
 # Own clock figures of the routed tree, and the check that a design without a tree fails them
 clock-report: $(FLOW_DIR)/final.odb
 	CLOCK_STAGE=final FLOW_BUILD=$(FLOW_DIR) $(ROUTED_SPEF_ENV) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \

@@ -181,3 +181,29 @@ same on release 4.0's final netlist of run r33):
    * - scan inputs and others
      - 5
      - 16
+
+Flow against sign-off, endpoint by endpoint
+-------------------------------------------
+
+``make long-slack-compare SLACK_SIGNOFF_DIR=build/signoff/balas_req_long``
+timed every endpoint of the final database as the flow does (OpenROAD's
+extraction of the routed DEF, the constraints read on those wires, scan_en
+held low) and set it beside the sign-off's slack table of this run:
+
+::
+
+    setup at SS: 21889 endpoints in both, 0 in the flow alone, 0 in the sign-off alone
+      worst slack: flow +3.0 ps, sign-off +3.1 ps
+      flow minus sign-off: mean -0.37 ps, from -43.55 to +1.22 ps
+      within 20 ps of the worst: 963 endpoints, flow minus sign-off from -10.95 to +0.33 ps
+    hold at FF: 21889 endpoints in both, 0 in the flow alone, 0 in the sign-off alone
+      worst slack: flow +6.7 ps, sign-off +6.7 ps
+      flow minus sign-off: mean -0.54 ps, from -23.56 to +11.33 ps
+      within 20 ps of the worst: 6490 endpoints, flow minus sign-off from -3.47 to +0.11 ps
+
+Near the worst slack the flow reads at most 0.33 ps above the sign-off on
+setup and 0.11 ps on hold, inside the 3 ps setup guard. The largest
+differences are the scan outputs in the functional mode, where the flow reads
+23 to 44 ps less than the sign-off. The flow does not time TT, so TT was not
+compared. The comparison exits 1 on a flow table with one endpoint missing
+and on an unparsed line (both tried).
