@@ -1451,9 +1451,9 @@ and kept only where none of its registers moves further out of its zone's
 window and its tail comes in; a step that takes a setup or hold endpoint under
 Vt recovery's guards, or further under them than it was, is undone and not
 tried again, and the constraints are read again after each round, since the
-port budgets count from the register nearest the mean clock arrival. The cells
-that clock a whole zone, the trunk and the SRAM branches stay. When the zones
-are within the window, each SRAM pin whose lead lies more than 9 ps from
+port budgets count from the register nearest the mean clock arrival. The
+hand-made cells of the trunk, the zone drivers and the SRAM branches stay.
+Once no zone step is left, each SRAM pin whose lead lies more than 9 ps from
 50 ps steps the buffers that clock that pin alone. The clock gates other than
 ICGx1 RVT are kept out of synthesis and repair; the balance lets a gate take
 its own size in another flavour, as the tree stage sizes gates against that

@@ -1,26 +1,14 @@
-# Clock balance on the routed design, by threshold swaps of clock cells (clock_balance_skew in the
-# settings). The tree builder balances on its own estimates, and on the extracted wires the
-# registers of one zone can lie further apart than the clock plan allows. Each swap here keeps
-# the cell's footprint and so every wire, and one extraction serves the whole step. The step
-# runs inside Vt recovery, ahead of its own swaps, and uses its footprint and dont_use rules.
-#
-# Zones: the registers outside the window of clock_balance_skew that holds most of a zone's
-# registers are moved into it. A cell of the tree whose registers include late ones steps
-# towards SLVT, one whose registers include early ones towards RVT, where the step's expected
-# change keeps all of its registers in the window. The cells that drive a whole zone or the
-# trunk stay as they are.
-# SRAM clocks: a macro pin whose lead on the register mean lies outside the settings' band
-# (clock_balance_sram_band around sram_clock_lead) steps the cells that clock that pin alone.
-# Timing: a swap may take no setup or hold endpoint under its guard, or further under it than
-# it was, by more than the tolerance of Vt recovery. The swaps on the clock paths of a missing
-# endpoint are undone and not tried again.
+# Clock balance on the routed design by threshold swaps of clock cells
+
+# The tree builder balances on its own estimates, and on the extracted wires a zone can spread
+# further than the clock plan allows. A swap keeps the footprint and every wire, so the one
+# extraction read by Vt recovery serves each step, and each step is judged on the timer.
 
 set balance_skew $clock_balance_skew
 set balance_band $clock_balance_sram_band
 set balance_rounds 40
 
-# The clock tree: each cell's parent, the registers below each cell, each register's zone and
-# driver, and the cells on each SRAM pin's path
+# Clock tree: parents, registers below each cell, zones and SRAM pin paths
 set clock_parent [dict create]
 set cell_registers [dict create]
 set register_zone [dict create]
@@ -57,14 +45,12 @@ proc walk_clock {net up} {
 }
 walk_clock [[$block findBTerm clk] getNet] {}
 
-# Cells that clock a whole zone, the trunk and the SRAM branches stay: those made by hand
-# (clock_*) other than the buffers of one SRAM pin
+# Hand-made trunk, zone drivers and SRAM branches stay
 proc balance_fixed {name} {
   expr {[regexp {^clock_} $name] && ![regexp {^clock_sram_(pin|delay)} $name]}
 }
 
-# The master one threshold step faster (towards SLVT) or slower (towards RVT), with the same
-# footprint, a model and no dont_use; empty if none
+# One threshold step of the same footprint, or empty
 proc vt_step {name direction} {
   if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} $name -> base suffix]} {
     return ""
@@ -88,7 +74,7 @@ proc vt_step {name direction} {
   return $target
 }
 
-# Expected change of a step at SS, as a share of the cell's delay, for the SRAM pins' steps
+# Expected change of an SRAM pin step, as a share of the cell delay
 set balance_ratio {faster {L 0.20 R 0.26} slower {SL 0.25 L 0.35}}
 
 proc clock_cell_delay {name} {
@@ -161,7 +147,7 @@ proc balance_swap {name master} {
   }
 }
 
-# Clock cells above a register, its driver first
+# Clock cells above a register, driver first
 proc clock_ancestors {register} {
   set cells {}
   if {![dict exists $::register_driver $register]} {
@@ -213,15 +199,14 @@ proc zone_windows {arrivals {anchor most}} {
   return $windows
 }
 
-# How far a register lies outside its zone's window
+# Distance outside the zone's window
 proc outside {windows name time} {
   lassign [dict get $windows [dict get $::register_zone $name]] low high
   expr {$time < $low ? $low - $time : ($time > $high ? $time - $high : 0.0)}
 }
 
-# Swaps of one round for the zones: for each tail, the cells above its registers, those above
-# the most of them first, each tried where no cell above or below it moves in this round. A
-# step is kept where it takes no register further out of its window and brings the tail in.
+# Zone steps of one round, the cells above most tail registers first. Each is tried on the
+# timer and kept only if no register moves further out of its window and the tail comes in.
 proc zone_moves {arrivals windows} {
   set moves [dict create]
   set taken [dict create]
@@ -284,8 +269,7 @@ proc zone_moves {arrivals windows} {
   return $moves
 }
 
-# Swaps of one round for the SRAM pins: the cells of the pin's own path, the slowest first, one
-# step each until the expected change covers the distance to the band
+# SRAM pin steps, slowest own cell first
 proc sram_moves {leads} {
   set moves [dict create]
   dict for {pin lead} $leads {
@@ -314,8 +298,7 @@ proc sram_moves {leads} {
   return $moves
 }
 
-# Endpoints under a guard now that were not before, or further under it than the tolerance;
-# each gives the swapped cells on the clock paths of its start and end
+# Swapped clock cells behind endpoints that fell under a guard
 proc balance_suspects {moves} {
   set suspects [dict create]
   foreach {side guard floors} [list max $::setup_guard $::balance_setup_floors min $::hold_guard $::balance_hold_floors] {
