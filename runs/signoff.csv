@@ -76,10 +76,10 @@ balas_req_long,core_area_um2,36167.5
 balas_req_long,die_area_um2,37274.4
 balas_req_long,excepted_endpoints,0
 balas_req_long,exceptions,2
-balas_req_long,hold_slack_ns,0.00823
+balas_req_long,hold_slack_ns,0.006695
 balas_req_long,period_ns,1
-balas_req_long,power_mw,82.2752
-balas_req_long,setup_slack_ns,0.003005
+balas_req_long,power_mw,82.2995
+balas_req_long,setup_slack_ns,0.003058
 balas_req_long,synth_cells,52132
 balas_req_long,timed_endpoints,43745
 balas_req_long,wire_length_um,501353
