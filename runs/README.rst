@@ -429,3 +429,23 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - 9,294 um2 of standard cells routed (core 36,168)
      - r41_long_clock_balance.rst
+   * - r42
+     - 2104b85
+     - one whole ``make signoff`` from a clean checkout: all seven releases signed off (PASS), the six older DEFs equal, release 5.0 equal to r41, every project check passing
+     - 0 (release 5.0's worst slack +3.1)
+     - 0
+     - +6.7 (release 5.0)
+     - 0
+     - 0 (deck and router)
+     - as r41
+     - r42_make_signoff_seven_releases.rst
+   * - r43
+     - 12df65f (database of r41)
+     - release run of the sign-off command on release 5.0's database (PASS)
+     - 0 (worst slack +3.1)
+     - 0
+     - +6.7
+     - 0
+     - 0 (deck and router)
+     - as r41
+     - r43_long_release.rst

@@ -24,10 +24,10 @@ delays of 2 to 128 symbols and a 256-symbol history ring per subcarrier, in
 sixteen history macros, laid out anew at 1.0 GHz in its own 5:1 die of
 37,274 um2.
 
-![Routed layout of release 5.0, the long-reach derivative, run r38](doc/images/layout_long.png)
+![Routed layout of release 5.0, the long-reach derivative, run r41](doc/images/layout_long.png)
 
 One whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit 3c9ab4c (run r39, 143 minutes) gave **SIGNOFF PASS** for all seven
+commit 2104b85 (run r42, 140 minutes) gave **SIGNOFF PASS** for all seven
 releases: release 1.0 (`balas_req`), the ECO of release 1.1
 (`balas_req-eco1`), the compact derivative of release 2.0
 (`balas_req_compact`), its metal-only ECO of release 2.1
@@ -37,19 +37,19 @@ the long-reach derivative of release 5.0 (`balas_req_long`). It rebuilt the
 final DEFs of releases 1.0 and 1.1 as in run r09, release 2.0's as in run
 r14, release 2.1's as in run r17, release 3.0's as in run r23 and release
 4.0's as in run r33, byte for byte, and built release 5.0's database equal to
-run r38's. Every project check passed on releases 1.0 to 4.0. On release 5.0
-the history unit bench passed and the clock report failed (the clock plan is
-missed, see Open), which ended the target with exit 2. The other own checks
-of release 5.0 passed on the same database (`make long-checks`, run r39).
-The release run of the sign-off command passed on each database (runs r06,
-r10, r13, r16, r24, r35 and r40). Later commits change documents,
-run records, the comment and log line of the tree stage's quiet-gate rule
-and the order of release 5.0's own checks, none of which moves a database.
+run r41's. Every project check passed on all seven databases, release 5.0's
+clock report and history unit bench included, and the target ended with
+exit 0. The release run of the sign-off command passed on each database
+(runs r06, r10, r13, r16, r24, r35 and r43). Later commits cut the clock
+balance script's comments to labels (the database rebuilt unchanged), add
+the endpoint-by-endpoint slack comparison (`make slack-compare`) and the
+hold-buffer count, record run r42's sign-off row and change documents and
+run records, none of which moves a database.
 
 ## Targets and results
 
-Release 5.0's figures come from run r38, the whole sign-off of commit
-3c9ab4c's database. Release 4.0's figures come from run r33, the whole sign-off of commit
+Release 5.0's figures come from run r41, the whole sign-off of commit
+2104b85's database, which run r42 rebuilt byte for byte. Release 4.0's figures come from run r33, the whole sign-off of commit
 88001b6's database, which run r34 rebuilt byte for byte. Release 3.0's figures come from run r23, the whole sign-off of commit
 2ff46d1's database (recorded in 254c571), which run r25 rebuilt byte for
 byte. Release 2.1's figures come from run r15, the `make signoff` from a clean
@@ -61,12 +61,12 @@ bit, and release 2.0's with every sign-off figure of r12. Figures on paths
 through an SRAM, and power and IR, rest on the SRAMs' typical-only views and
 are estimates.
 
-| target | specification | release 5.0 (r38) | release 4.0 (r33) | release 3.0 (r23) | release 2.1 (r15) | release 2.0 (r12) | release 1.1 (r09) | release 1.0 (r05) | check |
+| target | specification | release 5.0 (r41) | release 4.0 (r33) | release 3.0 (r23) | release 2.1 (r15) | release 2.0 (r12) | release 1.1 (r09) | release 1.0 (r05) | check |
 |---|---|---|---|---|---|---|---|---|---|
-| setup | 1.0 GHz, 1.1 GHz (909 ps) for 3.0, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +3.0 ps on the adaptation loop | +10.6 ps | +6.8 ps at 909 ps | +6.3 ps; new paths +146.9 ps | worst slack +6.3 ps | +7.2 ps | +7.2 ps | sign-off slack |
-| hold | met at SS and FF, 8 ps uncertainty | +8.2 ps at FF, +26.3 ps at SS, in func and shift | +9.1 ps at FF, +18.7 ps at SS, in func and shift | +8.7 ps at FF, +23.6 ps at SS, in func and shift | +9.1 ps at FF, +24.0 ps at SS; new paths +52.9 ps at FF | +9.1 ps at FF, +24.0 ps at SS | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
-| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 5.1%, LVT 18.3%, RVT 76.5% (16.3%, 25.3%, 58.4% before) | SLVT 5.8%, LVT 20.2%, RVT 74.0% (13.2%, 30.4%, 56.4% before) | SLVT 8.2%, LVT 25.8%, RVT 66.0% (18.1%, 34.7%, 47.3% before) | release 2.0's, line by line | SLVT 4.7%, LVT 23.8%, RVT 71.5% (11.1%, 34.5%, 54.4% before recovery) | 5.7%, 24.8%, 69.4% | 5.7%, 24.9%, 69.4% (13.7%, 34.7%, 51.6% before) | own, vt-mix |
-| TT leakage | recorded | 2.2308 mW (0.0400 mW); 2.2991 mW before | 1.2024 mW (0.0422 mW); 1.2451 mW before | 1.2248 mW (0.0646 mW); 1.2851 mW before | 1.2040 mW, release 2.0's | 1.2040 mW (standard cells 0.0438 mW); 1.2436 mW before recovery | 1.2095 mW (0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before | own, leakage |
+| setup | 1.0 GHz, 1.1 GHz (909 ps) for 3.0, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +3.1 ps on the adaptation loop | +10.6 ps | +6.8 ps at 909 ps | +6.3 ps; new paths +146.9 ps | worst slack +6.3 ps | +7.2 ps | +7.2 ps | sign-off slack |
+| hold | met at SS and FF, 8 ps uncertainty | +6.7 ps at FF, +25.3 ps at SS, in func and shift | +9.1 ps at FF, +18.7 ps at SS, in func and shift | +8.7 ps at FF, +23.6 ps at SS, in func and shift | +9.1 ps at FF, +24.0 ps at SS; new paths +52.9 ps at FF | +9.1 ps at FF, +24.0 ps at SS | +7.7 ps at FF, +27.1 ps at SS | the same | sign-off slack |
+| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 5.1%, LVT 18.4%, RVT 76.6% (16.3%, 25.3%, 58.4% before) | SLVT 5.8%, LVT 20.2%, RVT 74.0% (13.2%, 30.4%, 56.4% before) | SLVT 8.2%, LVT 25.8%, RVT 66.0% (18.1%, 34.7%, 47.3% before) | release 2.0's, line by line | SLVT 4.7%, LVT 23.8%, RVT 71.5% (11.1%, 34.5%, 54.4% before recovery) | 5.7%, 24.8%, 69.4% | 5.7%, 24.9%, 69.4% (13.7%, 34.7%, 51.6% before) | own, vt-mix |
+| TT leakage | recorded | 2.2310 mW (0.0403 mW); 2.2991 mW before | 1.2024 mW (0.0422 mW); 1.2451 mW before | 1.2248 mW (0.0646 mW); 1.2851 mW before | 1.2040 mW, release 2.0's | 1.2040 mW (standard cells 0.0438 mW); 1.2436 mW before recovery | 1.2095 mW (0.0493 mW) | 1.2094 mW (0.0492 mW); 1.2656 mW before | own, leakage |
 | static IR drop | at most 2% per rail | 1.37% (9.6 mV) on VDD, 1.39% (9.7 mV) on VSS, with 41.0 mW of macro estimates | 0.88% (6.2 mV) on VDD, 0.61% on VSS | 1.39% (9.7 mV) on VDD, 1.24% on VSS | 0.96% on VDD, 0.73% on VSS | 0.96% (6.7 mV) on VDD, 0.73% on VSS | 0.69% (4.8 mV) | 0.69% | sign-off ir |
 | throughput | one symbol per cycle sustained | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | the same | `symbols_per_cycle` 1.0000 | the same | the same | bench, workload run |
 | adaptation latency | at most 10 cycles | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | the same | `error_to_tap_cycles` 8 | the same | the same | bench, latency run |
@@ -75,7 +75,7 @@ are estimates.
 | ECO | old cells kept in place, frozen outline, pins and clock tree | laid out anew | laid out anew | laid out anew | metal only: 0 cells added, removed, moved or resized, 20 nets rerouted (bound 24), M8 and M9 untouched | laid out anew | 106 cells added, 2 removed, 0 moved, 174 nets rerouted (bounds 118, 2, 0, 201) | no ECO | sign-off frozen, goals |
 | spare cells | about 1% of the cells, spread over the logic, off the chains (on them for 3.0), every pin timed | 704 in 22 groups, every logic site within 29.7 um, 88 flops on the chains | release 3.0's: 544 in 17 groups, every logic site within 29.7 um, 68 flops on the chains | 544 in 17 groups, every logic site within 29.7 um, their 68 flops on the chains (the grade's rule) | 8 used in group 7, 520 left; the flag is on no chain | 528 in 16 groups, every logic site within 29.8 um of a group (bound 32 um), none on a chain | none | none | own floorplan check, scan flush, sign-off timing |
 | DRC and router | no violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, routing |
-| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | 335.1 ps (register mean 305.2 ps); zone skews 44.1 / 37.2 / 38.0 ps, SRAM lead 33.1 to 59.3 ps: the clock plan is missed | 302.9 ps (register mean 284.5 ps), 27.7 ps; SRAM lead 45.5 to 61.7 ps; 1,500 gates as leaves, 484 clock buffers | 277.8 ps (register mean 266.6 ps), 22.9 ps; SRAM lead 41.6 to 49.9 ps | release 2.0's tree and figures | 293.9 ps, 28.6 ps; SRAM lead 48.6 to 64.3 ps | 315.5 ps, 22.6 ps; 41.2 to 49.6 ps | the same | own, clock report |
+| clock | insertion at most 400 ps, zone skew at most 30 ps at SS | 321.9 ps (register mean 305.0 ps); zone skews 25.4 / 26.0 / 23.8 ps, SRAM lead 41.1 to 56.5 ps, after the clock balance on the routed design | 302.9 ps (register mean 284.5 ps), 27.7 ps; SRAM lead 45.5 to 61.7 ps; 1,500 gates as leaves, 484 clock buffers | 277.8 ps (register mean 266.6 ps), 22.9 ps; SRAM lead 41.6 to 49.9 ps | release 2.0's tree and figures | 293.9 ps, 28.6 ps; SRAM lead 48.6 to 64.3 ps | 315.5 ps, 22.6 ps; 41.2 to 49.6 ps | the same | own, clock report |
 | global routing | no overflow | 15.1%, worst gcell 76.5%, none over 100% | 15.5%, worst gcell 64.4%, none over 100% | 16.6%, worst gcell 70.0%, none over 100% | not measured | 18.1% of tracks, worst gcell 61.4%, none over 100% | not measured | 15.7%, 63.6% | own, congestion report |
 | power | recorded; at most 59.7 mW for 4.0 | 82.3 mW on the workload (41.0 mW of it macro estimates); no goal | 59.5 mW on the workload (goal at most 59.7 mW; 62.2 mW measured before the measures) | 68.2 mW at 909 ps | 62.3 mW | 62.3 mW on the workload | 62.6 mW | 62.6 mW | sign-off power |
 | tests | bench bit-exact against the model | release 2.1's bench with the derivative's 5 cases: 12 runs at size 2, 10 each at sizes 1 and 3; coverage 100%; 27 of 30 mutants (20 of 20); history unit bench on all 127 delays | release 2.1's bench on its RTL: 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | release 2.1's bench on the grade's RTL: 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 9 each at sizes 1 and 3, cut_off_flag at every size; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20 in control logic) | the same | 12 runs, 7 and 7; 100%; 28 of 30 (20 of 20) | sign-off bench, coverage, mutants |
@@ -205,15 +205,21 @@ Closed:
   stay ICGx1 (R52). The flow-to-sign-off gap of release 4.0's worst path is
   all extraction (run r36), so the derivative's Vt recovery and final timing
   read OpenROAD's extraction of the routed DEF, which gives the sign-off's
-  parasitics, and its setup guard is 3 ps: the sign-off reads +3.0 ps
-  against the flow's +3.0 ps (run r38). Review rows R52 to R55 name their
-  tests. `make long-views` writes its views, which the views check and its
+  parasitics, and its setup guard is 3 ps: the sign-off reads +3.1 ps
+  against the flow's +3.0 ps (run r41). The tree builder's trees spread to
+  44.1 / 37.2 / 38.0 ps on the extracted wires (run r38), so a clock balance
+  at the start of Vt recovery swaps clock cells to another threshold flavour
+  of the same footprint, judged on the routed design's extraction, until each
+  zone is within 26 ps and each SRAM pin's lead within 50 +- 9 ps
+  (specification, Release 5.0, Clock balance): 61 swaps gave zone skews of
+  25.4 / 26.0 / 23.8 ps and SRAM leads of 41.1 to 56.5 ps, and the clock
+  report passes (run r41). Review rows R52 to R55 name their tests. `make long-views` writes its views, which the views check and its
   self-test passed.
 - `make signoff` builds all seven releases from a clean checkout, checks the
   final DEFs of releases 1.0 to 4.0 against runs r09, r14, r17, r23 and r33
   byte for byte (release 4.0's whole sum joined the check before any shared
   script changed), signs off each, and runs the project's checks on each
-  database. Run r39 passed every step but release 5.0's clock report.
+  database. Run r42 passed every step.
 - Release 2.1's close-up draws the changed nets over the dimmed layout, with
   the die outline, a legend, a scale bar and an inset of the whole die.
 - CI runs the lock, design and bench checks of releases 3.0, 4.0 and 5.0 at sizes
@@ -329,42 +335,52 @@ Open:
   every routed database, all of it from its own extraction (run r27), so a
   figure near the goal is judged by the sign-off alone.
 
-- Release 5.0 misses its clock plan on the routed database: the zone skews
-  are 44.1, 37.2 and 38.0 ps against 28 ps (30 ps less 2 ps to spare), and
-  two of copy 1's SRAM pins (bank 0 and bank 1, half 1) lead the register
-  mean by 33.1 and 35.4 ps against 37 ps. The tree builder balances a leaf gate at its clock pin, so the
-  registers behind leaf gates arrive 20 to 40 ps before those behind the
-  guides' subtrees, the echo taps' ungated leaves and the spare flops. Delayed
-  early leaves, leaf gates in the centre only, no leaf gates and one SRAM
-  branch per copy were each run and made it no better or worse (run r37).
-  The sign-off passes with the real skew, and `make long-checks` fails on
-  the clock report alone.
-- Release 5.0's setup margin is +3.0 ps at sign-off, on the loop path from
+- Release 5.0 meets its clock plan only through the clock balance on the
+  routed design: the tree builder's own trees spread to 44.1 / 37.2 /
+  38.0 ps on the extracted wires, and no form of the tree stage mended that
+  (runs r37 and r41). The balance judges the plan at SS, where it is set; at
+  FF the west zone spreads to 36.1 ps (25.6 ps at the tree stage of run r38),
+  which only the hold check at FF covers. The balance is a step of the
+  derivative's settings alone; releases 1.0 to 4.0 keep their trees.
+- Release 5.0's hold margin at FF fell from +8.2 ps (run r38) to +6.7 ps
+  (run r41), on the short equalizer's sample line into a scan input. The
+  path was at +5.9 ps in the flow before the balance, which keeps it there;
+  in run r38 Vt recovery's own swaps had lifted it.
+- Release 5.0's setup margin is +3.1 ps at sign-off, on the loop path from
   the tap update into the short equalizer's product, which is Vt recovery's
   3 ps guard. The guard rests on the 0.1 ps between the flow and the sign-off
-  once both read the same extraction (runs r36 and r38); hold, FF and TT
-  were not compared path by path.
+  once both read the same extraction (runs r36, r38 and r41). Endpoint by
+  endpoint (`make long-slack-compare`, run r41), the flow reads at most
+  0.33 ps above the sign-off on setup at SS and 0.11 ps on hold at FF within
+  20 ps of the worst slack; TT is not timed in the flow and was not compared.
 - Release 5.0's mutants: 27 of 30 at size 2. Survivor 19 is the derivative's
   own (bit 5 of one macro's address stuck at 0), which folds positions 128 to
   255 onto 0 to 127 and cannot show at the ports, since every read of
   position p - 128 comes before the write of p; the history unit bench's
   address check catches it. Survivor 20 (bit 46 of copy 3's bypass data
-  inverted) needs a case with DELAY3 at 2 and a bypass read of the waiting
-  pair's upper word, which the derivative does not have.
+  inverted at the register's output) is the mutant that survives in every
+  release and can't change any output (tests/cases/README.rst, Surviving
+  mutants): the derivative keeps the bypass register and its read two cycles
+  after the load, its `long_fill` case runs copy 3 at a delay of 2, and every
+  case passes with the mutant on (run r41). Run r38 listed it as lacking a
+  case, which was wrong. Survivor 12 is release 2.1's `pair_end` survivor.
 - Release 5.0's configuration registers' leaf gates stay ICGx1 and leaves (the
   layout tool's list of leaf gates only grows), so their registers see the
   slowest clock edge of the block, 50.9 ps at TT against the 60 ps limit. The
-  repair and hold buffers grew by 2,154 and 1,077 cells against release 4.0,
-  whose causes were not traced.
-- Release 5.0's stream ports passed the sign-off's port budgets, but their
-  per-port slacks were not tabulated in the integration notes.
+  repair and hold buffers grew by 2,154 and 1,077 cells against release 4.0.
+  Counted by the pins that each hold buffer's chain feeds
+  (`scripts/hold_buffer_ends.py` on the final netlists of runs r41 and r33),
+  625 of the 1,077 went to scan inputs (1,369 against 744), 294 to the SRAM
+  inputs of sixteen macros instead of eight (306 against 12), 88 to logic
+  inputs and 59 to flop data inputs; why the scan links need more, and
+  where the repair buffers went, was not traced.
 
 Nothing is in signoff/pending, and no limit misstates the requirements.
 
 ## Release 5.0
 
 Release 5.0 is the long-reach derivative's database that `make long-final`
-builds from commit 3c9ab4c (run r38, final DEF sha256 907d1142...).
+builds from commit 2104b85 (run r41, final DEF sha256 b9fe557b...).
 `make long-final` builds it alone, `make long-views` its views, `make
 long-checks` the project's own checks on it and `make long-history-bench`
 the history unit bench of its tree.
@@ -374,17 +390,21 @@ the history unit bench of its tree.
 | the flow-to-sign-off gap on release 4.0's worst path, stage by stage (run r36) | all 7.4 ps from extraction; OpenROAD's extraction of the routed DEF gives the sign-off's parasitics and no gap on the 20 worst endpoints |
 | the derivative's RTL, model and vectors, release 2.1's cases on its RTL, the history unit bench | release 2.1's cases pass unchanged but `registers`, whose outputs come from the derivative's model; bench, coverage 100%, mutants 27 of 30 |
 | the first layouts and the clock tree (run r37) | timing met on every kept form; the zone skews and some SRAM leads stay over the clock plan on every form tried |
-| `signoff run signoff/balas_req_long.toml` on the derivative's database (run r38) | every check passed but `record` (no row yet): setup +3.0 ps, hold +8.2 ps, IR 1.39%, 82.3 mW |
-| `make long-checks` on the same database | every step passed but the clock report (zone skews 44.1 / 37.2 / 38.0 ps, two SRAM pins at 33.1 and 35.4 ps) |
-| `make long-views` from the same database | views built, views check and its self-test passed |
-| one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 3c9ab4c (run r39) | SIGNOFF PASS for all seven releases, the six older DEFs equal, release 5.0's database equal to r38's, its history unit bench passed, its clock report failed (exit 2) |
-| `signoff run signoff/balas_req_long.toml --release` on the same database (run r40) | SIGNOFF PASS, nothing open, lock compared, every figure equal to the record |
+| the sign-off of the tree stage's database (run r38, commit 3c9ab4c) | every check passed but `record` (no row yet): setup +3.0 ps, hold +8.2 ps; the clock report failed (zone skews 44.1 / 37.2 / 38.0 ps, two SRAM pins at 33.1 and 35.4 ps) |
+| `make signoff` of 3c9ab4c and the release run (runs r39 and r40) | SIGNOFF PASS for all seven releases and in the release run; the target exited 2 on release 5.0's clock report |
+| the tree builder's own skew limit, and four forms of a clock balance on the routed design (run r41) | the limit no better; the balance with tried steps and windows at either end meets the plan: 25.4 / 26.0 / 23.8 ps, SRAM leads 41.1 to 56.5 ps |
+| `signoff run signoff/balas_req_long.toml` on the balanced database (run r41) | SIGNOFF PASS, record included: setup +3.1 ps, hold +6.7 ps, IR 1.39%, 82.3 mW |
+| `make long-checks` on the same database (run r41) | every step passed, the clock report included |
+| `make long-views` from the same database (run r41) | views built, views check and its self-test passed |
+| one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2104b85 (run r42) | SIGNOFF PASS for all seven releases, the six older DEFs equal, release 5.0's database equal to r41's, every project check passed (exit 0) |
+| `signoff run signoff/balas_req_long.toml --release` on the same database (run r43) | SIGNOFF PASS, nothing open, lock compared, every figure equal to the record |
 
 The release 5.0 column of the targets table is that of this database. Its
 comparison with release 4.0, by group and unit, is in
-runs/r38_long_signoff.rst, and its congestion map at global route is below.
+runs/r38_long_signoff.rst (tree stage's database; run r41 gives the clock
+balance's changes), and its congestion map at global route is below.
 
-![Global-route congestion of release 5.0 by gcell, run r38](doc/images/congestion_long.png)
+![Global-route congestion of release 5.0 by gcell, run r41](doc/images/congestion_long.png)
 
 ## Release 4.0
 
@@ -539,6 +559,7 @@ steps it runs), and the `signoff` command, which is the project's sign-off.
 | `make long-checks`, `make long-signoff-function`, `make long-history-bench`, `make long-doc-pictures` | release 5.0's own checks on its database, its bench at sizes 1 to 3 with coverage and mutants, its history unit bench, and its layout picture and congestion map |
 | `make power-estimate POWER_STAGE=stage` | the flow's workload power at a saved stage (the stage's netlist runs the workload without cell delays), by group and unit; `make power-signoff-breakdown` sums the sign-off's own table the same way |
 | `make unit-timing UNIT_STAGE=stage` | failing setup endpoints by unit and slack band, the slack histogram, each unit's worst endpoint and the Vt mix at a saved stage |
+| `make slack-compare SLACK_SIGNOFF_DIR=folder` (or `make long-slack-compare`) | the flow's slack beside a finished sign-off's, endpoint by endpoint: setup at SS and hold at FF, the spread of the differences and the endpoints near the worst |
 | `make signoff` | everything from a clean checkout to GDS: release 1.0's whole sign-off and own checks, then the ECO, its whole sign-off and the own checks on its database, release 2.0's flow, whole sign-off and own checks, release 2.1's metal-only ECO, whole sign-off and own checks, release 3.0's flow, whole sign-off, benches and own checks, release 4.0's flow, the check that the six final DEFs equal runs r09's, r14's, r17's, r23's and r33's, release 4.0's whole sign-off, benches and own checks, and release 5.0's flow, whole sign-off, benches, history unit bench and own checks |
 | `make restamp` | after a fresh checkout beside an older build folder, dates committed files by their commits, so that only changed stages run again |
 | `make bench`, `make bench-sizes` | every bench run on the RTL, at size 2 or at every size |
