@@ -133,7 +133,7 @@ module short_eq #(
   logic signed [9:0] in_i [2][TAPS_PER_ARM];
   logic signed [9:0] in_q [2][TAPS_PER_ARM];
   logic signed [18:0] product_i [2][TAPS_PER_ARM];
-  logic signed [18:0] product_q [2][TAPS_PER_ARM];
+  logic signed [19:0] product_q [2][TAPS_PER_ARM];
 
   always_comb begin
     for (int j = 0; j < TAPS; j++) begin
@@ -148,7 +148,8 @@ module short_eq #(
     end
   end
 
-  // Output p takes arm 2p from input X and arm 2p + 1 from input Y.
+  // Output p takes arm 2p from input X and arm 2p + 1 from input Y. The Q sum is one bit wider
+  // because it reaches +2^18 when both arms and both samples sit at their most negative value.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < TAPS_PER_ARM; i++) begin
@@ -180,7 +181,7 @@ module short_eq #(
   logic s7_set;
   logic [2:0] s7_subcarrier;
   logic signed [18:0] s7_product_i [2][TAPS_PER_ARM];
-  logic signed [18:0] s7_product_q [2][TAPS_PER_ARM];
+  logic signed [19:0] s7_product_q [2][TAPS_PER_ARM];
   logic [40*TAPS_PER_ARM-1:0] s7_samples;
   logic [31:0] s7_main_taps;
 
