@@ -173,14 +173,15 @@ A readback word has ``out_config`` high, ``out_burst_start`` and
    * - 31:16
      - 0
    * - 15:0
-     - register value, zero-extended for registers narrower than 16 bits
+     - register value, with zeros in the bits that the register does not list
 
 Registers
 ---------
 
-All registers reset to the values given. Reads return the last value written,
-except for the read-only ones. Addresses that are not listed read zero and
-ignore writes.
+All registers reset to the values given. Reads return the listed bits of the
+last value written, and the other bits read zero, except for the read-only
+registers. For example, CONTROL written with 0xFFFF reads 0x0003, and STEP
+reads 0x00FF. Addresses that are not listed read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +250,9 @@ ignore writes.
      - TAIL_GAIN k, I and Q
      - rw
      - 0
-     - tail gain ``G_k`` of echo tap ``k``, 16 bits signed
+     - tail gain ``G_k`` of echo tap ``k`` as last written, 16 bits signed.
+       Round updates do not show here, and TAIL_GAIN_USED gives the gain in
+       use
    * - 0x18 + 2k, 0x19 + 2k
      - TAIL_GAIN_USED k, I and Q
      - r
@@ -342,7 +345,7 @@ Where requests meet
        by that round. A write after it replaces the updated value, and the next
        round's update adds to it
    * - a read and a write of one register
-     - stream order. A read returns the last value written before it
+     - stream order. A read shows the last write before it and none behind it
    * - a restart and a burst of that subcarrier
      - the next burst of the subcarrier that starts after the restart loads
        the initial taps and zero samples. A burst that started before the

@@ -211,11 +211,14 @@ tap at 32767 from rounding to -128. For tap index ``i`` from 0 to
 ``a_Y = sum over i of (h_yx[i] x u_X[n - i] + h_yy[i] x u_Y[n - i])``,
 ``y_p = sat_10((a_p + 32) >>> 6)`` per component.
 
-``u[n - i]`` is the subcarrier's own earlier cancelled sample. Inside a burst it
-is the previous accepted symbol of the burst. Before the burst's first symbol
-it comes from the last ``TAPS_PER_ARM - 1`` samples of the subcarrier's
-previous burst, which are saved at its end, or zero when the subcarrier's tap
-valid bit is clear.
+``u[n - i]`` is the cancelled sample of the subcarrier's ``i``-th previous
+accepted symbol, counted across its bursts and including the unpaired last
+symbol of a cut-off burst, which the history drops. The last
+``TAPS_PER_ARM - 1`` of these are saved at each burst's end, and they are zero
+while the subcarrier's tap valid bit is clear. For example, with
+``TAPS_PER_ARM`` of 3 and a burst cut off after one symbol, the next burst's
+first symbol takes that symbol's sample as ``u[n - 1]`` and the last sample of
+the burst before it as ``u[n - 2]``.
 
 Radius-directed error
 ~~~~~~~~~~~~~~~~~~~~~
@@ -377,10 +380,13 @@ updates of the burst that was running when it came.
 Saved equalizer samples
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The second and third taps of each arm need the subcarrier's own previous
-samples of ``u``, which arrived 224 or more cycles earlier. The last
+At a burst's first symbols, the second and third taps of each arm need the
+subcarrier's own samples of ``u`` from its earlier bursts. The last
 ``TAPS_PER_ARM - 1`` samples of each subcarrier (40 bits each) are saved in
-flops at the burst's end and restored with the tap load.
+flops at every burst's end, cut-off bursts included, and restored with the
+tap load. They follow the definition of ``u[n - i]`` (Short equalizer), so
+they can reach back past a short burst and include a symbol that the history
+drops.
 
 Configuration staging
 ---------------------
