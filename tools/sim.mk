@@ -22,7 +22,7 @@ SIM_VERILATE := poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal 
 
 # Run list: the design description's plusargs at the default size, else the cases written at every size
 # and the latency run, one line each
-SIM_SIZE_RUNS := workload latency delays registers staging tail_converge restart
+SIM_SIZE_RUNS := workload latency product_corner delays registers staging tail_converge restart
 ifeq ($(SIM_TAPS),2)
 SIM_RUN_LIST := python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'
 else
