@@ -40,7 +40,7 @@
       "+test=saturation",
       "+test=tail_converge",
       "+test=restart",
-      "+test=gaps"
+      "+test=gaps_product_corner"
     ]
   },
   "spec": "doc/specification.rst",

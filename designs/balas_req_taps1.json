@@ -33,6 +33,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=product_corner",
       "+test=delays",
       "+test=registers",
       "+test=staging",

@@ -40,6 +40,7 @@ $(ECO_DIR)/tree.done: $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_designs.py
 	  patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --quiet < $$file || { echo "$$file does not apply"; exit 1; }; \
 	done
 	cd $(ECO_TREE) && python3 model/gen_cases.py > gen_cases.log || { tail -n 20 gen_cases.log; exit 1; }
+	cd $(ECO_TREE) && python3 model/gen_product_cases.py > gen_product_cases.log || { tail -n 20 gen_product_cases.log; exit 1; }
 	cd $(ECO_TREE) && python3 model/test_model.py > test_model.log 2>&1 || { tail -n 20 test_model.log; exit 1; }
 	python3 scripts/eco_designs.py --tree $(ECO_TREE) --out $(ECO_DIR)
 	touch $@

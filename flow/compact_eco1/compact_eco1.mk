@@ -23,6 +23,7 @@ $(CEC_DIR)/tree.done: $(ECO_DIR)/tree.done $(CEC_PATCHES) scripts/eco_designs.py
 	  patch -d $(CEC_TREE) -p1 --no-backup-if-mismatch --quiet < $$file || { echo "$$file does not apply"; exit 1; }; \
 	done
 	cd $(CEC_TREE) && python3 model/gen_cases.py > gen_cases.log || { tail -n 20 gen_cases.log; exit 1; }
+	cd $(CEC_TREE) && python3 model/gen_product_cases.py > gen_product_cases.log || { tail -n 20 gen_product_cases.log; exit 1; }
 	cd $(CEC_TREE) && python3 model/test_model.py > test_model.log 2>&1 || { tail -n 20 test_model.log; exit 1; }
 	python3 scripts/eco_designs.py --tree $(CEC_TREE) --out $(CEC_DIR)
 	touch $@

@@ -29,6 +29,7 @@ $(LONG_DIR)/tree.done: $(CEC_DIR)/tree.done $(LONG_PATCHES) scripts/eco_designs.
 	done
 	cd $(LONG_TREE) && python3 model/test_model.py > test_model.log 2>&1 || { tail -n 20 test_model.log; exit 1; }
 	cd $(LONG_TREE) && python3 model/gen_cases.py --check > gen_cases.log 2>&1 || { tail -n 20 gen_cases.log; exit 1; }
+	cd $(LONG_TREE) && python3 model/gen_product_cases.py --check > gen_product_cases.log 2>&1 || { tail -n 20 gen_product_cases.log; exit 1; }
 	python3 scripts/eco_designs.py --tree $(LONG_TREE) --out $(LONG_DIR) --period-ns 1.0 \
 	  --flow-config flow/long/settings.tcl --sdc constraints/func.sdc
 	touch $@
