@@ -228,15 +228,15 @@ doc-picture: $(FLOW_DIR)/final.png
 # The whole sign-off from a clean checkout: the recovered, routed design and its GDS, the sign-off
 # command (SIGNOFF_ARGS=--record renews runs/signoff.csv), the bench at the other two sizes, then the
 # project's own checks on the final netlist and DEF. The floorplan check reads the placed DEF, which
-# recovery leaves as it is but for the masters. Release 1.1 follows: the ECO on that database, its
-# sign-off, the bench of the patched tree at the other sizes and the own checks on the ECO
-# database. Release 2.0 follows: the compact derivative from synthesis, its sign-off, benches and
-# own checks. Release 2.1 follows: the metal-only ECO on release 2.0's database, its sign-off,
-# benches and own checks. The 1.1 GHz speed grade of release 3.0 follows: its flow from
-# synthesis, its sign-off, benches and own checks. The low-power build of release 4.0 follows: its
-# flow from synthesis, the check that the six final DEFs equal the recorded ones, its sign-off,
-# benches and own checks. The long-reach derivative of release 5.0 comes last, from synthesis to
-# its history unit bench and own checks.
+# recovery leaves as it is but for the masters. Release 1.1 follows: its flow from synthesis of the
+# patched tree, its sign-off, the bench of the patched tree at the other sizes and its own checks.
+# Release 2.0 follows: the compact derivative from synthesis, its sign-off, benches and own checks.
+# Release 2.1 follows: the metal-only ECO on release 2.0's database, its sign-off, benches and own
+# checks. The 1.1 GHz speed grade of release 3.0 follows: its flow from synthesis, its sign-off,
+# benches and own checks. The low-power build of release 4.0 follows: its flow from synthesis, its
+# sign-off, benches and own checks. The long-reach derivative of release 5.0 follows, from
+# synthesis to its history unit bench and own checks. Last, the check that the seven final DEFs
+# equal the recorded ones.
 # Every step runs, and the target fails if any failed.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
@@ -274,7 +274,6 @@ signoff: final clock-report
 	signoff run signoff/balas_req_fast_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory fast-checks || failed=1; \
 	$(MAKE) --no-print-directory lp-final || failed=1; \
-	$(MAKE) --no-print-directory rebuild-check || failed=1; \
 	signoff run signoff/balas_req_lp.toml $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/balas_req_lp_taps1.toml --only lock,design,bench || failed=1; \
 	signoff run signoff/balas_req_lp_taps3.toml --only lock,design,bench || failed=1; \
@@ -285,13 +284,11 @@ signoff: final clock-report
 	signoff run signoff/balas_req_long_taps3.toml --only lock,design,bench || failed=1; \
 	$(MAKE) --no-print-directory long-history-bench || failed=1; \
 	$(MAKE) --no-print-directory long-checks || failed=1; \
+	$(MAKE) --no-print-directory rebuild-check || failed=1; \
 	exit $$failed
 
-# Releases 1.0 and 1.1 rebuild with the final DEFs of run r09, release 2.0 with that of run r14,
-# release 2.1 with that of run r17, release 3.0 with that of run r23 and release 4.0 with that of
-# run r33, byte for byte
-REBUILD_SUMS := runs/r09_final_defs.sha256 runs/r14_compact_final_def.sha256 runs/r17_compact_eco1_final_def.sha256 \
-  runs/r23_fast_final_def.sha256 runs/r33_lp_final_def.sha256
+# The seven releases rebuild with the final DEFs of run r44, byte for byte
+REBUILD_SUMS := runs/r44_final_defs.sha256
 .PHONY: rebuild-check
 rebuild-check:
 	@grep -hv '^#' $(REBUILD_SUMS) | sha256sum --check

@@ -1,35 +1,21 @@
-# Release 1.1: the STATUS clipping flags as a functional ECO on release 1.0's final database.
-# Release 1.0's tree stays as it is. The patches below turn a copy of it under build/ into the
-# RTL, model and tests of release 1.1, and the layout stages work on release 1.0's results.
+# Release 1.1: the STATUS clipping flags. Release 1.0's tree stays as it is. The patches below turn a
+# copy of it under build/ into the RTL, model and tests of release 1.1, which is laid out anew from
+# synthesis with release 1.0's stages, settings and floorplan into its own build folder. The rules
+# of the earlier functional ECO on release 1.0's database are kept in eco/eco1_stages.mk.
 
-ifndef ECO_BASE
-ECO_BASE     := $(FLOW_DIR)
-endif
 ECO_DIR      := build/eco1
 ECO_TREE     := $(ECO_DIR)/tree
 ECO_FLOW     := $(ECO_DIR)/flow
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_COPIED   := $(shell git ls-files rtl model tests tb design.json designs)
 ECO_RTL       = $(addprefix $(ECO_TREE)/,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
-ECO_STAGE_ENV = FLOW_BUILD=$(ECO_FLOW)
+ECO_VARS      = FLOW_DIR=$(ECO_FLOW) SIGNOFF_CONFIG=signoff/balas_req_eco1.toml VIEWS_DIR=$(ECO_DIR)/views \
+  FLOW_RTL="$(ECO_RTL)"
+ECO_MAKE      = $(MAKE) --no-print-directory $(ECO_VARS)
 
-# One ECO stage: its log in the ECO's logs/, its run time added to its reports/stage_times.txt
-define eco_stage
-	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	@echo "== $(1)"
-	@start=$$(date +%s); \
-	if ! $(2) > $(ECO_FLOW)/logs/$(1).log 2>&1; then \
-	  tail -n 40 $(ECO_FLOW)/logs/$(1).log; echo "== $(1) failed, log in $(ECO_FLOW)/logs/$(1).log"; exit 1; \
-	fi; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW)/reports/stage_times.txt
-endef
-
-.PHONY: eco1-tree eco1-synth eco1-patch eco1-patch-selftest eco1 eco1-views eco1-clock-report eco1-checks eco1-signoff-function
+.PHONY: eco1-tree eco1 eco1-checks eco1-signoff-function
 
 eco1-tree: $(ECO_DIR)/tree.done
-eco1-synth: $(ECO_FLOW)/synth.v
-eco1-patch: $(ECO_FLOW)/patch/eco1.patch
-eco1: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.png $(ECO_FLOW)/reference/patched.v
 
 # The patched copy, its vectors from the patched model, and design descriptions whose paths point into it
 $(ECO_DIR)/tree.done: $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_designs.py
@@ -45,79 +31,11 @@ $(ECO_DIR)/tree.done: $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_designs.py
 	python3 scripts/eco_designs.py --tree $(ECO_TREE) --out $(ECO_DIR)
 	touch $@
 
-# Synthesis of the patched RTL, the reference of the equivalence checks and of the patch
-$(ECO_FLOW)/synth.v: $(ECO_DIR)/tree.done tools/synth.tcl $(FLOW_SDC) flow/settings.tcl
-	@rm -rf $(ECO_FLOW)/synth_hints
-	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	$(call synthesize,$@,$(ECO_FLOW)/reports,$(ECO_FLOW)/synth_hints,$(TAPS_PER_ARM)) > $(ECO_FLOW)/logs/synth.log 2>&1 \
-	  || { tail -n 20 $(ECO_FLOW)/logs/synth.log; exit 1; }
-	@$(SYNTH_SUMMARY) $(ECO_FLOW)/logs/synth.log
+# Any stage or check of release 1.0's flow on release 1.1, such as eco1-place or eco1-final
+eco1-%: $(ECO_DIR)/tree.done
+	$(ECO_MAKE) $*
 
-$(ECO_FLOW)/synth.v: FLOW_RTL = $(ECO_RTL)
-
-# The netlist patch: what the patched synthesis adds or changes, cut at release 1.0's own nets
-# where a proof finds them. The change is meant to alter only these registers of release 1.0, and
-# the patch fails on any other.
-ECO_CHANGED := u_stream_out.out_data[1]$$_SDFF_PP0_ u_stream_out.out_data[2]$$_SDFF_PP0_
-
-$(ECO_FLOW)/patch/eco1.patch: scripts/eco_patch.py $(CONE_PROVER) $(ECO_FLOW)/synth.v $(ECO_BASE)/final.odb
-	@rm -rf $(ECO_FLOW)/patch
-	python3 scripts/eco_patch.py --old $(ECO_BASE)/final.v --new $(ECO_FLOW)/synth.v \
-	  $(addprefix --lib ,$(FLOW_LIBS)) $(foreach name,$(ECO_CHANGED),--allow-changed '$(name)') --prover $(CONE_PROVER) \
-	  --out $(ECO_FLOW)/patch > $(ECO_FLOW)/logs/eco1_patch.log 2>&1 \
-	  || { tail -n 30 $(ECO_FLOW)/logs/eco1_patch.log; rm -f $@; exit 1; }
-	@sed -n '/^Totals/,/^$$/p' $(ECO_FLOW)/patch/eco1_report.txt
-
-# The reference for the equivalence check: release 1.0's synthesized netlist with the same change,
-# found the same way. A fresh synthesis of the patched RTL builds the unchanged arithmetic anew,
-# and its multipliers and sums can't be proved against release 1.0's cells in the check's limits,
-# while this netlist keeps their form. The check against the patched RTL itself stays as it is.
-$(ECO_FLOW)/reference/patched.v: scripts/eco_patch.py $(CONE_PROVER) $(ECO_FLOW)/synth.v $(ECO_BASE)/synth.v
-	@rm -rf $(ECO_FLOW)/reference
-	@mkdir -p $(ECO_FLOW)/logs
-	python3 scripts/eco_patch.py --old $(ECO_BASE)/synth.v --new $(ECO_FLOW)/synth.v --synthesis-view \
-	  $(addprefix --lib ,$(FLOW_LIBS)) $(foreach name,$(ECO_CHANGED),--allow-changed '$(name)') --prover $(CONE_PROVER) \
-	  --out $(ECO_FLOW)/reference > $(ECO_FLOW)/logs/eco1_reference.log 2>&1 \
-	  || { tail -n 30 $(ECO_FLOW)/logs/eco1_reference.log; rm -f $@; exit 1; }
-	@sed -n '/^Totals/,/^$$/p' $(ECO_FLOW)/reference/eco1_report.txt
-
-# The patch must keep a proved pair and reject a wrong polarity and another net
-eco1-patch-selftest: $(ECO_FLOW)/synth.v $(ECO_BASE)/final.odb
-	python3 scripts/eco_patch.py --old $(ECO_BASE)/final.v --new $(ECO_FLOW)/synth.v \
-	  $(addprefix --lib ,$(FLOW_LIBS)) $(foreach name,$(ECO_CHANGED),--allow-changed '$(name)') --prover $(CONE_PROVER) \
-	  --out $(ECO_DIR)/patch_selftest --self-test
-
-# Layout stages on release 1.0's final database and parasitics
-$(ECO_FLOW)/eco1_global_route.odb: flow/eco1_edit.tcl $(ECO_FLOW)/patch/eco1.patch $(ECO_BASE)/final.odb $(FLOW_SCRIPTS)
-	$(call eco_stage,eco1_edit,$(ECO_STAGE_ENV) ECO_START=$(ECO_BASE)/final.odb ECO_START_SPEF=$(ECO_BASE)/final.spef \
-	  ECO_PATCH=$(ECO_FLOW)/patch/eco1.patch $(LAYOUT_ROUTE_RUN) flow/eco1_edit.tcl)
-	@sed -n '/^cells added/,$$p' $(ECO_FLOW)/reports/eco1_edit.txt
-
-$(ECO_FLOW)/eco1_route.odb: flow/eco1_route.tcl $(ECO_FLOW)/eco1_global_route.odb
-	$(call eco_stage,eco1_route,$(ECO_STAGE_ENV) $(LAYOUT_ROUTE_RUN) flow/eco1_route.tcl)
-	@cat $(ECO_FLOW)/reports/eco1_route_drc.txt
-
-$(ECO_FLOW)/eco1_vt.odb: flow/eco1_vt.tcl $(ECO_FLOW)/eco1_route.odb
-	$(call eco_stage,eco1_vt,$(ECO_STAGE_ENV) ECO_EDIT_RECORD=$(ECO_FLOW)/reports/eco1_edit.txt \
-	  $(LAYOUT_ROUTE_RUN) flow/eco1_vt.tcl)
-	@cat $(ECO_FLOW)/reports/eco1_vt.txt
-
-$(ECO_FLOW)/final.odb: flow/eco1_final.tcl $(ECO_FLOW)/eco1_vt.odb
-	$(call eco_stage,eco1_final,$(ECO_STAGE_ENV) $(LAYOUT_ROUTE_RUN) flow/eco1_final.tcl)
-	@cat $(ECO_FLOW)/reports/final_drc.txt $(ECO_FLOW)/reports/final_timing.txt
-
-$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/final.odb
-
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/gds.py
-	$(call eco_stage,eco1_gds,$(PYTHON_EXE) flow/gds.py --def $(ECO_FLOW)/final.def $(GDS_INPUTS) --out $@)
-
-$(ECO_FLOW)/final.png: $(ECO_FLOW)/final.odb flow/picture.tcl
-	$(call eco_stage,eco1_picture,FLOW_DEF=$(ECO_FLOW)/final.def FLOW_IMAGE=$(abspath $@) $(DRAW_RUN) flow/picture.tcl)
-
-eco1-clock-report: $(ECO_FLOW)/final.odb
-	CLOCK_STAGE=final FLOW_BUILD=$(ECO_FLOW) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
-	  > $(ECO_FLOW)/logs/clock_report.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/clock_report.log; exit 1; }
-	@cat $(ECO_FLOW)/reports/clock_final.txt
+eco1: eco1-final
 
 # The bench of the patched tree through the sign-off command, as CI runs it
 eco1-signoff-function: $(ECO_DIR)/tree.done
@@ -125,12 +43,12 @@ eco1-signoff-function: $(ECO_DIR)/tree.done
 	signoff run signoff/balas_req_eco1_taps1.toml --only lock,design,bench -j 8
 	signoff run signoff/balas_req_eco1_taps3.toml --only lock,design,bench -j 8
 
-# The project's own checks on the ECO database. Every step runs, and the target fails if any failed.
-eco1-checks: $(ECO_FLOW)/final.odb eco1-clock-report
+# The project's own checks on release 1.1's final database. Every step runs, and the target fails if
+# any failed.
+eco1-checks: eco1-final eco1-clock-report
 	@failed=0; \
 	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/final.def --settings flow/settings.tcl \
-	  --outline $(ECO_BASE)/reports/floorplan.json --extra-flops $$(grep -c '^new .* SDFH' $(ECO_FLOW)/reports/eco1_edit.txt) \
-	  || failed=1; \
+	  --outline $(ECO_FLOW)/reports/floorplan.json || failed=1; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_FLOW)/final.v SCAN_RECORD=$(ECO_FLOW)/reports/scan_chains.txt \
 	  CHECK_DIR=$(ECO_DIR)/checks || failed=1; \
 	$(MAKE) --no-print-directory reset-random RESET_DESIGN=$(ECO_DIR)/design.json RESET_DIR=$(ECO_DIR)/reset \
@@ -141,14 +59,3 @@ eco1-checks: $(ECO_FLOW)/final.odb eco1-clock-report
 	$(MAKE) --no-print-directory leakage NETLIST=$(ECO_FLOW)/final.v CHECK_DIR=$(ECO_DIR)/checks || failed=1; \
 	exit $$failed
 
-# Hand-off views of release 1.1, from the ECO database by the rules of release 1.0's views
-ECO_VIEW_INPUTS := $(addprefix $(ECO_FLOW)/,final.odb final.def final.v final.spef final.gds)
-
-eco1-views: $(ECO_FLOW)/final.gds
-	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_FLOW) ECO_BASE=$(ECO_BASE) VIEWS_DIR=$(ECO_DIR)/views \
-	  $(addprefix -o ,$(ECO_VIEW_INPUTS))
-
-# The README's picture from the ECO's routed layout, reduced as for release 1.0
-.PHONY: eco1-doc-picture
-eco1-doc-picture: $(ECO_FLOW)/final.png
-	convert $< -resize 1400x -colors 64 doc/images/layout.png
