@@ -42,6 +42,8 @@ proc pin_name {iterm} {
 if {$clock_leaf_gate_fanout > 0 && [info exists clock_leaf_gate_split] && $clock_leaf_gate_split} {
   set span_limit [dbu $clock_leaf_gate_span]
   set copies 0
+  set joined 0
+  set copies_by_function [dict create]
   foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
     set gate [$iterm getInst]
     if {[$iterm isOutputSignal] || ![regexp {^ICG} [[$gate getMaster] getName]]} continue
@@ -74,8 +76,37 @@ if {$clock_leaf_gate_fanout > 0 && [info exists clock_leaf_gate_split] && $clock
     }
     lappend clusters $cluster
 
+    # A copy of a gate with the same clock, enable and test enable takes a cluster within its span
+    # while it has room. Two such copies in a full channel between macros left one of them 39 um
+    # from its registers, 24 ps late.
+    set function [lmap pin {CLK ENA SE} { [[$gate findITerm $pin] getNet] getName }]
     set index 0
     foreach cluster [lrange $clusters 1 end] {
+      lassign [lindex $cluster 0] x y
+      set host -1
+      if {[dict exists $copies_by_function $function]} {
+        set candidates [dict get $copies_by_function $function]
+        for {set i 0} {$i < [llength $candidates]} {incr i} {
+          lassign [lindex $candidates $i] net host_x host_y count
+          if {abs($host_x - $x) + abs($host_y - $y) <= $span_limit
+              && $count + [llength $cluster] <= $clock_leaf_gate_fanout} {
+            set host $i
+            break
+          }
+        }
+      }
+      if {$host >= 0} {
+        foreach entry $cluster {
+          set load [lindex $entry 2]
+          $load disconnect
+          $load connect $net
+        }
+        lset candidates $host 3 [expr {$count + [llength $cluster]}]
+        dict set copies_by_function $function $candidates
+        incr joined
+        continue
+      }
+
       incr index
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_c$index"]
       foreach pin {CLK ENA SE} {
@@ -88,12 +119,13 @@ if {$clock_leaf_gate_fanout > 0 && [info exists clock_leaf_gate_split] && $clock
         $load disconnect
         $load connect $net
       }
-      $copy setLocation [lindex $cluster 0 0] [lindex $cluster 0 1]
+      $copy setLocation $x $y
       $copy setPlacementStatus PLACED
+      dict lappend copies_by_function $function [list $net $x $y [llength $cluster]]
       incr copies
     }
   }
-  puts "Clock gate copies for apart registers: $copies"
+  puts "Clock gate copies for apart registers: $copies, clusters joined to an equivalent copy: $joined"
 }
 
 # Clock sinks by zone: clock gates and the few free-running registers
