@@ -78,8 +78,11 @@ set sram_clock_tolerance 11.6
 # Vt recovery reads the wires that OpenROAD extracts from the routed DEF, which are the sign-off's
 # (FLOW_EXTRACTION in flow/long/long.mk). The flow then read release 4.0's worst path 0.1 ps
 # above the sign-off (run r36), so the setup guard keeps that and release 1.0's 2.5 ps for
-# another layout.
+# another layout. The hold guard follows the same reasoning, since the flow read hold at FF at most
+# 0.11 ps above the sign-off near the worst endpoint (run r41). At 15 ps it kept the clock balance
+# from speeding the centre zone's late registers (run r44).
 set vt_setup_guard 3.0
+set vt_hold_guard 3.0
 
 # Clock balance on the routed design (flow/clock_balance.tcl): threshold swaps of clock cells
 # bring each zone's skew under 26 ps on the extracted wires, 2 ps inside the clock plan's 28 ps,
