@@ -285,12 +285,14 @@ margin rests on them.
        rounding and sum to the S7 registers. Copied as a cone, that is
        hundreds of cells among locked cells, loading loop registers.
      - serious
-     - The ECO takes the clip terms from release 1.0's own saturation-select
-       nets, found by proof against the patched synthesis, with a tap buffer
-       on each. The smallest cone stands in only where no such net exists.
-     - the ECO patch (eight select nets proved, 30 gates copied), the ECO
-       configuration's cells-added goal, its equiv and rtl checks, and setup
-       on the S8 paths
+     - The first release 1.1, a functional ECO, took the clip terms from
+       release 1.0's own saturation-select nets, found by proof, with a tap
+       buffer on each. On the mended release 1.0 that ECO added 137 cells
+       against its bound of 118 and left -15.2 ps at SS on the S8 sum (run
+       r44), so release 1.1 is now laid out anew from synthesis of the
+       patched RTL and copies no cone.
+     - release 1.1's equivalence check and setup at SS in its sign-off
+       (run r45)
    * - R30
      - At ``TAPS_PER_ARM`` = 3 the front end is 8 stages, so a clear carried a
        fixed number of stages lands ahead of a clipping symbol that preceded
@@ -308,23 +310,22 @@ margin rests on them.
        open only for valid symbols, so a flop on a gated leaf misses the clear,
        and one on a gate that reset does not force open is never reset.
      - moderate
-     - The carry and the flags sit on ungated leaves. The clip bits capture
-       only with a valid symbol and sit below clock gates whose enable is
-       proved equal to that of the S8 output register.
-     - ``status_flags`` (clear in a gap, reset) on the RTL and through the ECO
-       configuration's bench on the ECO netlist; the four-state run
+     - The carry and the flags are written in every cycle, so synthesis
+       leaves them on ungated leaves. The clip bits are registered with the S8
+       output under its enable, so they share its clock gate.
+     - ``status_flags`` (clear in a gap, reset) on the RTL and on release
+       1.1's netlist in its sign-off's gate-level runs; the four-state run
    * - R32
      - Release 1.0's final database is filled, so new cells have no free site
        with every old cell locked, and the new flop-to-flop and scan paths
        cross leaves with up to about 30 ps of skew at the fast corner with no
        hold repair planned.
      - moderate
-     - The ECO removes fill before placement and inserts it again after. The
-       frozen check does not compare fill, so fill is not listed as an
-       exception. Hold is repaired with new cells only, which are counted in
-       the cells-added bound.
-     - the ECO configuration's frozen check and goals, and hold at FF in its
-       sign-off
+     - The ECO removed fill before placement and inserted it again after,
+       and repaired hold with new cells only. Release 1.1 is now laid out
+       anew from synthesis, so its flops are placed, stitched and repaired for
+       hold with the rest, and fill goes in once.
+     - hold at FF in both modes in release 1.1's sign-off (run r45)
 
 Release 2.0, the compact derivative with spare cells, was read against the
 requirements, the plan and the rows above for failing cases in the same way.
@@ -351,8 +352,8 @@ The specification (Release 2.0: compact derivative) carries the fixes.
        whose trace also fails on a spare flop on a chain (run r11: 9,328 scan
        flops, the 64 spares on none, 8 chains of 1,158); the floorplan
        check's item that no spare flop is on a chain; the check in
-       ``make signoff`` that releases 1.0 and 1.1 rebuild with the final DEFs
-       of run r09, byte for byte
+       ``make signoff`` that every release rebuilds with its final DEF of run
+       r44, byte for byte
    * - R34
      - A spare flop with its clock pin tied is an unclocked register. Its D, SI
        and SE pins are endpoints without a check, so the CI flow fails on
@@ -447,8 +448,8 @@ carries the fixes.
    * - R40
      - Joining a chain makes two new QN to SI links. Between flops on
        different leaves they see up to about 30 ps of skew at FF in
-       ``shift``. Release 1.1 needed 28 hold buffers for such links of 20
-       flops, and a metal-only fix has only the spare buffers.
+       ``shift``. Release 1.1's ECO needed 28 hold buffers for such links of
+       20 flops (run r09), and a metal-only fix has only the spare buffers.
      - moderate
      - The chain is cut only at a link between two flops on the spare flop's
        own leaf. If no such link meets hold with spare buffers alone, the
@@ -625,7 +626,8 @@ read against the requirements and the plan in the same way. The specification
      - Release 3.0's whole final-DEF sum of run r23 (rebuilt in r25) joined
        the rebuild check before any shared script changed, and the check runs
        once release 3.0 is built.
-     - ``make rebuild-check`` with five sums in ``make signoff``
+     - ``make rebuild-check`` in ``make signoff``, which now holds the final
+       DEFs of all seven releases to those of run r44
 
 Release 5.0, the long-reach derivative with echo delays of 2 to 128 symbols in
 sixteen history macros, was read against the requirements and the plan in the
@@ -698,3 +700,33 @@ the fixes.
        50 +- 9 ps (specification, Release 5.0, Clock balance).
      - the clock report's SRAM leads on the routed database, with 2 ps to
        spare (41.1 to 56.5 ps, run r41)
+
+R56 is a fault of the short equalizer's arithmetic, found in the RTL rather
+than in a read of a plan. The specification (Short equalizer) carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R56
+     - Both arms that feed an output hold -128 - 128j at one tap index
+       (accumulators at -32768 on I and Q), and both samples are
+       -512 - 512j (every input component at -128, no echo yet). Each
+       product is 0 + j131,072, so the Q sum of that tap index in S7 is
+       +2^18, which a 19-bit register wraps to -2^18. The output must clip to
+       (0, 511) and comes out (0, -512), in every release.
+     - serious
+     - The S7 Q sum of each output and tap index is 20 bits. The I sum stays
+       19 bits, since it lies within +-261,888. Every other product and sum
+       of the RTL, the patches of every release included, was worked at the
+       corners of its operands' ranges, and none wraps.
+     - ``product_corner`` at sizes 1 and 3 and ``gaps_product_corner`` at
+       size 2 (the corner for each output and tap index, each from its own
+       reset), bit-exact against the model in every release's tree. On the
+       19-bit sum it fails at every size (64, 126 and 186 wrong words at
+       sizes 1, 2 and 3)

@@ -220,6 +220,26 @@ while the subcarrier's tap valid bit is clear. For example, with
 first symbol takes that symbol's sample as ``u[n - 1]`` and the last sample of
 the burst before it as ``u[n - 2]``.
 
+S7 registers, for each output and tap index, the sum of the two products
+that feed it (one from each input polarization), and S8 adds these over the
+tap indices with the rounding bias, then rounds and saturates. The I sum of
+one tap index lies within +-261,888 and takes 19 bits. The Q sum takes 20
+bits, because it reaches +2^18: with both arms' taps at -128 - 128j and both
+samples at -512 - 512j, each product is 0 + j131,072. S8's sum takes 21 bits
+at every size (at most 786,464 in magnitude at ``TAPS_PER_ARM`` of 3).
+
+The testbench's product-corner case drives that corner. For each output and
+each tap index in turn, from its own reset and with adaptation off, it sets
+both arms' accumulators at that index to -32768 on I and Q (above index 0
+the output's identity tap is cleared as well) and sends a burst whose symbol
+components are all -128, so every output from that tap index on must clip to
+(0, 511). A 19-bit Q sum gives (0, -512). The case is a run of its own
+(``product_corner``) at sizes 1 and 3. At size 2 it follows the gaps case in
+one vector file (``gaps_product_corner``), because the sign-off's bench takes
+at most twelve runs, size 2 already has twelve, and release 1.0's testbench
+plays one case per run. Every release's tree writes these vectors from its
+own model or checks them against it.
+
 Radius-directed error
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -531,13 +551,16 @@ coverage at 100% of lines and branches and 27 of 30 mutants caught (run
 r03). The outline above is fixed with it. After the freeze an RTL change needs a reason
 from a report, a review or a failing test, and its run record says which.
 
-One change has been made since. The design review's rows R17 and R18 showed
+Two changes have been made since. The design review's rows R17 and R18 showed
 that the tail adapted the wrong way for a subcarrier whose equalizer settles at
 another phase or with the polarizations swapped, so the correlators now take
 the error through the main taps (Tail correlation and tail gains). The change
 added the ``tail_error`` unit, the main taps' carry from S7 to S12 and one
 alignment cycle in the correlators, 1,104 cells in all, inside the frozen
-outline (run r04).
+outline (run r04). The second widened the short equalizer's S7 Q sum from 19
+to 20 bits, because it wrapped at a corner of the taps and samples and turned
+a clipped output's sign (Short equalizer, and the design review's row R56).
+Every release's database is built again from the mended RTL (run r44).
 
 Vt recovery
 -----------
@@ -637,43 +660,17 @@ capture in every cycle, since a clear or a reset can come in a gap, so they
 hang on an ungated clock leaf. The clip bits capture only with a valid symbol
 and share the gate of the S8 output register.
 
-**The ECO.** Release 1.1 is made on release 1.0's routed, recovered database,
-whose RTL and flow stay as they are. The RTL, model and test changes are
-patches in ``eco/``, which the build applies to a copy of the tree. The
-patched RTL is synthesized with release 1.0's script, and a patch finder
-compares that netlist with release 1.0's final netlist. It simulates both with
-the same random values on their common registers, ports and macro outputs,
-and finds the registers that are new or whose next state changed (the 20 new
-flops, and ``out_data`` bits 1 and 2). From each of them it walks back through
-the new netlist and stops at every net that equals an old net, which a
-combinational equivalence proof on the two cones must confirm. Everything in
-between is copied as new cells. The clip terms end on release 1.0's own
-saturation selects, two per output component, so no part of the S8 sum or
-rounding is copied. Every old net that the new logic reads gets a tap buffer
-of its own beside its driver, which keeps the new wires off the old net.
-The old logic of readback bits 1 and 2 then drives nothing and is removed.
+**Layout.** Release 1.1 is laid out anew from synthesis of its patched tree
+with release 1.0's stages, settings and floorplan, so it keeps release 1.0's
+outline, pins, pin order, macro places and power grid, while its cells, clock
+tree and scan chains are its own. The RTL, model and test changes are patches
+in ``eco/``, which the build applies to a copy of the tree, so release 1.0's
+RTL and flow stay as they are and ``make`` still builds release 1.0. Release
+1.1's sign-off configuration includes release 1.0's locked limits.
 
-The layout stage removes the fill, places the new cells with every old cell
-locked, hangs each new flop on a clock leaf (the carry and the flags on
-ungated leaves whose flops have at least 30 ps of setup and 15 ps of hold
-slack, the clip bits below a clock gate whose enable is proved equal to that of
-the S8 output register, on the one of the nearest leaves with the latest
-clock), stitches each new flop into the chain of its band, repairs hold on the
-new paths with new RVT buffers to the hold guard of 15 ps, inserts the fill
-again and routes the changed nets. New cells start at RVT and step to a faster
-flavour only where their slack lies under the setup guard of 12 ps. Old cells
-keep their places and masters, and the clock tree keeps its cells.
-
-The expected size follows from the patched synthesis: 20 flops, since it has
-20 registers more than release 1.0's (16 in the carry at ``TAPS_PER_ARM`` = 2,
-two flags and two clip bits), at most 30 copied gates (the clear decode, the
-carry's reset terms, the flag update, the clip ORs and the readback merge),
-one tap for each of the 28 old nets that they read, and at most two hold
-buffers for each new flop, one on its data path and one on its scan link. The
-two gates of the old readback logic are removed. The bounds of the ECO
-configuration are these counts (118 cells added at most, 2 removed, none
-moved), and the nets whose pins change with a quarter more for neighbours
-that the router moves (201 nets rerouted at most).
+The flags were first made as a functional ECO on release 1.0's routed
+database. The rules of that ECO are kept in ``eco/eco1_stages.mk`` outside
+the build, and they run as they stand at commit 4cb60fb.
 
 Release 2.0: compact derivative
 -------------------------------
@@ -689,9 +686,8 @@ with spare cells, so that later fixes can be made in metal only.
 **Function.** The RTL is release 1.1's, that is the frozen RTL with the
 patches in ``eco/``, and the testbench, the model and the vectors are release
 1.1's as they stand. The derivative is bit-exact against the patched model at
-every ``TAPS_PER_ARM``, and it has no RTL patch of its own. Because it starts
-from synthesis, the clipping flags are synthesized like the rest of the logic,
-and none of the ECO's tap buffers remain. The adaptation loop stays at 8
+every ``TAPS_PER_ARM``, and it has no RTL patch of its own. The clipping flags
+are synthesized like the rest of the logic. The adaptation loop stays at 8
 stages. The short-tap update delay is part of the function that the model
 fixes, so a ninth loop register would change the outputs even though the
 latency limit of 10 cycles allows it (design review, R35). Loop timing is
@@ -828,8 +824,9 @@ whose D, SI and SE pins are endpoints without a check, and the placed flow
 fails on them (design review, R34). Clocked this way, every pin of a spare
 flop is timed, and a fix that uses it does not touch the tree. The scan stitch
 skips every ``spare_*`` flop, so no spare is on a chain (design review, R33).
-Release 1.0 has no spares, so it still rebuilds with this stitch byte for
-byte, which ``make signoff`` checks against the final DEFs of run r09.
+Release 1.0 has no spares, so the stitch leaves it as it was, and
+``make signoff`` holds every release's final DEF to its recorded one (run
+r44) byte for byte.
 
 The spare gates and ties are marked dont-touch, so that repair and Vt recovery
 neither remove nor change them. The flops are not, because the clock tree must
@@ -939,10 +936,10 @@ goals allow no cell added, removed, moved or resized. The patch changes the
 pins of 19 nets: the 8 new nets, 7 functional nets that gain or lose a pin
 (the cut-off term, the write decode, write data bit 3, the unit reset, the two
 select terms and the read-path net), and 4 tie nets that lose pins. With a
-quarter more for neighbours that the router moves, as in release 1.1, at most
-24 nets may be rerouted. The Vt mix and the TT leakage must equal release
-2.0's, since the cells are the same, and ``make compact-eco1-same-cells``
-compares both reports line by line.
+quarter more for neighbours that the router moves, at most 24 nets may be
+rerouted. The Vt mix and the TT leakage must equal release 2.0's, since the
+cells are the same, and ``make compact-eco1-same-cells`` compares both
+reports line by line.
 
 The floorplan check takes the used spares, each with its reason, as the
 exception to its rules that spare inputs are tied, outputs open and no spare
@@ -1483,7 +1480,12 @@ parasitics exactly (run r36). The derivative's Vt recovery and final timing
 therefore read that extraction (``FLOW_EXTRACTION`` open), and the flow then
 read release 4.0's worst path 0.1 ps above the sign-off. The setup guard is
 that 0.1 ps and release 1.0's 2.5 ps for a layout other than the one
-measured, so 3 ps. The hold guard stays 15 ps.
+measured, so 3 ps. The hold guard is 3 ps by the same reasoning, since the
+flow reads hold at FF at most 0.11 ps above the sign-off within 20 ps of the
+worst endpoint (run r41). With release 1.0's 15 ps the clock balance undid
+every step that sped up the centre zone's late registers, because paths that
+they launch fell under 15 ps of hold at FF, and the zone stayed at 37.7 ps
+(run r44).
 
 **Spare cells.** Release 3.0's groups and rules: 22 groups of 32 cells on a
 40 um grid, eleven in the band, two in the north centre, eight in the
