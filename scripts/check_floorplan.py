@@ -760,13 +760,15 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
         back = max((xs[i] - xs[i + 1] for i in range(len(xs) - 1)), default=0.0)
         expect(back <= CHAIN_BACKSTEP_UM, f"chain {chain} steps {back:.1f} um back to the west")
         chain_rows.append((chain, len(flops), statistics.median(design["components"][f]["place"][1] for f in flops)))
-    # On the chained rule the spare flops are counted apart, each by name
-    functional = seen - spare_flops if chained else seen
+    # Spare flops are counted apart, each by name, on the chained rule and where an ECO used one and
+    # joined it to the chain of its leaf, which makes that chain one flop longer
+    functional = seen - spare_flops
     expect(len(functional) == len(scan_flops), f"{len(scan_flops) - len(functional)} scan flops are on no chain")
     medians = [row[2] for row in sorted(chain_rows)]
     expect(medians == sorted(medians), "chains are not in bands from south to north")
     lengths = [row[1] for row in chain_rows]
-    expect(len(lengths) == chains and max(lengths) - min(lengths) <= 1 + extra_flops,
+    joined = 0 if chained else len(spare_flops & seen & set(used))
+    expect(len(lengths) == chains and max(lengths) - min(lengths) <= 1 + extra_flops + joined,
            f"chain lengths differ: {lengths}")
 
     spare_worst = None
@@ -797,6 +799,8 @@ def check(design, settings, outline, sizes, extra_flops=0, used=None):
     report.update(abutted)
     if used:
         report["used_spares"] = used
+        if joined:
+            report["used_spare_flops_on_chains"] = joined
     if spare_worst is not None:
         report["spare_cells"] = len(spares)
         if chained:

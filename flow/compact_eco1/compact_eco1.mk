@@ -156,6 +156,7 @@ compact-eco1-checks: $(CEC_FLOW)/final.odb compact-eco1-clock-report
 	$(MAKE) --no-print-directory reset-random RESET_DESIGN=$(CEC_DIR)/design.json RESET_DIR=$(CEC_DIR)/reset \
 	  || failed=1; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(CEC_FLOW)/final.v SCAN_RECORD=$(COMPACT_FLOW)/reports/scan_chains.txt \
+	  SCAN_CHAIN_ARGS="--joined-spares=$$(sed -n 's/^Scan: \([^ ]*\) joins the chain.*/\1/p' $(CEC_FLOW)/patch/spare_eco_report.txt)" \
 	  CHECK_DIR=$(CEC_DIR)/checks || failed=1; \
 	$(MAKE) --no-print-directory xprop XPROP_RTL="$(CEC_RTL)" CHECK_DIR=$(CEC_DIR)/checks || failed=1; \
 	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(CEC_FLOW)/final.v CHECK_DIR=$(CEC_DIR)/checks || failed=1; \

@@ -212,6 +212,9 @@ def main():
     parser.add_argument("--spares", default="spare_*", help="names of spare flops, which no chain may hold")
     parser.add_argument("--chained-spares", action="store_true",
                         help="every spare flop must be on a chain instead, as in the speed grade")
+    parser.add_argument("--joined-spares", default="",
+                        help="spare flops, comma-separated, that an ECO joined to a chain: each must be on one, "
+                             "and its chain holds one flop more than the stitch report")
     parser.add_argument("--plusargs", help="file for the simulation's +length_N and +invert_N")
     options = parser.parse_args()
 
@@ -228,6 +231,8 @@ def main():
 
     failed = False
     scan_flops = {name for name, (master, _) in cells.items() if cell_kind(master) == "scan"}
+    joined = {name for name in options.joined_spares.split(",") if name}
+    added = {result["chain"]: len(joined & set(result["flops"])) for result in results}
     on_chains = {}
     print(f"{'chain':>5} {'flops':>6} {'parity':>10}  first flop .. last flop")
     for result in results:
@@ -246,6 +251,7 @@ def main():
                 failed = True
                 continue
             length, first, last = record[result["chain"]]
+            length += added[result["chain"]]
             if len(flops) != length:
                 print(f"chain {result['chain']}: {len(flops)} flops traced, the stitch report has {length}")
                 failed = True
@@ -255,8 +261,11 @@ def main():
 
     # Spare flops are kept off the chains for metal-only fixes, unless the design chains them
     spares = {name for name in scan_flops if fnmatch.fnmatchcase(name.lstrip("\\"), options.spares)}
-    chained_spares = sorted(spares & on_chains.keys())
+    chained_spares = sorted(spares & on_chains.keys() - joined)
     missing = scan_flops - spares - on_chains.keys()
+    for name in sorted(joined - on_chains.keys()):
+        print(f"joined spare flop {name} is on no chain")
+        failed = True
     if options.chained_spares:
         missing = scan_flops - on_chains.keys()
         if len(chained_spares) != len(spares):
@@ -280,7 +289,7 @@ def main():
             handle.write(f"+chains={options.chains}\n")
             for result in results:
                 chain = result["chain"]
-                length = record[chain][0] if record and chain in record else len(result["flops"])
+                length = record[chain][0] + added[chain] if record and chain in record else len(result["flops"])
                 handle.write(f"+length_{chain}={length}\n+invert_{chain}={int(result['inverting'])}\n")
 
     print("scan chain trace: " + ("FAIL" if failed else "pass"))
