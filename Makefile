@@ -172,9 +172,11 @@ slack-compare: $(FLOW_DIR)/final.odb
 	python3 scripts/slack_compare.py --flow $(FLOW_DIR)/reports/endpoint_slacks.tsv --signoff $(SLACK_SIGNOFF_DIR) \
 	  > $(FLOW_DIR)/reports/slack_compare.txt; status=$$?; cat $(FLOW_DIR)/reports/slack_compare.txt; exit $$status
 
-# Own clock figures of the routed tree, and the check that a design without a tree fails them
-clock-report: $(FLOW_DIR)/final.odb
-	CLOCK_STAGE=final FLOW_BUILD=$(FLOW_DIR) $(ROUTED_SPEF_ENV) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
+# Own clock figures of the routed tree, and the check that a design without a tree fails them. The
+# figures read OpenROAD's extraction of the routed DEF, which gives the sign-off's parasitics, on
+# every release: on laypnr's own extraction release 1.1's zones read about 6 ps narrower (run r45).
+clock-report: $(FLOW_DIR)/final.odb $(FLOW_DIR)/routed.spef
+	CLOCK_STAGE=final FLOW_BUILD=$(FLOW_DIR) FLOW_ROUTED_SPEF=$(FLOW_DIR)/routed.spef $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
 	  > $(FLOW_DIR)/logs/clock_report.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/clock_report.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/clock_final.txt
 
@@ -287,8 +289,8 @@ signoff: final clock-report
 	$(MAKE) --no-print-directory rebuild-check || failed=1; \
 	exit $$failed
 
-# The seven releases rebuild with the final DEFs of run r44, byte for byte
-REBUILD_SUMS := runs/r44_final_defs.sha256
+# The seven releases rebuild with the final DEFs of runs r45 and r46, byte for byte
+REBUILD_SUMS := runs/r46_final_defs.sha256
 .PHONY: rebuild-check
 rebuild-check:
 	@grep -hv '^#' $(REBUILD_SUMS) | sha256sum --check

@@ -1,7 +1,8 @@
 # Release 1.1: the STATUS clipping flags. Release 1.0's tree stays as it is. The patches below turn a
 # copy of it under build/ into the RTL, model and tests of release 1.1, which is laid out anew from
-# synthesis with release 1.0's stages, settings and floorplan into its own build folder. The rules
-# of the earlier functional ECO on release 1.0's database are kept in eco/eco1_stages.mk.
+# synthesis with release 1.0's stages and floorplan and with release 1.0's settings and the clock
+# balance (flow/eco1/settings.tcl), into its own build folder. The rules of the earlier functional
+# ECO on release 1.0's database are kept in eco/eco1_stages.mk.
 
 ECO_DIR      := build/eco1
 ECO_TREE     := $(ECO_DIR)/tree
@@ -9,8 +10,8 @@ ECO_FLOW     := $(ECO_DIR)/flow
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_COPIED   := $(shell git ls-files rtl model tests tb design.json designs)
 ECO_RTL       = $(addprefix $(ECO_TREE)/,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
-ECO_VARS      = FLOW_DIR=$(ECO_FLOW) SIGNOFF_CONFIG=signoff/balas_req_eco1.toml VIEWS_DIR=$(ECO_DIR)/views \
-  FLOW_RTL="$(ECO_RTL)"
+ECO_VARS      = FLOW_DIR=$(ECO_FLOW) FLOW_SETTINGS=flow/eco1/settings.tcl SIGNOFF_CONFIG=signoff/balas_req_eco1.toml \
+  VIEWS_DIR=$(ECO_DIR)/views FLOW_RTL="$(ECO_RTL)" FLOW_EXTRACTION=open
 ECO_MAKE      = $(MAKE) --no-print-directory $(ECO_VARS)
 
 .PHONY: eco1-tree eco1 eco1-checks eco1-signoff-function
@@ -47,7 +48,7 @@ eco1-signoff-function: $(ECO_DIR)/tree.done
 # any failed.
 eco1-checks: eco1-final eco1-clock-report
 	@failed=0; \
-	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/final.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/final.def --settings flow/eco1/settings.tcl \
 	  --outline $(ECO_FLOW)/reports/floorplan.json || failed=1; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_FLOW)/final.v SCAN_RECORD=$(ECO_FLOW)/reports/scan_chains.txt \
 	  CHECK_DIR=$(ECO_DIR)/checks || failed=1; \

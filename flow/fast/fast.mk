@@ -11,7 +11,7 @@ FAST_RTL      = $(addprefix $(FAST_TREE)/,$(shell python3 -c 'import json; print
 FAST_VARS     = FLOW_DIR=$(FAST_FLOW) FLOW_SETTINGS=flow/fast/settings.tcl \
   FLOW_FLOORPLAN=flow/fast/floorplan.tcl SIGNOFF_CONFIG=signoff/balas_req_fast.toml \
   FEED_POINTS=signoff/power_sources_fast.toml VIEWS_DIR=$(FAST_DIR)/views \
-  FLOW_RTL="$(FAST_RTL)"
+  FLOW_RTL="$(FAST_RTL)" FLOW_EXTRACTION=open
 FAST_MAKE     = $(MAKE) --no-print-directory $(FAST_VARS)
 
 .PHONY: fast fast-tree

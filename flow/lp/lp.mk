@@ -10,7 +10,7 @@ LP_RTL      = $(addprefix $(LP_TREE)/,$(shell python3 -c 'import json; print(*js
 LP_VARS     = FLOW_DIR=$(LP_FLOW) FLOW_SETTINGS=flow/lp/settings.tcl \
   FLOW_FLOORPLAN=flow/lp/floorplan.tcl SIGNOFF_CONFIG=signoff/balas_req_lp.toml \
   FEED_POINTS=signoff/power_sources_lp.toml VIEWS_DIR=$(LP_DIR)/views \
-  FLOW_RTL="$(LP_RTL)"
+  FLOW_RTL="$(LP_RTL)" FLOW_EXTRACTION=open
 LP_MAKE     = $(MAKE) --no-print-directory $(LP_VARS)
 
 .PHONY: lp lp-tree
