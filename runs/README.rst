@@ -449,3 +449,33 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r41
      - r43_long_release.rst
+   * - r44
+     - c3080d7, ed29c4a, fe2f717
+     - the short equalizer's 20-bit Q sum and its test, all seven releases laid out again, release 1.1's ECO against its bounds (laid out anew instead), release 5.0's gate copies and hold guard
+     - 0 (release 1.0's worst slack +8.7 at sign-off)
+     - 0
+     - +8.9 (release 1.0)
+     - 0
+     - 0 (router)
+     - as before, each release in its own outline
+     - r44_short_equalizer_mend.rst
+   * - r45
+     - fe2f717
+     - one whole ``make signoff`` from a clean checkout: six releases signed off; release 3.0 missed setup by 0.03 ps, release 4.0's clock report and release 2.1's floorplan check and scan trace failed
+     - 0.032 (release 3.0), 0 elsewhere
+     - 0.032
+     - +5.7 (release 5.0)
+     - 0
+     - 0 (deck and router)
+     - as r44
+     - r45_make_signoff_mended_releases.rst
+   * - r46
+     - f286dc1
+     - all seven built from a clean checkout, four equal to r45's; releases 1.1, 3.0 and 4.0 on the sign-off's parasitics with the clock balance, signed off (PASS); every project check on all seven passed, the clock report on the sign-off's parasitics
+     - 0 (release 4.0's worst slack +2.9)
+     - 0
+     - +6.5 (release 3.0)
+     - 0
+     - 0 (deck and router)
+     - as r44
+     - r46_relaid_releases_and_checks.rst

@@ -184,6 +184,7 @@ steps: zone skews 26.0 / 25.7 / 25.4 ps, and the clock report passed, with
 Results
 -------
 
-The seven final DEFs are in runs/r44_final_defs.sha256, which
-``make rebuild-check`` holds the next builds to. Run r45 signs them off.
-Only release 1.0 had a whole sign-off in this run.
+The seven final DEFs are in runs/r44_final_defs.sha256. Only release 1.0
+had a whole sign-off in this run. Run r45 rebuilt all seven byte for byte and
+signed them off, and found release 3.0's setup, release 4.0's clock plan and
+release 2.1's own checks wanting (run record r45).
