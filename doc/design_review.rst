@@ -292,7 +292,7 @@ margin rests on them.
        r44), so release 1.1 is now laid out anew from synthesis of the
        patched RTL and copies no cone.
      - release 1.1's equivalence check and setup at SS in its sign-off
-       (run r45)
+       (run r46)
    * - R30
      - At ``TAPS_PER_ARM`` = 3 the front end is 8 stages, so a clear carried a
        fixed number of stages lands ahead of a clipping symbol that preceded
@@ -325,7 +325,7 @@ margin rests on them.
        and repaired hold with new cells only. Release 1.1 is now laid out
        anew from synthesis, so its flops are placed, stitched and repaired for
        hold with the rest, and fill goes in once.
-     - hold at FF in both modes in release 1.1's sign-off (run r45)
+     - hold at FF in both modes in release 1.1's sign-off (run r46)
 
 Release 2.0, the compact derivative with spare cells, was read against the
 requirements, the plan and the rows above for failing cases in the same way.
@@ -352,8 +352,8 @@ The specification (Release 2.0: compact derivative) carries the fixes.
        whose trace also fails on a spare flop on a chain (run r11: 9,328 scan
        flops, the 64 spares on none, 8 chains of 1,158); the floorplan
        check's item that no spare flop is on a chain; the check in
-       ``make signoff`` that every release rebuilds with its final DEF of run
-       r44, byte for byte
+       ``make signoff`` that every release rebuilds with its final DEF of runs
+       r45 and r46, byte for byte
    * - R34
      - A spare flop with its clock pin tied is an unclocked register. Its D, SI
        and SE pins are endpoints without a check, so the CI flow fails on
@@ -453,8 +453,9 @@ carries the fixes.
      - moderate
      - The chain is cut only at a link between two flops on the spare flop's
        own leaf. If no such link meets hold with spare buffers alone, the
-       flop stays off the chains and is listed. Release 2.0's group 7 has
-       none on its leaf, so the flag flop stays off the chains.
+       flop stays off the chains and is listed. In release 2.0's present
+       database the flag's flop shares its leaf with two neighbours on chain
+       7, so it joins that chain between them (1,160 flops).
      - hold at FF in ``shift`` in the ECO's sign-off; the scan flush; the
        patch finder's report, which lists the links it found
    * - R41
@@ -547,9 +548,12 @@ against the requirements and the plan in the same way. The specification
        (41.4 ps, from 8.6 ps in run r18), and the tolerance (11.6 ps) keeps
        the tree's stop at 53 ps, since half a delay step left the tap
        store's pin at 37.0 ps after routing (run r21). The clock report
-       checks the routed leads with 2 ps to spare.
-     - the clock report on the grade's routed database: leads 41.6 to
-       49.9 ps (run r23)
+       checks the routed leads with 2 ps to spare. On the sign-off's
+       parasitics two pins still led by 36.6 and 34.7 ps (run r45), so the
+       clock balance on the routed design now steps each pin outside
+       50 +- 9 ps, as in release 5.0.
+     - the clock report on the grade's routed database: leads 41.0 to
+       55.2 ps (run r46)
    * - R47
      - Release 2.0's grid rule on release 1.0's core (355.48 um, nine columns
        39.5 um apart) with release 1.0's wing fraction of 71% moves the column
@@ -627,7 +631,7 @@ read against the requirements and the plan in the same way. The specification
        the rebuild check before any shared script changed, and the check runs
        once release 3.0 is built.
      - ``make rebuild-check`` in ``make signoff``, which now holds the final
-       DEFs of all seven releases to those of run r44
+       DEFs of all seven releases to those of runs r45 and r46
 
 Release 5.0, the long-reach derivative with echo delays of 2 to 128 symbols in
 sixteen history macros, was read against the requirements and the plan in the

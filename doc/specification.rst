@@ -450,7 +450,13 @@ the macros' 50 ps input hold without delay chains. The cost falls on the S2
 address and write-data path, which has the slack, and the read path gains the
 same amount. The first targets for the clock tree are an insertion delay of at
 most 400 ps and a skew of at most 30 ps among registers of one zone at the slow
-corner, with the macro clock pins measured apart against their offset.
+corner, with the macro clock pins measured apart against their offset. The
+project's clock report measures them on the routed database with the
+sign-off's parasitics (OpenROAD's extraction of the routed DEF), because the
+flow's own extraction read release 1.1's zones about 6 ps narrower than the
+sign-off's wires do (run r45). Every release's report does so except release
+2.1's, which still reads the metal-only ECO's own extraction of release 2.0's
+tree.
 
 Every flop is a scan flop in one of 8 chains. Chains run west to east, one per
 horizontal band of the strip, from ``scan_in`` to ``scan_out``. The clock gates
@@ -521,15 +527,15 @@ to the wings for the correlators, which are not in the 8-cycle loop.
 **Power grid.** The grid uses the M1 and M2 rails, M5 straps over logic and
 over the macros (whose supplies are on M4), M6 straps, and M7 straps that are
 the block's supply pins. Signals route on M1 to M7, and M8 and M9 are left to
-the chip. The block draws about 63 mW on the workload (run r05), or 89 mA at
+the chip. The block draws about 62 mW on the workload (run r45), or 88 mA at
 0.7 V, more than half of it in the SRAMs with the specification's added
 figures. The
 M7 pins (0.544 um, 10.8 um a net) are fed only where the chip's M8 straps
 cross them, every 21.6 um, so each feed point carries well under 1 mA. Most
 of the drop lies on the M1 and M2 rails between two M5 via stacks, at busy
 flops and clock gates, so the M5 straps (0.12 um) stand 3.6 um apart, and the
-M6 straps (0.288 um) 5.4 um. The static drop is then 0.69% (4.8 mV, run
-r05), well
+M6 straps (0.288 um) 5.4 um. The static drop is then 0.63% (4.4 mV, run
+r45), well
 inside the 2% limit, which leaves room for the chip's own share above the
 crossings.
 
@@ -628,6 +634,15 @@ cells, so hold moves only where a swapped cell with a smaller input
 capacitance speeds up its driver, or a swapped flop changes the load of its
 clock leaf.
 
+Releases 1.1, 3.0, 4.0 and 5.0 time their routed designs for Vt recovery and
+the final stage on OpenROAD's extraction of the routed DEF, which gives the
+sign-off's parasitics (Release 5.0, Extraction and Vt recovery), and start Vt
+recovery with release 5.0's clock balance (Release 5.0, Clock balance).
+Releases 1.0 and 2.0 keep the flow's own extraction and the guards above,
+since they meet the clock plan on the sign-off's parasitics as they are (zone
+skews at most 25.9 and 29.9 ps, run r46). Release 2.1 keeps release 2.0's
+cells and tree.
+
 Release 1.1: clipping flags
 ---------------------------
 
@@ -661,12 +676,27 @@ hang on an ungated clock leaf. The clip bits capture only with a valid symbol
 and share the gate of the S8 output register.
 
 **Layout.** Release 1.1 is laid out anew from synthesis of its patched tree
-with release 1.0's stages, settings and floorplan, so it keeps release 1.0's
-outline, pins, pin order, macro places and power grid, while its cells, clock
-tree and scan chains are its own. The RTL, model and test changes are patches
+with release 1.0's stages, settings and floorplan, apart from the two changes
+below, so it keeps release 1.0's outline, pins, pin order, macro places and
+power grid, while its cells, clock tree and scan chains are its own. The RTL, model and test changes are patches
 in ``eco/``, which the build applies to a copy of the tree, so release 1.0's
 RTL and flow stay as they are and ``make`` still builds release 1.0. Release
 1.1's sign-off configuration includes release 1.0's locked limits.
+
+Two things differ from release 1.0's flow (``eco/eco1.mk`` and
+``flow/eco1/settings.tcl``). Vt recovery and the final stage time the routed design on the sign-off's
+parasitics, and the clock balance of release 5.0 runs at the start of Vt
+recovery with release 5.0's aims. In run r45 the tree that release 1.0's
+stages built for release 1.1 spread to 31.1 ps in the centre zone and 34.6 ps
+in the east on the sign-off's parasitics, over the plan's 30 ps, where the
+flow's own extraction read 24.7 and 28.3 ps. In run r46 the balance took the
+zones from 21.4, 31.1 and 34.6 ps to 21.4, 25.2 and 19.4 ps in three steps,
+and two more brought copy 3's SRAM pins from leads of 40.1 and 38.1 ps to 46.5
+and 44.6 ps. The routed database then meets the clock plan on the sign-off's
+parasitics, with SRAM leads of 42.1 to 49.2 ps and the latest register at
+302.6 ps. Its sign-off passed with +12.1 ps of setup at SS and +10.2 ps of
+hold at FF, where the flow read +12.0 and +10.2 ps, and recovery left 5.3% of
+the cells at SLVT and 71.1% at RVT.
 
 The flags were first made as a functional ECO on release 1.0's routed
 database. The rules of that ECO are kept in ``eco/eco1_stages.mk`` outside
@@ -819,14 +849,14 @@ cells, and they count in the utilization. Every spare cell is named
 Each spare flop has its clock pin on ``clk`` from the floorplan on, so the
 clock tree takes it as an ordinary sink and hangs it on the nearest leaf,
 balanced with the others. No clock gate lies above those leaves (all 64 flops
-in run r11). A flop with an open or tied clock would be an unclocked register,
+in run r45). A flop with an open or tied clock would be an unclocked register,
 whose D, SI and SE pins are endpoints without a check, and the placed flow
 fails on them (design review, R34). Clocked this way, every pin of a spare
 flop is timed, and a fix that uses it does not touch the tree. The scan stitch
 skips every ``spare_*`` flop, so no spare is on a chain (design review, R33).
 Release 1.0 has no spares, so the stitch leaves it as it was, and
-``make signoff`` holds every release's final DEF to its recorded one (run
-r44) byte for byte.
+``make signoff`` holds every release's final DEF to its recorded one (runs
+r45 and r46) byte for byte.
 
 The spare gates and ties are marked dont-touch, so that repair and Vt recovery
 neither remove nor change them. The flops are not, because the clock tree must
@@ -837,7 +867,7 @@ The floorplan check counts the groups and their cells, requires every spare at
 RVT, every input on a spare tie, every output open, every spare
 flop on a clock leaf buffer and none on a chain, and bounds the spread. Every
 logic site must lie within 32 um of a group's centre, and the farthest lies
-29.8 um away (run r11). Its self-test moves the first group onto the second
+29.8 um away (run r45). Its self-test moves the first group onto the second
 and unties one input, and the check must fail on both copies.
 
 **Placement.** At the start of global placement the cells take 61.1% of the
@@ -913,13 +943,14 @@ every register, output and macro input over 32 x 8,192 random vectors, and
 proofs hold the flag's next state, the select and the payload register's
 next state equal to the probe's.
 
-All eight cells come from group 7, the group nearest the STATUS register (14.5
-um). Its spare flops hang on a clock leaf that drives two other flops, which
-are not neighbours on a chain, so no link between two flops of that leaf
-exists and the flag stays off the chains (R40). It is the one flop of the
-design without scan, and its logic is tested only functionally. A flop of
-group 6, 47 um away, would have had such a link on its leaf, but that would
-have put two long wires on the flag's loop for one flop of scan.
+All eight cells come from group 7, the group nearest the STATUS register
+(13.8 um). Its flop ``spare_g07_sdfhx1_2`` hangs on the clock leaf of the input
+registers ``u_stream_in.word_data[30]`` and ``word_data[29]``, which are
+neighbours on chain 7, so the flag joins the chain between them (R40). The
+link is cut, the flag's SI takes the output of ``word_data[30]``, its QN drives
+the SI of ``word_data[29]``, and its SE comes from ``scan_en``. Both new links
+lie on one leaf and see no skew, and the flag is scanned like every other
+register.
 
 The layout stages open release 2.0's final database and its extracted
 parasitics, move the spare pins from their ties to the found nets, check that
@@ -927,25 +958,38 @@ every cell keeps its master, place and orientation, and remove the wires of
 each net whose pins changed. Global routing runs incrementally, and the
 detailed router draws those nets again on M1 to M7. The ECO then extracts the
 wires and writes the database, DEF, netlist, SPEF and GDS. No buffer was
-needed, since the longest new connection runs 57 um from the driver of write
-data bit 3 and every new path meets timing with margin.
+needed. The farthest driver of a found net (write data bit 3) lies 34.6 um from
+the group, and the new paths keep +80.2 ps of setup at SS and +43.6 ps of hold
+at FF on the flow's extracted wires (run r45).
 
 **Bounds.** The expected size was 1 flop, about 7 gates, up to 4 buffers and
 about 20 nets. The patch has 1 flop, 7 gates and no buffer. Its sign-off
-goals allow no cell added, removed, moved or resized. The patch changes the
-pins of 19 nets: the 8 new nets, 7 functional nets that gain or lose a pin
-(the cut-off term, the write decode, write data bit 3, the unit reset, the two
-select terms and the read-path net), and 4 tie nets that lose pins. With a
-quarter more for neighbours that the router moves, at most 24 nets may be
-rerouted. The Vt mix and the TT leakage must equal release 2.0's, since the
-cells are the same, and ``make compact-eco1-same-cells`` compares both
-reports line by line.
+goals allow no cell added, removed, moved or resized. The first patch, which
+left the flag off the chains, changed the pins of 19 nets: the 8 new nets, 7
+functional nets that gain or lose a pin (the cut-off term, the write decode,
+write data bit 3, the unit reset, the two select terms and the read-path net),
+and 4 tie nets that lose pins. With a quarter more for neighbours that the
+router moves, at most 24 nets may be rerouted. The patch on release 2.0's
+present database also joins the flag to chain 7, which adds the chain link
+that it cuts and the scan enable net, so it changes the pins of 21 nets (8
+new, 9 functional and 4 ties), and 22 nets are rerouted (run r45). The Vt mix
+and the TT leakage must equal release 2.0's, since the cells are the same,
+and ``make compact-eco1-same-cells`` compares both reports line by line (equal
+in run r45).
 
 The floorplan check takes the used spares, each with its reason, as the
 exception to its rules that spare inputs are tied, outputs open and no spare
 is on a chain (R41), and it must fail on every used spare without that
-exception. The chains keep release 2.0's order, length (1,158 flops each) and
-polarity, because the flag is on none of them.
+exception. Chain 7 takes the flag and holds 1,160 flops, arriving direct,
+where release 2.0's holds 1,159 and arrives inverted, and the other seven
+chains keep release 2.0's order, length and polarity. The project's checks on
+the chains take the joined flop. The floorplan check counts the spare flops
+apart from the others and lets a used spare that joined a chain make that
+chain one flop longer. The scan trace reads the joined flops from the ECO's
+report, requires each on a chain and expects that chain one flop longer than
+release 2.0's stitch report, so the scan flush shifts 1,160 bits through
+chain 7. Both checks passed on release 2.1's database in run r46, the scan
+flush of all eight chains included.
 
 Release 3.0: the 1.1 GHz speed grade
 ------------------------------------
@@ -987,8 +1031,8 @@ copies among them at up to -18.4 ps. The repair behind the tree closed every
 one of them (+4.8 ps at SS on estimated wires) with 19.4% of the cells in
 SLVT, so the stopping rule (within 5% of the period, SLVT under 35%) held on
 the first try and the grade needs no RTL patch: ``eco/fast/`` holds none.
-The floorplan that the grade keeps (run r23) starts closer: its trial tree
-misses by 108.2 ps before the repair and has +11.1 ps after it. No path into
+The floorplan that the grade keeps starts closer: in run r46 its trial tree
+misses by 99.0 ps before the repair and has +8.4 ps after it. No path into
 a clock gate enable fails after the repair, and no deliberate clock offset is
 used (R44).
 
@@ -1002,8 +1046,8 @@ of run r22), while the tap store's address and write data keep +184 and
 +485 ps and the read paths gain as much. A larger lead would push those
 enables over, and a smaller one would take hold buffers at every macro input.
 The skew among the registers of one zone stays at most 30 ps, since a wider
-skew comes straight off the worst register pairs, which have +6.8 ps at
-sign-off (run r23). The
+skew comes straight off the worst register pairs, which have +12.0 ps at
+sign-off (run r46). The
 insertion delay stays at most 400 ps. It does not reach the port budgets,
 which count from the mean arrival, and it bounds the part of the clock paths
 that the 5% OCV derates. With 2 ps to spare the SRAM lead must lie between 37
@@ -1020,8 +1064,18 @@ at 37.0 ps after routing, short of the window with its spare (run r21), so
 the tolerance is 11.6 ps and the bound stays at release 1.0's 53 ps. Sizing
 the buffer at each pin as a finer step moved the pins by only 1 to 4 ps,
 since the gate ahead of it slows with a larger load (run r21), and is not
-used. On the grade's routed database the leads lie between 41.6 and 49.9 ps,
-0.6 to 8.0 ps above the tree's.
+used.
+
+On the sign-off's parasitics two of copy 3's SRAM pins led by only 36.6 and
+34.7 ps in run r45, under the window, where the flow's own extraction read no
+lead under 38.6 ps. The grade therefore runs release 5.0's clock balance at
+the start of Vt recovery, with release 5.0's aims (Release 5.0, Clock
+balance). In run r46 it stepped the buffers of those two pins and of the tap
+store's pin, from 36.7, 34.7 and 38.7 ps to 43.1, 41.3 and 45.2 ps, and
+narrowed the centre zone from 27.0 to 25.6 ps in one more step. On the routed
+database the leads then lie between 41.0 and 55.2 ps, the zone skews are 21.3,
+25.5 and 23.2 ps and the latest register arrives at 308.1 ps, so the plan is
+met with its 2 ps to spare (run r46).
 
 **Spare cells.** The groups follow release 2.0's rules: 4 scan flops, 16
 gates, 3 inverters and 3 buffers each with 6 tie cells, 32 cells in all (one
@@ -1035,7 +1089,8 @@ region that the macro row leaves, between the wings' keep-outs at 98.0 and
 facing banks gets a group of its own. Release 1.0's zone fractions would have
 moved the column at 257.8 um into the channel at 282.4 um and left a site near
 (250, 72) um 39 um from any group (R47). The 17 groups hold 544 cells, 0.9%
-of the placed cells, and the farthest logic site lies 29.7 um from a group.
+of the placed cells, and the farthest logic site lies 29.7 um from a group
+(run r46).
 Each spare flop is stitched into the chain of its band like any other flop,
 with D tied and SE from ``scan_en``, and hangs on an ungated leaf as a
 balanced sink, so the scan flush covers it and a later metal-only fix that
@@ -1107,20 +1162,24 @@ endpoints by unit at placement and after the trial tree, and the congestion
 by region.
 
 **Vt recovery.** The guards stay at 12 ps for setup and 15 ps for hold. They
-cover the difference between the flow's extraction and sign-off's, which lies
-in the wires and the cell models and does not scale with the period. At
-909 ps run r18 gave +10.9 ps of setup and +8.1 ps of hold after recovery in
-the flow and +12.1 ps and +7.9 ps at sign-off, and the grade's database
-(run r23) +11.4 ps and +9.1 ps in the flow and +6.8 ps and +8.7 ps at
-sign-off. The larger setup difference of r23 (4.6 ps) is still inside the
-guard. Recovery left SLVT at 8.2% and RVT at 66.0% of the cells (18.1% and
-47.3% before), and the standard cells' TT leakage at 0.0646 mW (0.1249 mW
-before).
+were set to cover the difference between the flow's own extraction and
+sign-off's, which lies in the wires and the cell models and does not scale
+with the period. At 909 ps run r18 gave +10.9 ps of setup and +8.1 ps of hold
+after recovery in the flow and +12.1 ps and +7.9 ps at sign-off, and run r23
++11.4 ps and +9.1 ps in the flow and +6.8 ps and +8.7 ps at sign-off. In run
+r45 the flow read one path 12.0 ps above the sign-off, the whole setup guard,
+and that endpoint missed by 0.03 ps at sign-off. Recovery and the final stage
+therefore time the grade on the sign-off's parasitics, as release 5.0 does. In
+run r46 the flow reads +12.0 ps of setup and +6.0 ps of hold at FF, and the
+sign-off +12.0 ps and +6.5 ps. Recovery left SLVT at 7.6% and RVT at 67.1% of
+the cells (19.6% and 47.1% before), and the standard cells' TT leakage at
+0.0592 mW (0.1418 mW before).
 
-**Results.** Run r23 signed the grade off: setup +6.8 ps at SS, hold
-+8.7 ps at FF in both modes, IR drop 1.39% on VDD and 1.24% on VSS, 68.2 mW
-on the workload, 61,808 standard cells placed from 53,021 at synthesis. Its
-comparison with release 1.0 at 1.0 GHz is in the run record.
+**Results.** Run r46 signed the grade off: setup +12.0 ps at SS, hold
++6.5 ps at FF in both modes, IR drop 1.39% on VDD and 1.51% on VSS, 68.4 mW
+on the workload, 61,207 standard cells placed from 51,988 at synthesis. The
+grade's own checks passed on the same database. The comparison with release
+1.0 at 1.0 GHz is in the record of run r23.
 
 Release 4.0: the low-power build
 --------------------------------
@@ -1243,7 +1302,7 @@ sign-off, and kept only where it gained on its own:
    * - Vt recovery guard of 16 ps (r32)
      - 59.78 mW at final
      - 59.52 mW, +10.6 ps
-     - yes
+     - yes, until run r46
 
 **Clock tree.** The tree has a trunk, a tree for each zone and the SRAM
 branches of release 1.0. A clock gate whose registers lie within 20 um
@@ -1255,24 +1314,33 @@ whose edge at its registers is at most 60 ps at SS, which keeps the
 sign-off's 60 ps limit at TT with room, since SS edges are about 1.3 times
 TT's. The tree is then built again around the sized gates, so that it
 balances their delays. Sizing them without building again left zone skews of
-35.5 and 38.9 ps (run r29). Of the 1,575 gates of registers, 1,500 are leaves
-(1,171 ICGx1 and 329 ICGx2), and the other 75 keep a tree behind them, because
-their registers spread further. The nine SRAM gates keep their own branch.
-The tree has 449 buffers against 2,843, and the
-registers' clock edges are at most 39.6 ps at TT at sign-off.
+35.5 and 38.9 ps (run r29). Of the 1,576 gates of registers, 1,509 are leaves
+(1,221 ICGx1 and 288 ICGx2, run r46), and the other 67 keep a tree behind
+them, because their registers spread further. The nine SRAM gates keep their
+own branch. The tree of run r29 had 449 buffers against 2,843, and the
+registers' clock edges are at most 39.6 ps at TT at sign-off (run r46).
 
 **Clock plan.** The figures are release 1.0's, each re-derived for this
 tree and met with at least 2 ps to spare at SS on the routed database. The
 insertion delay stays under 400 ps. The gates now drive their registers
 without a buffer behind them (30 to 45 ps at SS), the zone trees above them
 have 4 to 5 levels against 5 to 6, and the latest register arrives at
-302.9 ps. The skew among the
-registers of one zone stays under 30 ps. It is now set by the gates' sizes
-and loads rather than by leaf clusters, and it comes straight off the
-worst register pairs, which have +10.6 ps of setup and +9.1 ps of hold at
-sign-off. The routed skews are 27.7, 24.5 and 21.4 ps. The SRAM clock pins
-lead the register mean by 50 +- 15 ps, as in release 1.0, since the SRAM
-gates stay off the register tree. The routed leads are 45.5 to 61.7 ps.
+319.8 ps (run r46). The skew among the registers of one zone stays under
+30 ps. It is now set by the gates' sizes and loads rather than by leaf
+clusters, and it comes straight off the worst register pairs, which have
++2.9 ps of setup and +8.9 ps of hold at sign-off (run r46). The SRAM clock
+pins lead the register mean by 50 +- 15 ps, as in release 1.0, since the SRAM
+gates stay off the register tree.
+
+On the sign-off's parasitics the routed tree spread to 35.0 ps in the west
+zone and 33.7 ps in the centre in run r45 (31.8 and 31.1 ps on the flow's own
+extraction), over the plan's 28 ps with its spare. The build therefore runs
+release 5.0's clock balance at the start of Vt recovery, with release 5.0's
+aims (Release 5.0, Clock balance). In run r46 it took the zones from 34.8,
+33.7 and 25.1 ps to 24.1, 24.7 and 23.3 ps in six steps and brought one of
+copy 2's SRAM pins from a lead of 59.9 ps to 49.2 ps in a seventh. The routed
+skews are then 24.1, 24.6 and 23.9 ps and the leads 43.2 to 58.3 ps, so the
+plan is met with its 2 ps to spare (run r46).
 
 **Sizing recovery.** A stage after the post-tree repair and before routing
 (``flow/size_recovery.tcl``, ``route_from_stage`` in the settings) steps each
@@ -1289,24 +1357,31 @@ took 10 minutes, so the build leaves it out. The repair command's own power
 recovery, tried first, resized 2,023 cells up and down alike and saved no
 area.
 
-**Vt recovery.** Recovery stays footprint-equal on the routed database,
-with the 15 ps hold guard and a setup guard of 16 ps. With 12 ps, as in
-release 1.0, the worst path at sign-off ran from history copy 0 in the west
-wing to its echo tap in the centre with +3.2 ps, where the flow had
-+12.2 ps. Sign-off reads 9.0 ps less on that path's long wires, against 4.8
-ps in release 1.0 (run r29). With 16 ps the build keeps +10.6 ps at sign-off
-for 0.022 mW (run r32).
+**Vt recovery.** Recovery stays footprint-equal on the routed database. On
+the flow's own extraction, sign-off read 9.0 ps less than the flow on the long
+wires from history copy 0 in the west wing to its echo tap in the centre,
+against 4.8 ps in release 1.0 (run r29), so the build first kept a setup guard
+of 16 ps (+10.6 ps at sign-off for 0.022 mW, run r32). Since run r46 recovery
+and the final stage time the design on the sign-off's parasitics, as release
+5.0 does, and take release 5.0's guards of 3 ps for setup and hold (Release
+5.0, Extraction and Vt recovery). With guards of 16 and 15 ps on those
+parasitics, 18 endpoints ended under them. In run r46 the flow reads +3.0 ps
+of setup and +8.9 ps of hold at FF after recovery, and the sign-off +2.9 ps
+and +8.9 ps.
 
 **Spare cells.** The groups, grid and chains are release 3.0's: 17 groups of
 32 cells (4 scan flops, 16 gates, 3 inverters, 3 buffers and 6 ties), RVT,
 inputs tied, with every logic site within 32 um of a group's centre. Each
 spare flop is on its band's chain with D tied, on an ungated leaf.
 
-**Results.** The routed build draws 59.52 mW on the workload, 0.18 mW
-under the target: clock 7.23 mW, registers 8.14 mW and logic 10.35 mW, 25.7
-mW together against release 1.0's 28.8 mW (run r33). Setup has +10.6 ps at
-SS and hold +9.1 ps at FF. The run records give the figures by group and
-unit against release 1.0.
+**Results.** In run r46 the routed build draws 58.68 mW on the workload,
+1.02 mW under the target: clock 6.48 mW, registers 8.07 mW and logic
+10.33 mW, 24.9 mW together against the 28.8 mW of release 1.0 on which the
+target was set (run r05). Its sign-off passed, with +2.9 ps of setup at SS
+and +8.9 ps of hold at FF in both modes, and the clock report and the build's
+own checks passed on the same database. The Vt mix after recovery is 5.0%
+SLVT and 75.0% RVT (13.1% and 56.5% before). The run records give the figures
+by group and unit against release 1.0.
 
 Release 5.0: the long-reach derivative
 --------------------------------------
@@ -1365,18 +1440,19 @@ history unit bench of the patched tree checks all 127 delays with every gap
 pattern and both burst orders, the handover between subcarriers 3 and 4 back
 to back in both directions, and every macro's clock edges against the
 accesses that the schedule gives it. The tap store stays one
-``fakeram7_128x64``, so the block has 17 macros. Synthesis gives 52,149
-cells, about 1,300 more than release 2.1's, most of them in the four copies'
-read selects and per-macro address registers.
+``fakeram7_128x64``, so the block has 17 macros. Synthesis gives 51,345
+cells with 9,379 registers (run r45), about as many cells as release 2.1's
+51,370 but 110 more registers, 92 of them in the four history copies.
 
 **Outline.** The settings derive the rows and sites from the die goal of
 37,300 um2 with release 1.0's margin of 1.08 um, as release 2.0's do: 315
 rows of 0.27 um and 7,875 sites of 0.054 um give a core of 425.25 x 85.05 um
 and a die of 427.41 x 87.21 um (37,274 um2). One row more would give a die of
-37,392 um2. Synthesis gives 7,764 um2 of standard cells by their LEF
-outlines, and with the macros' 11,597 um2 the starting utilization is 53.5%.
-The floorplan adds 704 spare cells and records 53.8%, and the floorplan check
-holds that to the settings' 54% within one point.
+37,392 um2. Synthesis gave 7,764 um2 of standard cells by their LEF
+outlines, and with the macros' 11,597 um2 the starting utilization was 53.5%
+(run r38). In run r45 the synthesized cells and the 704 spare cells take
+7,786 um2, and the floorplan records 53.6%. The floorplan check holds the
+record to the settings' 54% within one point.
 
 **Floorplan.** Each copy is two facing pairs along the north edge, the low
 macros of its even and odd banks and then the high ones, each pair with its
@@ -1399,7 +1475,8 @@ The tap store sits on the south edge, 4 um west of the westmost output pin,
 its pins facing east. The north centre between the wings' keep-outs is 57.7 um
 wide and holds the 41 input pins (38.4 um at 0.96 um), their registers and the
 write data to the wings. The band under the macros is 41.0 um high. Each echo
-tap's cone sits under its own copy in a guide (3,211 to 3,257 cells), as in
+tap's cone sits under its own copy in a guide (3,187 to 3,209 cells in run
+r45), as in
 release 3.0, with the gates whose registers span copies or taps split first.
 The rest of the centre's logic spreads along the band. Most of the tap
 sequencer's saved samples and part of the short equalizer land under copies 2
@@ -1409,9 +1486,13 @@ and 3, and the adaptation loop's registers span 20 to 406 um.
 ICGx3, each with a buffered subtree. Outside the guides a gate of at most
 eight registers within 20 um drives them itself, as in release 4.0, and a
 gate whose registers lie further apart is first copied once for each cluster
-of them within 20 um, on the same clock, enable and test enable (118 copies),
-so that no gate outside the guides keeps a tree of its own. Of 1,303 leaf
-gates, 1,020 are ICGx1 and 283 ICGx2. The configuration registers' gates open
+of them within 20 um, on the same clock, enable and test enable, so that no
+gate outside the guides keeps a tree of its own. A cluster joins a copy of an
+equivalent gate within its span while that copy has room, in place of a copy
+of its own, because two copies that competed for the last free site in a full
+channel once left one 39 um from its registers (run r44). Run r45 made 118
+copies and joined 11 clusters. Of its 1,302 leaf gates, 960 are ICGx1 and 342
+ICGx2. The configuration registers' gates open
 only on a write, so each of them stays ICGx1: release 4.0's ICGx2 leaves
 there drew 0.20 mW more on every clock edge. The registers of the adaptation
 loop (``u_short_eq``, ``u_rde_error``, ``u_tail_error``, ``u_tap_update``,
@@ -1425,13 +1506,14 @@ clock pins and a loop zone that spans the strip, each to be met with at least
 400 ps, since it does not reach the port budgets and bounds the part of the
 clock paths that the 5% OCV derates. The skew among the registers of one zone
 stays at most 30 ps, because a wider skew comes straight off the worst
-register pairs, which are loop pairs (+3.0 ps at sign-off). The SRAM clock
+register pairs, which have +3.1 ps at sign-off (run r45). The SRAM clock
 pins lead the register mean by 50 +- 15 ps, which covers the macros' 50 ps
 input hold. With 2 ps to spare each SRAM pin's offset must lie between 37
 and 63 ps, the skew under 28 ps and the insertion under 398 ps. The tree aims the SRAM pins
-at release 3.0's 41.4 ps with 11.6 ps of tolerance. Routing moved the
-derivative's leads by -4.5 to +13.3 ps, +5.8 ps on average, from the tree's
-33.2 to 51.6 ps to 33.1 to 59.3 ps (R55).
+at release 3.0's 41.4 ps with 11.6 ps of tolerance. In run r45 routing moved
+the derivative's leads by +3.8 to +15.9 ps, +8.0 ps on average, from the
+tree's 33.2 to 52.7 ps to 37.9 to 64.0 ps as the clock balance reads them
+before its steps (R55).
 
 The tree builder balances each zone on its own estimates, to 18 to 29 ps by
 its own account, and on the extracted wires of the routed design the same
@@ -1464,12 +1546,13 @@ list. The 26 ps window keeps 2 ps below the plan's 28 ps for the flops that
 Vt recovery swaps afterwards, and the 9 ps band keeps 4 ps inside the plan's
 37 to 63 ps.
 
-On release 5.0 the balance kept 61 steps in five rounds (43 towards SLVT,
-18 towards RVT, four of them on SRAM pins' own buffers) and undid none. The
-routed database meets the plan: zone skews 25.4, 26.0 and 23.8 ps, SRAM leads
-41.1 to 56.5 ps, insertion 321.9 ps, register mean 305.0 ps (run r41). The
-plan's targets are at SS; at FF the west zone spreads to 36.1 ps, which the
-hold check at FF covers.
+In run r45 the balance took the zone skews from 37.5, 37.2 and 32.3 ps to
+26.0, 25.7 and 25.4 ps with 32 steps in four rounds (18 towards SLVT, 14
+towards RVT, four of them on SRAM pins' own buffers) and undid none. The
+routed database meets the plan: zone skews 26.0, 25.7 and 25.2 ps, SRAM leads
+44.1 to 58.7 ps, insertion 313.3 ps, register mean 298.1 ps, and 24.4 ps
+among the loop's 3,648 registers (runs r45 and r46). The plan's targets are at SS. At
+FF the east zone spreads to 27.5 ps, which the hold check at FF covers.
 
 **Extraction and Vt recovery.** Sign-off read release 4.0's worst path
 across the strip 7.4 ps lower than the flow did. The whole gap is extraction:
@@ -1492,19 +1575,18 @@ they launch fell under 15 ps of hold at FF, and the zone stayed at 37.7 ps
 channels and one beside the tap store's west side (the band's point on the
 store moves above it), 704 cells, every logic site within 29.7 um of a group
 (bound 32 um). Each spare flop is on its band's chain with D tied, on an
-ungated leaf (88 flops, chains of 1,182 and 1,183 flops).
+ungated leaf (88 flops, chains of 1,183 and 1,184 flops in run r45).
 
-**Results.** The derivative's database passes the sign-off with +3.1 ps of
-setup at SS on a loop path (the tap into the short equalizer's product) and
-+6.7 ps of hold at FF in both modes (the short equalizer's sample line into a
-scan input), with the flow's timing and the sign-off's equal on both. The Vt
-mix after recovery is 5.1% SLVT and 76.6% RVT (16.3% and 58.4% before), TT
-leakage of the standard cells 0.1082 to 0.0403 mW, and the static drop 1.37%
-on VDD and 1.39% on VSS with 41.0 mW of macro estimates. The global route
-uses 15.1% of the tracks with no gcell over 76.5%. The workload draws
-82.30 mW, of which the macros' estimates are 41.0 mW, and clock, registers
-and logic 27.30 mW against release 4.0's 25.71 mW. The clock plan is met as
-stated above (run r41). Before the clock balance the same routed design gave
-+3.0 ps of setup and +8.2 ps of hold (run r38); the hold path of run r41 sat
-at +5.9 ps in the flow before the balance, which keeps it there, where Vt
-recovery's own swaps had lifted run r38's.
+**Results.** In run r45 the derivative's database passes the sign-off with
++3.1 ps of setup at SS on an echo tap path (``g_echo[3].u_echo_tap.accumulating``
+into ``burst_i[18]``) and +5.7 ps of hold at FF in both modes (a configuration
+register into a scan input of ``u_tail_update``), where the flow read +3.0 ps
+and +4.9 ps. The Vt mix after recovery is 4.5% SLVT and 76.9% RVT (12.4% and
+56.8% before), TT leakage of the standard cells 0.0873 to 0.0355 mW, and the
+static drop 1.20% on VDD and 1.44% on VSS with 41.0 mW of macro estimates.
+The workload draws 81.42 mW, of which the macros' estimates are 41.0 mW, and
+clock, registers and logic 26.42 mW against release 4.0's 24.88 mW (run
+r46). The clock plan is met as stated above. Before the clock balance and Vt
+recovery the flow read +22.6 ps of setup and +3.6 ps of hold at FF. The global
+route of run r38 used 15.1% of the tracks with no gcell over 76.5%, a figure
+that run r45 did not measure again.

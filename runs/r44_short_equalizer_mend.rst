@@ -1,5 +1,5 @@
 r44: the short equalizer's Q sum, and every release laid out again
-=================================================================
+==================================================================
 
 A clipped output of the short equalizer came out with the wrong sign. With
 both arms that feed an output at -128 - 128j on one tap index and every

@@ -73,9 +73,11 @@ parasitics, the same databases gave:
 
 So releases 1.1, 3.0 and 4.0 now time their routed design on that
 extraction and run release 5.0's clock balance, and the clock report reads
-it on every release (commit f286dc1, run r46). Release 4.0's guards become
-3 ps: with 16 and 15 ps on the sign-off's wires, 18 endpoints ended under a
-guard that they had started above.
+it on every release but release 2.1's own report, which keeps release
+2.0's tree (commit f286dc1, run r46). Release 4.0's guards become 3 ps: in a
+trial of Vt recovery on the same routed design with 16 and 15 ps on the
+sign-off's wires, 18 endpoints ended under a guard that they had started
+above, and the stage failed.
 
 Not checked in this run: release 4.0's floorplan check, scan flush,
 four-state runs, Vt mix and leakage (run r46 runs them on its new database).

@@ -1,5 +1,5 @@
 r46: releases 1.1, 3.0 and 4.0 on the sign-off's parasitics, and every check
-==========================================================================
+============================================================================
 
 Run r45 left three releases short (run record r45). Commit f179fad mends
 release 2.1's floorplan check and scan trace, which did not take the spare

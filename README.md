@@ -268,7 +268,9 @@ Open:
 - Until run r46 the clock report read laypnr's own extraction on releases
   1.0 to 4.0, which gave release 1.1's zones about 6 ps narrower than the
   sign-off's parasitics. The earlier databases of these releases were judged
-  that way.
+  that way. Release 2.1's own report still reads the ECO database's own
+  extraction (east zone 25.8 ps); its tree is release 2.0's, which reads
+  29.9 ps on the sign-off's parasitics (run r46).
 - Release 5.0's hold guard is 3 ps, derived as its setup guard is from the
   0.11 ps between the flow's and the sign-off's hold at FF near the worst
   endpoint (run r41). With the 15 ps guard the clock balance could not reach
