@@ -295,8 +295,8 @@ Nothing is in signoff/pending, and no limit misstates the requirements.
 ## Releases
 
 Each release is one database that `make` builds from the committed tree, and
-`make signoff` builds them all in the order below. The final DEFs of run r44,
-which run r45 rebuilt, are listed in runs/r44_final_defs.sha256, and `make
+`make signoff` builds them all in the order below. The final DEFs of runs
+r45 and r46 are listed in runs/r46_final_defs.sha256, and `make
 rebuild-check` holds a build to them. How each release's layout was chosen is
 in its run records (runs/README.rst).
 
