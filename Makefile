@@ -174,7 +174,8 @@ slack-compare: $(FLOW_DIR)/final.odb
 
 # Own clock figures of the routed tree, and the check that a design without a tree fails them. The
 # figures read OpenROAD's extraction of the routed DEF, which gives the sign-off's parasitics, on
-# every release: on laypnr's own extraction release 1.1's zones read about 6 ps narrower (run r45).
+# every release: on the layout tool's own extraction release 1.1's zones read about 6 ps narrower
+# (run r45).
 clock-report: $(FLOW_DIR)/final.odb $(FLOW_DIR)/routed.spef
 	CLOCK_STAGE=final FLOW_BUILD=$(FLOW_DIR) FLOW_ROUTED_SPEF=$(FLOW_DIR)/routed.spef $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
 	  > $(FLOW_DIR)/logs/clock_report.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/clock_report.log; exit 1; }

@@ -35,11 +35,11 @@ beside it for its first 40). It exited 2.
   functional (-1 flops on no chain, lengths differing by 2), and the scan
   trace held the chain to release 2.0's 1,159 flops. Both scripts were wrong,
   not the database; commit f179fad mends them (run r46).
-- Release 4.0's clock report failed on laypnr's own extraction: west 31.8 ps
+- Release 4.0's clock report failed on the layout tool's own extraction: west 31.8 ps
   and centre 31.1 ps against 28 ps. The target stopped there, so release
   4.0's other own checks did not run.
 
-The clock report read laypnr's extraction on releases 1.0 to 4.0. Read on
+The clock report read the layout tool's extraction on releases 1.0 to 4.0. Read on
 OpenROAD's extraction of the routed DEF, which gives the sign-off's
 parasitics, the same databases gave:
 

@@ -52,9 +52,9 @@ set echo_tap_guides 1
 set echo_tap_gate ICGx3_ASAP7_75t_R
 
 # Vt recovery and the final timing read OpenROAD's extraction of the routed DEF (FLOW_EXTRACTION in
-# flow/fast/fast.mk), which gives the sign-off's parasitics: on laypnr's own extraction the flow
-# read the worst path 12.0 ps above the sign-off, past the 12 ps guard (run r45). On those wires
-# two of copy 3's SRAM pins lead by 36.6 and 34.7 ps, under the plan's 37 ps, so the clock balance
-# of release 5.0 runs at the start of Vt recovery with release 5.0's aims.
+# flow/fast/fast.mk), which gives the sign-off's parasitics: on the layout tool's own extraction the
+# flow read the worst path 12.0 ps above the sign-off, past the 12 ps guard (run r45). On those
+# wires two of copy 3's SRAM pins lead by 36.6 and 34.7 ps, under the plan's 37 ps, so the clock
+# balance of release 5.0 runs at the start of Vt recovery with release 5.0's aims.
 set clock_balance_skew 26.0
 set clock_balance_sram_band 9.0

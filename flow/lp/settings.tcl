@@ -31,9 +31,9 @@ set clock_spare 2.0
 set clock_leaf_gate_fanout 8
 
 # Vt recovery reads OpenROAD's extraction of the routed DEF (FLOW_EXTRACTION in flow/lp/lp.mk), on
-# which the flow and the sign-off agree, so it keeps release 5.0's guards of 3 ps. On laypnr's own
-# extraction the sign-off read up to 9.0 ps less than the flow on the long west-to-centre paths
-# (run r29), which a 16 ps guard covered.
+# which the flow and the sign-off agree, so it keeps release 5.0's guards of 3 ps. On the layout
+# tool's own extraction the sign-off read up to 9.0 ps less than the flow on the long west-to-centre
+# paths (run r29), which a 16 ps guard covered.
 set vt_setup_guard 3.0
 set vt_hold_guard 3.0
 
@@ -43,7 +43,7 @@ set echo_tap_guides 0
 set echo_tap_gate ICGx3_ASAP7_75t_R
 
 # Clock balance of release 5.0 on the routed design, with its aims. On the sign-off's parasitics the
-# build's tree spread to 35.0 ps in the west zone and 33.7 ps in the centre (31.8 and 31.1 ps on
-# laypnr's own extraction), over the plan's 28 ps with its spare (run r45).
+# build's tree spread to 35.0 ps in the west zone and 33.7 ps in the centre (31.8 and 31.1 ps on the
+# layout tool's own extraction), over the plan's 28 ps with its spare (run r45).
 set clock_balance_skew 26.0
 set clock_balance_sram_band 9.0

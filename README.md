@@ -265,7 +265,7 @@ Open:
   set. Read on the sign-off's parasitics, the trees that the tree stage built
   missed it on all four (runs r44 and r45). At FF, where the plan sets no
   target, release 5.0's zones spread to 25.7 / 24.5 / 27.5 ps (run r45).
-- Until run r46 the clock report read laypnr's own extraction on releases
+- Until run r46 the clock report read the layout tool's own extraction on releases
   1.0 to 4.0, which gave release 1.1's zones about 6 ps narrower than the
   sign-off's parasitics. The earlier databases of these releases were judged
   that way. Release 2.1's own report still reads the ECO database's own
