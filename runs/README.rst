@@ -479,3 +479,13 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r44
      - r46_relaid_releases_and_checks.rst
+   * - r47
+     - f286dc1 (databases of r46)
+     - hand-off views of all seven releases, views check and its self-test (PASS)
+     - as r46
+     - 0
+     - as r46
+     - 0
+     - 0
+     - as r44
+     - r47_views.rst

@@ -39,8 +39,9 @@ checkout of f286dc1, after their Vt recovery moved to the sign-off's
 parasitics with the clock balance. Run r46 rebuilt the four other databases
 byte for byte and ran every project check on all seven, which passed. Later
 commits record the sign-off rows and change documents and run records, none
-of which moves a database. The sign-off command's release runs were not
-repeated on these databases.
+of which moves a database. The hand-off views of all seven were built from
+these databases and passed the views check and its self-test (run r47). The
+sign-off command's release runs were not repeated on these databases.
 
 ## Targets and results
 
