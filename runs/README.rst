@@ -489,3 +489,13 @@ SRAM, whose views are typical only.
      - 0
      - as r44
      - r47_views.rst
+   * - r48
+     - 990efa6 (database of r45)
+     - release run of the sign-off command on release 5.0's database (PASS)
+     - 0 (worst slack +3.1)
+     - 0
+     - +5.7
+     - 0
+     - 0 (deck and router)
+     - as r44
+     - r48_long_release.rst

@@ -41,7 +41,8 @@ byte for byte and ran every project check on all seven, which passed. Later
 commits record the sign-off rows and change documents and run records, none
 of which moves a database. The hand-off views of all seven were built from
 these databases and passed the views check and its self-test (run r47). The
-sign-off command's release runs were not repeated on these databases.
+sign-off command's release run passed on release 5.0's database (run r48)
+and was not repeated on the other six.
 
 ## Targets and results
 
