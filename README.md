@@ -90,7 +90,8 @@ Closed:
   product-corner case (model/gen_product_cases.py) drives that corner for
   each output and tap index, at every size and in every release's tree, and
   fails on the 19-bit sum with 64, 126 and 186 wrong words at sizes 1, 2
-  and 3 (run r44).
+  and 3 (run r44). tests/cases/README.rst (Cases) describes it, with its runs
+  and lengths.
 - Release 1.0: the design with the tail through the main taps (rows R17 and
   R18), the bit-exact reference model (model/) and its vectors (tests/cases/)
   at `TAPS_PER_ARM` 1, 2 and 3, the RTL (rtl/), the testbench (tb/), the reset
@@ -206,12 +207,10 @@ Closed:
 
 Open:
 
-- tests/cases/README.rst is locked, so it does not describe the
-  product-corner case. The specification (Short equalizer) and the
-  generator do. At size 2 the gaps case runs only as the first part of
+- At size 2 the gaps case runs only as the first part of
   `gaps_product_corner`, which the generator holds to the gaps case line for
   line, because the bench takes at most twelve runs and release 1.0's bench
-  plays one case per run.
+  plays one case per run (tests/cases/README.rst, Cases).
 - Release 1.1 is no longer a functional ECO on release 1.0's database. The
   ECO, run unchanged on the mended release 1.0, added 137 cells against its
   bound of 118 and left -15.2 ps at SS (run r44). Its make rules are kept in
