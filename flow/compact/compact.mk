@@ -7,7 +7,7 @@ COMPACT_FLOW := $(COMPACT_DIR)/flow
 COMPACT_VARS  = FLOW_DIR=$(COMPACT_FLOW) FLOW_SETTINGS=flow/compact/settings.tcl \
   FLOW_FLOORPLAN=flow/compact/floorplan.tcl SIGNOFF_CONFIG=signoff/balas_req_compact.toml \
   FEED_POINTS=signoff/power_sources_compact.toml VIEWS_DIR=$(COMPACT_DIR)/views \
-  FLOW_RTL="$(ECO_RTL)"
+  FLOW_RTL="$(ECO_RTL)" FLOW_EXTRACTION=open
 COMPACT_MAKE  = $(MAKE) --no-print-directory $(COMPACT_VARS)
 
 .PHONY: compact compact-checks compact-signoff-function

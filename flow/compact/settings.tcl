@@ -63,3 +63,11 @@ set spare_group {
 
 # Every logic site lies within this distance of a group's centre
 set spare_reach 32.0
+
+# Vt recovery and the final timing read OpenROAD's extraction of the routed DEF (FLOW_EXTRACTION in
+# flow/compact/compact.mk), which gives the sign-off's parasitics. On those wires the east zone of
+# the tree spread to 29.9 ps, and release 2.1's metal-only ECO, which keeps this tree, to 30.1 ps,
+# over the plan's 30 ps (run r49), so the clock balance of release 5.0 runs at the start of Vt
+# recovery with release 5.0's aims.
+set clock_balance_skew 26.0
+set clock_balance_sram_band 9.0

@@ -91,8 +91,16 @@ $(CEC_FLOW)/eco_route.odb: flow/compact_eco1/route.tcl $(CEC_FLOW)/eco_global_ro
 	$(call cec_stage,eco_route,$(CEC_STAGE_ENV) $(LAYOUT_ROUTE_RUN) flow/compact_eco1/route.tcl)
 	@cat $(CEC_FLOW)/reports/eco_route_drc.txt
 
-$(CEC_FLOW)/final.odb: flow/compact_eco1/final.tcl $(CEC_FLOW)/eco_route.odb
-	$(call cec_stage,eco_final,$(CEC_STAGE_ENV) ECO_USED=$(CEC_FLOW)/patch/used_spares.txt $(LAYOUT_ROUTE_RUN) flow/compact_eco1/final.tcl)
+# The routed ECO times on the sign-off's parasitics, OpenROAD's extraction of its routed DEF, as
+# release 2.0 does (FLOW_EXTRACTION in flow/compact/compact.mk). The final stage changes no wire.
+$(CEC_FLOW)/routed.spef: $(CEC_FLOW)/eco_route.odb flow/write_def.tcl flow/extract.tcl
+	DEF_STAGE=eco_route DEF_OUT=$(CEC_FLOW)/routed.def $(CEC_STAGE_ENV) $(LAYOUT_RUN) flow/write_def.tcl \
+	  > $(CEC_FLOW)/logs/routed_def.log 2>&1 || { tail -n 20 $(CEC_FLOW)/logs/routed_def.log; exit 1; }
+	$(call cec_stage,extract,EXTRACT_DEF=$(CEC_FLOW)/routed.def EXTRACT_SPEF=$@ $(CEC_STAGE_ENV) \
+	  openroad -threads $(ROUTE_THREADS) -exit flow/extract.tcl)
+
+$(CEC_FLOW)/final.odb: flow/compact_eco1/final.tcl $(CEC_FLOW)/eco_route.odb $(CEC_FLOW)/routed.spef
+	$(call cec_stage,eco_final,$(CEC_STAGE_ENV) FLOW_ROUTED_SPEF=$(CEC_FLOW)/routed.spef ECO_USED=$(CEC_FLOW)/patch/used_spares.txt $(LAYOUT_ROUTE_RUN) flow/compact_eco1/final.tcl)
 	@cat $(CEC_FLOW)/reports/final_drc.txt $(CEC_FLOW)/reports/final_timing.txt
 
 $(CEC_FLOW)/final.def $(CEC_FLOW)/final.v $(CEC_FLOW)/final.spef: $(CEC_FLOW)/final.odb
@@ -110,8 +118,9 @@ compact-eco1:
 	$(MAKE) --no-print-directory compact-final
 	$(MAKE) --no-print-directory $(CEC_FLOW)/synth.v $(CEC_FLOW)/final.gds $(CEC_FLOW)/final.png
 
-compact-eco1-clock-report: $(CEC_FLOW)/final.odb
-	CLOCK_STAGE=final $(CEC_STAGE_ENV) $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
+# The clock report times the tree on the same extraction
+compact-eco1-clock-report: $(CEC_FLOW)/final.odb $(CEC_FLOW)/routed.spef
+	CLOCK_STAGE=final $(CEC_STAGE_ENV) FLOW_ROUTED_SPEF=$(CEC_FLOW)/routed.spef $(LAYOUT_TREE_RUN) scripts/clock_report.tcl \
 	  > $(CEC_FLOW)/logs/clock_report.log 2>&1 || { tail -n 20 $(CEC_FLOW)/logs/clock_report.log; exit 1; }
 	@cat $(CEC_FLOW)/reports/clock_final.txt
 

@@ -44,14 +44,17 @@ if {[llength $high]} {
   error "[llength $high] nets have wire above $max_routing_layer, such as [lrange $high 0 9]"
 }
 
-# Results, written before extraction, which drops the router's patches
+# Results
 save_stage final
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-# Timing on extracted wires at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+# Timing at both corners on the sign-off's parasitics: OpenROAD's extraction of the routed DEF
+# (FLOW_ROUTED_SPEF), whose wires are this stage's
+if {![info exists ::env(FLOW_ROUTED_SPEF)]} {
+  error "FLOW_ROUTED_SPEF must name the extraction of the routed DEF"
+}
+file copy -force $::env(FLOW_ROUTED_SPEF) $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_stage_timing final
 report_cell_usage -verbose > $report_dir/final_cells.txt
