@@ -34,10 +34,10 @@ balas_req_compact,core_area_um2,21346.6
 balas_req_compact,die_area_um2,22198
 balas_req_compact,excepted_endpoints,0
 balas_req_compact,exceptions,2
-balas_req_compact,hold_slack_ns,0.009192
+balas_req_compact,hold_slack_ns,0.009473
 balas_req_compact,period_ns,1
-balas_req_compact,power_mw,62.0221
-balas_req_compact,setup_slack_ns,0.009218
+balas_req_compact,power_mw,61.9914
+balas_req_compact,setup_slack_ns,0.012255
 balas_req_compact,synth_cells,50881
 balas_req_compact,timed_endpoints,41663
 balas_req_compact,wire_length_um,362516
@@ -48,13 +48,13 @@ balas_req_compact-eco1,core_area_um2,21346.6
 balas_req_compact-eco1,die_area_um2,22198
 balas_req_compact-eco1,excepted_endpoints,0
 balas_req_compact-eco1,exceptions,2
-balas_req_compact-eco1,hold_slack_ns,0.009192
+balas_req_compact-eco1,hold_slack_ns,0.009473
 balas_req_compact-eco1,period_ns,1
-balas_req_compact-eco1,power_mw,62.0231
-balas_req_compact-eco1,setup_slack_ns,0.009218
+balas_req_compact-eco1,power_mw,61.9923
+balas_req_compact-eco1,setup_slack_ns,0.012255
 balas_req_compact-eco1,synth_cells,51361
 balas_req_compact-eco1,timed_endpoints,41667
-balas_req_compact-eco1,wire_length_um,362679
+balas_req_compact-eco1,wire_length_um,362678
 balas_req_fast,bench_error_to_tap_cycles,8
 balas_req_fast,bench_symbols_per_cycle,1
 balas_req_fast,cell_area_um2,9396.68
@@ -69,20 +69,6 @@ balas_req_fast,setup_slack_ns,0.012005
 balas_req_fast,synth_cells,51988
 balas_req_fast,timed_endpoints,41829
 balas_req_fast,wire_length_um,401973
-balas_req_lp,bench_error_to_tap_cycles,8
-balas_req_lp,bench_symbols_per_cycle,1
-balas_req_lp,cell_area_um2,8855.18
-balas_req_lp,core_area_um2,25338.8
-balas_req_lp,die_area_um2,26265.2
-balas_req_lp,excepted_endpoints,0
-balas_req_lp,exceptions,2
-balas_req_lp,hold_slack_ns,0.008874
-balas_req_lp,period_ns,1
-balas_req_lp,power_mw,58.6822
-balas_req_lp,setup_slack_ns,0.002942
-balas_req_lp,synth_cells,51361
-balas_req_lp,timed_endpoints,41803
-balas_req_lp,wire_length_um,373099
 balas_req_long,bench_error_to_tap_cycles,8
 balas_req_long,bench_symbols_per_cycle,1
 balas_req_long,cell_area_um2,9214.62
@@ -97,3 +83,17 @@ balas_req_long,setup_slack_ns,0.003077
 balas_req_long,synth_cells,51328
 balas_req_long,timed_endpoints,43763
 balas_req_long,wire_length_um,523878
+balas_req_lp,bench_error_to_tap_cycles,8
+balas_req_lp,bench_symbols_per_cycle,1
+balas_req_lp,cell_area_um2,8855.18
+balas_req_lp,core_area_um2,25338.8
+balas_req_lp,die_area_um2,26265.2
+balas_req_lp,excepted_endpoints,0
+balas_req_lp,exceptions,2
+balas_req_lp,hold_slack_ns,0.008874
+balas_req_lp,period_ns,1
+balas_req_lp,power_mw,58.6822
+balas_req_lp,setup_slack_ns,0.002942
+balas_req_lp,synth_cells,51361
+balas_req_lp,timed_endpoints,41803
+balas_req_lp,wire_length_um,373099
