@@ -290,8 +290,8 @@ signoff: final clock-report
 	$(MAKE) --no-print-directory rebuild-check || failed=1; \
 	exit $$failed
 
-# The seven releases rebuild with the final DEFs of runs r45 and r46, byte for byte
-REBUILD_SUMS := runs/r46_final_defs.sha256
+# The seven releases rebuild with the final DEFs of runs r45, r46 and r49, byte for byte
+REBUILD_SUMS := runs/r49_final_defs.sha256
 .PHONY: rebuild-check
 rebuild-check:
 	@grep -hv '^#' $(REBUILD_SUMS) | sha256sum --check
