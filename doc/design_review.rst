@@ -353,7 +353,7 @@ The specification (Release 2.0: compact derivative) carries the fixes.
        flops, the 64 spares on none, 8 chains of 1,158); the floorplan
        check's item that no spare flop is on a chain; the check in
        ``make signoff`` that every release rebuilds with its final DEF of runs
-       r45 and r46, byte for byte
+       r45, r46 and r49, byte for byte
    * - R34
      - A spare flop with its clock pin tied is an unclocked register. Its D, SI
        and SE pins are endpoints without a check, so the CI flow fails on
@@ -631,7 +631,7 @@ read against the requirements and the plan in the same way. The specification
        the rebuild check before any shared script changed, and the check runs
        once release 3.0 is built.
      - ``make rebuild-check`` in ``make signoff``, which now holds the final
-       DEFs of all seven releases to those of runs r45 and r46
+       DEFs of all seven releases to those of runs r45, r46 and r49
 
 Release 5.0, the long-reach derivative with echo delays of 2 to 128 symbols in
 sixteen history macros, was read against the requirements and the plan in the

@@ -634,14 +634,18 @@ cells, so hold moves only where a swapped cell with a smaller input
 capacitance speeds up its driver, or a swapped flop changes the load of its
 clock leaf.
 
-Releases 1.1, 3.0, 4.0 and 5.0 time their routed designs for Vt recovery and
-the final stage on OpenROAD's extraction of the routed DEF, which gives the
-sign-off's parasitics (Release 5.0, Extraction and Vt recovery), and start Vt
-recovery with release 5.0's clock balance (Release 5.0, Clock balance).
-Releases 1.0 and 2.0 keep the flow's own extraction and the guards above,
-since they meet the clock plan on the sign-off's parasitics as they are (zone
-skews at most 25.9 and 29.9 ps, run r46). Release 2.1 keeps release 2.0's
-cells and tree.
+Releases 1.1, 2.0, 3.0, 4.0 and 5.0 time their routed designs for Vt recovery
+and the final stage on OpenROAD's extraction of the routed DEF, which gives
+the sign-off's parasitics (Release 5.0, Extraction and Vt recovery), and start
+Vt recovery with release 5.0's clock balance (Release 5.0, Clock balance).
+Release 2.1 keeps release 2.0's cells and tree, and its ECO times on the same
+extraction of its own routed DEF. Release 1.0 keeps the flow's own extraction
+and the guards above, since it meets the clock plan on the sign-off's
+parasitics as it is (zone skews at most 25.9 ps, run r46). Release 2.0 did
+too, at 29.9 ps in the east zone, but release 2.1's ECO, which reroutes 22
+nets around that tree, read 30.1 ps there (run r49), so release 2.0 takes the
+balance, whose one swap of a clock cell towards SLVT brings its zones to 20.7,
+19.6 and 23.9 ps with the same wires and places.
 
 Release 1.1: clipping flags
 ---------------------------
@@ -856,7 +860,7 @@ flop is timed, and a fix that uses it does not touch the tree. The scan stitch
 skips every ``spare_*`` flop, so no spare is on a chain (design review, R33).
 Release 1.0 has no spares, so the stitch leaves it as it was, and
 ``make signoff`` holds every release's final DEF to its recorded one (runs
-r45 and r46) byte for byte.
+r45, r46 and r49) byte for byte.
 
 The spare gates and ties are marked dont-touch, so that repair and Vt recovery
 neither remove nor change them. The flops are not, because the clock tree must
@@ -956,11 +960,12 @@ The layout stages open release 2.0's final database and its extracted
 parasitics, move the spare pins from their ties to the found nets, check that
 every cell keeps its master, place and orientation, and remove the wires of
 each net whose pins changed. Global routing runs incrementally, and the
-detailed router draws those nets again on M1 to M7. The ECO then extracts the
-wires and writes the database, DEF, netlist, SPEF and GDS. No buffer was
-needed. The farthest driver of a found net (write data bit 3) lies 34.6 um from
-the group, and the new paths keep +80.2 ps of setup at SS and +43.6 ps of hold
-at FF on the flow's extracted wires (run r45).
+detailed router draws those nets again on M1 to M7. OpenROAD extracts the
+routed DEF, which gives the sign-off's parasitics, and the final stage times
+on that extraction and writes the database, DEF, netlist, SPEF and GDS. No
+buffer was needed. The farthest driver of a found net (write data bit 3) lies
+34.6 um from the group, and the new paths keep +100.6 ps of setup at SS and
++43.3 ps of hold at FF on the sign-off's parasitics (run r49).
 
 **Bounds.** The expected size was 1 flop, about 7 gates, up to 4 buffers and
 about 20 nets. The patch has 1 flop, 7 gates and no buffer. Its sign-off
@@ -972,10 +977,10 @@ and 4 tie nets that lose pins. With a quarter more for neighbours that the
 router moves, at most 24 nets may be rerouted. The patch on release 2.0's
 present database also joins the flag to chain 7, which adds the chain link
 that it cuts and the scan enable net, so it changes the pins of 21 nets (8
-new, 9 functional and 4 ties), and 22 nets are rerouted (run r45). The Vt mix
+new, 9 functional and 4 ties), and 22 nets are rerouted (run r49). The Vt mix
 and the TT leakage must equal release 2.0's, since the cells are the same,
 and ``make compact-eco1-same-cells`` compares both reports line by line (equal
-in run r45).
+in run r49).
 
 The floorplan check takes the used spares, each with its reason, as the
 exception to its rules that spare inputs are tied, outputs open and no spare
@@ -988,7 +993,7 @@ apart from the others and lets a used spare that joined a chain make that
 chain one flop longer. The scan trace reads the joined flops from the ECO's
 report, requires each on a chain and expects that chain one flop longer than
 release 2.0's stitch report, so the scan flush shifts 1,160 bits through
-chain 7. Both checks passed on release 2.1's database in run r46, the scan
+chain 7. Both checks passed on release 2.1's database in run r49, the scan
 flush of all eight chains included.
 
 Release 3.0: the 1.1 GHz speed grade

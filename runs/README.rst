@@ -499,3 +499,23 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r44
      - r48_long_release.rst
+   * - r49
+     - c781f14
+     - release 2.1's clock report on the sign-off's parasitics (east zone 30.1 ps); release 2.0 with Vt recovery on those parasitics and the clock balance, release 2.1's ECO timed on them; both built again from a clean checkout, signed off with the record (PASS), their project checks and views passed
+     - 0 (worst slack +12.3)
+     - 0
+     - +9.5
+     - 0
+     - 0 (deck and router)
+     - as r44
+     - r49_compact_clock_balance.rst
+   * - r50
+     - cefbd59 and the commit of r49's rows (databases of r45, r46 and r49)
+     - release runs of the sign-off command on releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 (PASS)
+     - 0 (release 4.0's worst slack +2.9)
+     - 0
+     - +6.5 (release 3.0)
+     - 0
+     - 0 (deck and router)
+     - as r44
+     - r50_release_runs.rst

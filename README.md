@@ -28,36 +28,40 @@ sixteen history macros, laid out anew at 1.0 GHz in its own 5:1 die of
 Every release carries the short equalizer whose S7 Q sum is 20 bits wide (it
 wrapped at 19 bits and turned a clipped output's sign), and every database
 was laid out again from that RTL. All seven releases are signed off, each
-with **SIGNOFF PASS**: release 1.0 (`balas_req`), the compact derivative of
-release 2.0 (`balas_req_compact`), its metal-only ECO of release 2.1
-(`balas_req_compact-eco1`) and the long-reach derivative of release 5.0
-(`balas_req_long`) in run r45, one whole `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit fe2f717, and release 1.1 (`balas_req-eco1`),
-the 1.1 GHz speed grade of release 3.0 (`balas_req_fast`) and the low-power
-build of release 4.0 (`balas_req_lp`) in run r46, the same steps from a clean
-checkout of f286dc1, after their Vt recovery moved to the sign-off's
-parasitics with the clock balance. Run r46 rebuilt the four other databases
-byte for byte and ran every project check on all seven, which passed. Later
-commits record the sign-off rows and change documents and run records, none
-of which moves a database. The hand-off views of all seven were built from
-these databases and passed the views check and its self-test (run r47). The
-sign-off command's release run passed on release 5.0's database (run r48)
-and was not repeated on the other six.
+with **SIGNOFF PASS**: release 1.0 (`balas_req`) and the long-reach
+derivative of release 5.0 (`balas_req_long`) in run r45, one whole `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of commit fe2f717;
+release 1.1 (`balas_req-eco1`), the 1.1 GHz speed grade of release 3.0
+(`balas_req_fast`) and the low-power build of release 4.0 (`balas_req_lp`)
+in run r46, the same steps from a clean checkout of f286dc1, after their Vt
+recovery moved to the sign-off's parasitics with the clock balance; and the
+compact derivative of release 2.0 (`balas_req_compact`) and its metal-only
+ECO of release 2.1 (`balas_req_compact-eco1`) in run r49, after release 2.0
+took the same step, built from a clean checkout of c781f14 and signed off
+with `--record`. Run r46 rebuilt the other databases byte for byte and ran
+every project check on all seven, and run r49 ran the project's checks on
+releases 2.0 and 2.1 again, which passed. Later commits record the sign-off
+rows and change documents and run records, none of which moves a database.
+The hand-off views were built from these databases and passed the views
+check and its self-test (run r47; run r49 for releases 2.0 and 2.1). The
+sign-off command's release run passed on every release's database (run r48
+for release 5.0, run r50 for the other six).
 
 ## Targets and results
 
-The sign-off figures of releases 1.0, 2.0, 2.1 and 5.0 come from run r45,
-those of releases 1.1, 3.0 and 4.0 from run r46, and the project's own checks
-(Vt mix, leakage, clock report, congestion) from run r46 on all seven.
+The sign-off figures of releases 1.0 and 5.0 come from run r45, those of
+releases 1.1, 3.0 and 4.0 from run r46 and those of releases 2.0 and 2.1 from
+run r49. The project's own checks (Vt mix, leakage, clock report, congestion)
+come from run r46, and from run r49 on releases 2.0 and 2.1.
 Figures on paths through an SRAM, and power and IR, rest on the SRAMs'
 typical-only views and are estimates.
 
-| target | specification | release 5.0 (r45) | release 4.0 (r46) | release 3.0 (r46) | release 2.1 (r45) | release 2.0 (r45) | release 1.1 (r46) | release 1.0 (r45) | check |
+| target | specification | release 5.0 (r45) | release 4.0 (r46) | release 3.0 (r46) | release 2.1 (r49) | release 2.0 (r49) | release 1.1 (r46) | release 1.0 (r45) | check |
 |---|---|---|---|---|---|---|---|---|---|
-| setup | 1.0 GHz, 1.1 GHz (909 ps) for 3.0, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +3.1 ps | +2.9 ps | +12.0 ps at 909 ps | +9.2 ps | +9.2 ps | +12.1 ps | +8.7 ps | sign-off slack |
-| hold | met at SS and FF, 8 ps uncertainty | +5.7 ps at FF, +13.8 ps at SS, in func and shift | +8.9 ps at FF, +24.7 ps at SS, in func and shift | +6.5 ps at FF, +24.4 ps at SS, in func and shift | +9.2 ps at FF, +24.1 ps at SS, in func and shift | +9.2 ps at FF, +24.1 ps at SS, in func and shift | +10.2 ps at FF, +32.1 ps at SS, in func and shift | +8.9 ps at FF, +25.2 ps at SS, in func and shift | sign-off slack |
-| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 4.5%, LVT 18.6%, RVT 76.9% | SLVT 5.0%, LVT 20.0%, RVT 75.0% | SLVT 7.6%, LVT 25.4%, RVT 67.1% | SLVT 5.9%, LVT 24.1%, RVT 70.0% | SLVT 5.9%, LVT 24.1%, RVT 70.0% | SLVT 5.3%, LVT 23.6%, RVT 71.1% | SLVT 5.8%, LVT 24.1%, RVT 70.1% | own, vt-mix |
-| TT leakage | recorded | 2.2262 mW (0.0355 mW) | 1.1960 mW (0.0358 mW) | 1.2194 mW (0.0592 mW) | 1.2107 mW (0.0505 mW) | 1.2107 mW (0.0505 mW) | 1.2053 mW (0.0451 mW) | 1.2079 mW (0.0477 mW) | own, leakage |
+| setup | 1.0 GHz, 1.1 GHz (909 ps) for 3.0, at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +3.1 ps | +2.9 ps | +12.0 ps at 909 ps | +12.3 ps | +12.3 ps | +12.1 ps | +8.7 ps | sign-off slack |
+| hold | met at SS and FF, 8 ps uncertainty | +5.7 ps at FF, +13.8 ps at SS, in func and shift | +8.9 ps at FF, +24.7 ps at SS, in func and shift | +6.5 ps at FF, +24.4 ps at SS, in func and shift | +9.5 ps at FF, +29.7 ps at SS, in func and shift | +9.5 ps at FF, +29.7 ps at SS, in func and shift | +10.2 ps at FF, +32.1 ps at SS, in func and shift | +8.9 ps at FF, +25.2 ps at SS, in func and shift | sign-off slack |
+| Vt mix | SLVT at most 35%, RVT at least 35% | SLVT 4.5%, LVT 18.6%, RVT 76.9% | SLVT 5.0%, LVT 20.0%, RVT 75.0% | SLVT 7.6%, LVT 25.4%, RVT 67.1% | SLVT 5.5%, LVT 23.7%, RVT 70.8% | SLVT 5.5%, LVT 23.7%, RVT 70.8% | SLVT 5.3%, LVT 23.6%, RVT 71.1% | SLVT 5.8%, LVT 24.1%, RVT 70.1% | own, vt-mix |
+| TT leakage | recorded | 2.2262 mW (0.0355 mW) | 1.1960 mW (0.0358 mW) | 1.2194 mW (0.0592 mW) | 1.2073 mW (0.0471 mW) | 1.2073 mW (0.0471 mW) | 1.2053 mW (0.0451 mW) | 1.2079 mW (0.0477 mW) | own, leakage |
 | static IR drop | at most 2% per rail | 1.20% on VDD, 1.44% on VSS | 0.63% on VDD, 0.59% on VSS | 1.39% on VDD, 1.51% on VSS | 0.94% on VDD, 0.69% on VSS | 0.94% on VDD, 0.69% on VSS | 0.62% on VDD, 0.61% on VSS | 0.63% on VDD, 0.62% on VSS | sign-off ir |
 | throughput | one symbol per cycle sustained | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | `symbols_per_cycle` 1.0000 | bench, workload run |
 | adaptation latency | at most 10 cycles | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | `error_to_tap_cycles` 8 | bench, latency run |
@@ -66,7 +70,7 @@ typical-only views and are estimates.
 | ECO | old cells kept in place, frozen outline, pins and clock tree | laid out anew | laid out anew | laid out anew | metal only: 0 cells added, removed, moved or resized, 22 nets rerouted (bound 24), M8 and M9 untouched | laid out anew | laid out anew from its patched RTL | no ECO | sign-off frozen, goals |
 | spare cells | about 1% of the cells, spread over the logic, off the chains (on them for 3.0, 4.0 and 5.0), every pin timed | 704 in 22 groups, every logic site within 29.7 um, 88 flops on the chains | release 3.0's grid: 544 in 17 groups, within 29.7 um, 68 flops on the chains | 544 in 17 groups, every logic site within 29.7 um, 68 flops on the chains | 8 used in group 7, 520 left; the flag's flop joins chain 7 | 528 in 16 groups, every logic site within 29.8 um (bound 32 um), none on a chain | none | none | own floorplan check, scan flush, sign-off timing |
 | DRC and router | no violation | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off drc, routing |
-| clock | insertion at most 400 ps, zone skew at most 30 ps at SS, SRAM lead 35 to 65 ps | 313.3 ps (register mean 298.1 ps); zone skews 26.0 / 25.7 / 25.2 ps; SRAM lead 44.1 to 58.7 ps | 319.8 ps (register mean 300.9 ps); zone skews 24.1 / 24.6 / 23.9 ps; SRAM lead 43.2 to 58.3 ps | 308.1 ps (register mean 291.7 ps); zone skews 21.3 / 25.5 / 23.2 ps; SRAM lead 41.0 to 55.2 ps | release 2.0's tree | 296.0 ps (register mean 275.1 ps); zone skews 24.9 / 19.6 / 29.9 ps; SRAM lead 44.5 to 59.0 ps | 302.6 ps (register mean 284.1 ps); zone skews 21.4 / 25.2 / 19.4 ps; SRAM lead 42.1 to 49.2 ps | 303.9 ps (register mean 285.0 ps); zone skews 24.5 / 25.9 / 18.6 ps; SRAM lead 38.6 to 51.8 ps | own clock report on the sign-off's parasitics |
+| clock | insertion at most 400 ps, zone skew at most 30 ps at SS, SRAM lead 35 to 65 ps | 313.3 ps (register mean 298.1 ps); zone skews 26.0 / 25.7 / 25.2 ps; SRAM lead 44.1 to 58.7 ps | 319.8 ps (register mean 300.9 ps); zone skews 24.1 / 24.6 / 23.9 ps; SRAM lead 43.2 to 58.3 ps | 308.1 ps (register mean 291.7 ps); zone skews 21.3 / 25.5 / 23.2 ps; SRAM lead 41.0 to 55.2 ps | release 2.0's tree: 291.0 ps (register mean 275.1 ps); zone skews 20.7 / 19.5 / 24.1 ps; SRAM lead 44.5 to 59.0 ps | 291.0 ps (register mean 275.1 ps); zone skews 20.7 / 19.5 / 23.9 ps; SRAM lead 44.5 to 59.0 ps | 302.6 ps (register mean 284.1 ps); zone skews 21.4 / 25.2 / 19.4 ps; SRAM lead 42.1 to 49.2 ps | 303.9 ps (register mean 285.0 ps); zone skews 24.5 / 25.9 / 18.6 ps; SRAM lead 38.6 to 51.8 ps | own clock report on the sign-off's parasitics |
 | global routing | no overflow | 15.7%, worst gcell 79.0%, none over 100% | 15.5%, worst gcell 73.1%, none over 100% | 16.5%, worst gcell 68.8%, none over 100% | release 2.0's routes but 22 nets | 18.1%, worst gcell 67.3%, none over 100% | 15.3%, worst gcell 67.2%, none over 100% | 15.2%, worst gcell 63.1%, none over 100% | own congestion report |
 | power | recorded; at most 59.7 mW for 4.0 | 81.4 mW on the workload (55.0 mW of it macro estimates); no goal | 58.7 mW on the workload (goal at most 59.7 mW) | 68.4 mW on the workload at 909 ps | 62.0 mW on the workload | 62.0 mW on the workload | 61.5 mW on the workload | 61.7 mW on the workload | sign-off power |
 | tests | bench bit-exact against the model | 12 runs at size 2, 11 each at sizes 1 and 3; coverage 100%; 27 of 30 mutants (20 of 20); history unit bench on all 127 delays | 12 runs at size 2, 10 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 10 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 10 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 9 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | 12 runs at size 2, 8 each at sizes 1 and 3; coverage 100%; 28 of 30 mutants (20 of 20) | sign-off bench, coverage, mutants |
@@ -118,7 +122,10 @@ Closed:
   covers their groups, ties, clocks and spread, and fails on a moved group
   and an untied input (its self-test). The scan stitch and the scan trace skip
   spare flops. Global-route congestion by region (channels, band, centre) is
-  reported by `make congestion`.
+  reported by `make congestion`. Its Vt recovery and final timing read
+  OpenROAD's extraction of the routed DEF, and the clock balance evens out
+  its tree first (run r49: one clock cell swapped, zones 20.7 / 19.5 /
+  23.9 ps where they had reached 29.9 ps in the east).
 - Release 2.1, the burst cut-off flag in STATUS bit 3 (specification,
   Release 2.1), made in metal only on release 2.0's final database. Its RTL,
   model and test patches (eco/compact_eco1/) apply to a copy of release 2.0's
@@ -133,8 +140,9 @@ Closed:
   changed nets on M1 to M7. Its configuration freezes the base layers, pins,
   pin order, outline, clock tree and M8 and M9, with no cell added, removed,
   moved or resized and at most 24 nets rerouted (specification, Release 2.1).
-  In run r45 the patch changed the pins of 21 nets, 22 were rerouted, and the
-  flag's flop joined chain 7 between two word-data flops. The floorplan check
+  In run r49 the patch changed the pins of 21 nets, 22 were rerouted, and the
+  flag's flop joined chain 7 between two word-data flops. The ECO's final
+  timing and its clock report read OpenROAD's extraction of its routed DEF. The floorplan check
   takes the used spares with their reasons and fails on each of them without
   that list (R41), and the scan trace takes the joined flop from the ECO's
   report. The Vt mix and leakage equal release 2.0's line by line (`make
@@ -195,6 +203,9 @@ Closed:
   the spare flop that its ECO joined to a chain. Run r46 built all seven
   from a clean checkout of f286dc1, four of them equal to run r45's, signed
   off the three changed databases and ran every project check on all seven.
+  Run r49 built releases 2.0 and 2.1 from a clean checkout of c781f14, signed
+  them off and ran their project checks; a whole `make signoff` was not run
+  again after it.
 - CI runs the lock, design and bench checks of every release at sizes 1, 2
   and 3, coverage and mutants of releases 1.0, 3.0, 4.0 and 5.0, the flows
   of releases 1.0, 2.0, 3.0, 4.0 and 5.0 through placement with the
@@ -207,6 +218,10 @@ Closed:
 
 Open:
 
+- A whole `make signoff` was not run after commit c781f14. Releases 2.0 and
+  2.1 were built alone from a clean checkout of it and signed off (run r49);
+  the five other databases are those of runs r45 and r46, whose RTL, scripts
+  and settings no later commit changes.
 - At size 2 the gaps case runs only as the first part of
   `gaps_product_corner`, which the generator holds to the gaps case line for
   line, because the bench takes at most twelve runs and release 1.0's bench
@@ -241,9 +256,6 @@ Open:
 - The speed grade's and the low-power build's chains hold the spare flops,
   unlike release 1.0's, so a chip test for release 1.0 needs their chain
   descriptions (doc/integration.rst).
-- Release 2.0's east zone is 29.9 ps wide on the sign-off's parasitics
-  against the plan's 30 ps (run r46), and release 2.1 keeps that tree. Its
-  worst setup path (+9.2 ps) runs from copy 1's samples to its echo tap.
 - Release 4.0's setup margin is +2.9 ps at sign-off, its 3 ps guard less the
   0.1 ps between the flow's and the sign-off's reading, and it draws
   58.7 mW against its goal of 59.7 mW (run r46).
@@ -261,17 +273,16 @@ Open:
 - The flow's power estimate reads about 0.3 mW (1%) over the sign-off on
   every routed database, all of it from its own extraction (run r27), so a
   figure near the goal is judged by the sign-off alone.
-- Releases 1.1, 3.0, 4.0 and 5.0 meet the clock plan only through the clock
-  balance on the routed design, which judges the plan at SS, where it is
-  set. Read on the sign-off's parasitics, the trees that the tree stage built
-  missed it on all four (runs r44 and r45). At FF, where the plan sets no
+- Releases 1.1, 2.0, 3.0, 4.0 and 5.0 meet the clock plan only through the
+  clock balance on the routed design, which judges the plan at SS, where it
+  is set. Read on the sign-off's parasitics, the trees that the tree stage
+  built missed it on four of them (runs r44 and r45), and release 2.0's
+  reached 29.9 ps, which release 2.1's ECO took to 30.1 ps (run r49). At FF, where the plan sets no
   target, release 5.0's zones spread to 25.7 / 24.5 / 27.5 ps (run r45).
 - Until run r46 the clock report read the layout tool's own extraction on releases
-  1.0 to 4.0, which gave release 1.1's zones about 6 ps narrower than the
-  sign-off's parasitics. The earlier databases of these releases were judged
-  that way. Release 2.1's own report still reads the ECO database's own
-  extraction (east zone 25.8 ps); its tree is release 2.0's, which reads
-  29.9 ps on the sign-off's parasitics (run r46).
+  1.0 to 4.0, and until run r49 on release 2.1, which gave release 1.1's
+  zones about 6 ps narrower than the sign-off's parasitics. The earlier
+  databases of these releases were judged that way.
 - Release 5.0's hold guard is 3 ps, derived as its setup guard is from the
   0.11 ps between the flow's and the sign-off's hold at FF near the worst
   endpoint (run r41). With the 15 ps guard the clock balance could not reach
@@ -297,7 +308,7 @@ Nothing is in signoff/pending, and no limit misstates the requirements.
 
 Each release is one database that `make` builds from the committed tree, and
 `make signoff` builds them all in the order below. The final DEFs of runs
-r45 and r46 are listed in runs/r46_final_defs.sha256, and `make
+r45, r46 and r49 are listed in runs/r49_final_defs.sha256, and `make
 rebuild-check` holds a build to them. How each release's layout was chosen is
 in its run records (runs/README.rst).
 
@@ -312,10 +323,10 @@ in its run records (runs/README.rst).
 | 5.0 | release 2.1's tree with the patches of eco/long/ and flow/long/ | `make long-final` | `make long-views` | `make long-checks`, `make long-history-bench` |
 
 Release 2.1's change on release 2.0's layout: the used spares of group 7
-(green), the new nets (yellow) and release 2.0's nets that the router drew
-again (magenta), run r45.
+(green), the new nets (yellow) and release 2.0's nets whose pins changed
+(magenta), run r49.
 
-![Release 2.1's change, run r45](doc/images/eco_closeup_compact.png)
+![Release 2.1's change, run r49](doc/images/eco_closeup_compact.png)
 
 Global-route congestion by gcell of release 5.0, run r45:
 
