@@ -52,7 +52,9 @@ for release 5.0, run r50 for the other six).
 The sign-off figures of releases 1.0 and 5.0 come from run r45, those of
 releases 1.1, 3.0 and 4.0 from run r46 and those of releases 2.0 and 2.1 from
 run r49. The project's own checks (Vt mix, leakage, clock report, congestion)
-come from run r46, and from run r49 on releases 2.0 and 2.1.
+come from run r46, but for the Vt mix, leakage and clock report of releases
+2.0 and 2.1, which come from run r49 (their stages up to detailed routing,
+and so their global routes, are run r46's).
 Figures on paths through an SRAM, and power and IR, rest on the SRAMs'
 typical-only views and are estimates.
 
