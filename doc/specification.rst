@@ -454,9 +454,8 @@ corner, with the macro clock pins measured apart against their offset. The
 project's clock report measures them on the routed database with the
 sign-off's parasitics (OpenROAD's extraction of the routed DEF), because the
 flow's own extraction read release 1.1's zones about 6 ps narrower than the
-sign-off's wires do (run r45). Every release's report does so except release
-2.1's, which still reads the metal-only ECO's own extraction of release 2.0's
-tree.
+sign-off's wires do (run r45). Every release's report does so, release 2.1's
+on the extraction of the metal-only ECO's routed DEF (run r49).
 
 Every flop is a scan flop in one of 8 chains. Chains run west to east, one per
 horizontal band of the strip, from ``scan_in`` to ``scan_out``. The clock gates
