@@ -519,3 +519,13 @@ SRAM, whose views are typical only.
      - 0 (deck and router)
      - as r44
      - r50_release_runs.rst
+   * - r51
+     - 45d1fd7
+     - make signoff from a clean checkout: all seven signed off (PASS), records equal, every project check passed, the seven final DEFs equal to runs/r49_final_defs.sha256
+     - 0 (release 4.0's worst slack +2.9)
+     - 0
+     - +5.7 (release 5.0)
+     - 0
+     - 0 (deck and router)
+     - as r44
+     - r51_make_signoff.rst

@@ -38,9 +38,10 @@ recovery moved to the sign-off's parasitics with the clock balance; and the
 compact derivative of release 2.0 (`balas_req_compact`) and its metal-only
 ECO of release 2.1 (`balas_req_compact-eco1`) in run r49, after release 2.0
 took the same step, built from a clean checkout of c781f14 and signed off
-with `--record`. Run r46 rebuilt the other databases byte for byte and ran
-every project check on all seven, and run r49 ran the project's checks on
-releases 2.0 and 2.1 again, which passed. Later commits record the sign-off
+with `--record`. Run r51, one whole `make signoff` from a clean checkout of
+45d1fd7, rebuilt all seven databases byte for byte, signed each off again
+with every recorded figure equal and ran every project check on all seven,
+which passed. Later commits record the sign-off
 rows and change documents and run records, none of which moves a database.
 The hand-off views were built from these databases and passed the views
 check and its self-test (run r47; run r49 for releases 2.0 and 2.1). The
@@ -206,8 +207,10 @@ Closed:
   from a clean checkout of f286dc1, four of them equal to run r45's, signed
   off the three changed databases and ran every project check on all seven.
   Run r49 built releases 2.0 and 2.1 from a clean checkout of c781f14, signed
-  them off and ran their project checks; a whole `make signoff` was not run
-  again after it.
+  them off and ran their project checks. Run r51, one whole `make signoff`
+  from a clean checkout of 45d1fd7 (134 min, exit 0), signed off all seven
+  with every recorded figure equal, passed every project check and rebuilt
+  the seven final DEFs byte for byte.
 - CI runs the lock, design and bench checks of every release at sizes 1, 2
   and 3, coverage and mutants of releases 1.0, 3.0, 4.0 and 5.0, the flows
   of releases 1.0, 2.0, 3.0, 4.0 and 5.0 through placement with the
@@ -220,10 +223,6 @@ Closed:
 
 Open:
 
-- A whole `make signoff` was not run after commit c781f14. Releases 2.0 and
-  2.1 were built alone from a clean checkout of it and signed off (run r49);
-  the five other databases are those of runs r45 and r46, whose RTL, scripts
-  and settings no later commit changes.
 - At size 2 the gaps case runs only as the first part of
   `gaps_product_corner`, which the generator holds to the gaps case line for
   line, because the bench takes at most twelve runs and release 1.0's bench
